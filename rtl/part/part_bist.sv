@@ -7,7 +7,6 @@ module part_bist
 
   // control
   input  logic bist_start,
-  input  logic test_mbist,
   output logic busy,
   output logic run_active,
   output logic clear_active,
