@@ -1,0 +1,512 @@
+Firn-CAE plan
+=============
+
+Firn-CAE is the port counter aggregation engine of the DPU. It counts the
+events of eight ports, one host or network port of up to 400 Gb/s each, in
+2,048 counters of packets and bytes. Each port has its own partition, which
+keeps a 32-bit partial of every counter and sweeps the partials out as
+deltas. The merge spine between the partitions adds up deltas of one counter
+that arrive together and steers them to the partition that owns the
+counter's total, its shard. Software reads the totals over a register port.
+
+We build it on ASAP7 at 1.41 GHz in two levels. The partition, ``firn_part``,
+is hardened once and placed eight times. The top, ``firn_top``, holds the
+spine logic flat around the eight partition instances ``u_part0`` to
+``u_part7``, where partition p serves port p. What the ports and registers
+do is given in the specification (*Firn-CAE interface*). This plan gives the
+structure, the floorplan and clocking, and the derivation of sizes and
+margins.
+
+Design
+------
+
+Levels
+~~~~~~
+
+=============  ===========  ====================  ============================================  =========
+level          module       own cells (estimate)  memories                                      instances
+=============  ===========  ====================  ============================================  =========
+partition      firn_part    29,000                8 x fakeram7_256x32, 4 x fakeregfile_128x64   8
+top (spine)    firn_top     35,000                none                                          1
+=============  ===========  ====================  ============================================  =========
+
+Together this is about 267,000 cells and 96 memories. The sizing parameter
+is ``DRAIN_LANES`` in the package ``firn_pkg``, the number of drain lanes of
+a partition. It is never overridden at an instance, because the hardened
+partition must match the RTL that the top is simulated with.
+
+Counter space
+~~~~~~~~~~~~~
+
+A counter ID has 11 bits. Bits 2:0 select both the partial bank inside a
+partition and the shard that owns the total, and bits 10:3 select the row of
+that bank and the index of the total in the shard. Because bank and shard
+share their bits, every partial of one bank belongs to one shard, and
+consecutive IDs spread over all eight shards. Index bit 7 (ID bit 10)
+selects one of the two pairs of total macros.
+
+Partition
+~~~~~~~~~
+
+==================  ==========================================================================
+unit                what it does
+==================  ==========================================================================
+``evt_in``          Captures the event on the free clock, checks the two-cycle spacing and
+                    queues up to four events while the gated clock wakes up.
+``partial_bank``    One per 256x32 bank. An event reads the partial in one cycle and writes
+                    the sum in the next, through the forwarding mux, the add, the early-take
+                    select and the collar mux. An event to the word that the previous event
+                    wrote takes the forwarded value and skips the read.
+``drain_sweep``     On ``epoch_open``, reads every row of every bank and clears the nonzero
+                    partials into the lane queues. Each bank has its own pointer.
+``early_take``      Sends a partial that reaches half range (2,048 packets or 524,288 bytes)
+                    through a priority slot of its lane and writes 0 instead.
+``drain_lane``      Queue and output register of one lane. With two lanes, lane 0 carries
+                    banks 0 to 3 and lane 1 banks 4 to 7.
+``total_apply``     Adds merged deltas into the 256 totals. Both macros of a pair are read
+                    on the read port and written on the write port, with a bypass that
+                    covers deltas of one total up to three cycles apart.
+``reg_read``        Reads one total, or the port status, in one cycle and returns it in
+                    eight 16-bit beats.
+``part_bist``       March engine for all twelve memories at once.
+``sram_collar``     Test mux on every memory input and compare on its output, inside each
+                    memory wrapper.
+==================  ==========================================================================
+
+A bank has a single port, so events and the sweep take turns. Outside the
+sweep window events go first. Every bank reserves a window of one read and
+one clear in every eight cycles for the sweep, which bounds the sweep of a
+bank under full-rate events to 2,048 cycles. An event that meets the window
+is not written into the bank but leaves as a one-event delta.
+
+A delta word on a lane is 51 bits: counter ID (11), packets (12), bytes (20)
+and epoch (8).
+
+Spine
+~~~~~
+
+==================  ==========================================================================
+unit                what it does
+==================  ==========================================================================
+``lane_in``         One per lane, 16 with two lanes. A skid-buffered input register beside
+                    the partition and a transport register toward the centre. Every lane
+                    has the same depth, so deltas of one counter stay aligned.
+``merge_xbar``      For each shard, a round-robin arbiter over the lane heads that can reach
+                    it picks a counter ID and epoch. Every head with that ID and epoch is
+                    summed in a carry-save tree and popped. The merged delta has 16 bits of
+                    packets and 24 of bytes.
+``apply_out``       One per shard. Transport and skid-buffered output registers to the
+                    shard partition.
+``epoch_tracker``   Current epoch, close and open decisions, and the ``epoch_done`` register
+                    beside its pin.
+``inflight``        Two counters, one for each epoch parity, of deltas between their
+                    acceptance at S1 and ``apply_done``. A merge of k deltas retires k - 1.
+``reg_if``          Register port on ``clk_reg``, four-phase, crossing to the core through
+                    synchronizers, with a busy level back from the core.
+``reg_core``        Core-side decoder for status, control, BIST results and total reads.
+                    Holds the 128-bit snapshot of the last total read.
+``mbist_ctrl``      Starts the eight BIST engines together and collects 96 result bits.
+``clk_root``        The eight partition clock gates, their enables and the free branches.
+``rst_sync``        Reset synchronizers for both domains and the core reset pipeline.
+==================  ==========================================================================
+
+With two lanes, each shard's arbiter sees eight heads, one lane from each
+partition, because lane l of every partition carries the deltas of four
+fixed shards.
+
+Delta pipeline
+~~~~~~~~~~~~~~
+
+A delta leaves its partition at the output of the lane register and counts
+as applied when its write into the total macros completes. Every boundary
+and transport stage is a two-entry skid buffer. Its ``ready`` comes from its
+own register and goes straight into the sender's logic, so no ready path
+spans more than one stage.
+
+=====  ========================================  ================================
+cycle  stage                                     place
+=====  ========================================  ================================
+0      L0 lane output register                   partition, inner edge
+1      S1 lane input skid buffer                 spine, beside the partition
+2      S2 transport register                     spine, halfway to the centre
+3      S3 arbitration and ID match               spine centre
+4      S4 carry-save sum and final add           spine centre
+5      S5 shard output register                  spine centre
+6      S6 transport register                     spine, toward the shard's row
+7      S7 output skid buffer                     spine, beside the shard
+8      A1 apply input register, hazard check     shard partition
+9      A2 total macro read                       shard partition
+10     A3 add, write data registered             shard partition
+11     write completes                           total macros
+=====  ========================================  ================================
+
+Without contention a delta is applied 11 cycles after it leaves, against the
+limit of 13. The farthest row is a row and a half from the centre (about
+230 um), and S2 and S6 split that run in two, so no stage carries a wire of
+more than about 120 um.
+
+Epochs
+~~~~~~
+
+The tracker opens epoch N with a one-cycle ``epoch_open`` and ``epoch_id``
+to every partition. A partition stamps every delta N until its sweep of N is
+finished and N + 1 after that, and reports ``swept_epoch`` = N once its last
+N-stamped beat has been accepted at S1. The tracker closes N when every
+partition reports N and the in-flight count of N's parity is zero. It then
+pulses ``epoch_done`` and opens N + 1 only if a partition is dirty or
+software has asked for an epoch. Because the tracker compares an epoch
+number and not a done flag, a report left over from N - 1 never closes N.
+
+We size the epoch at full rate, with every port sending one event every two
+cycles to uniformly spread IDs. An epoch of T cycles leaves a given counter
+untouched with probability exp(-T/4096), since a port sends T/2 events over
+2,048 counters. A port then holds D = 2048 (1 - exp(-T/4096)) nonzero
+partials. Take T = 1,500 cycles, which gives D = 630.
+
+=====================  ==================================================  ===========
+stage                  work in one epoch                                    cycles
+=====================  ==================================================  ===========
+sweep of one bank      (256 reads + D/8 clears) at 7/8 of the port          380
+lanes, 2 lanes         D deltas at one a cycle a lane                       315
+lanes, 1 lane          D deltas on one lane                                 630
+shard                  D deltas (D/8 from each port) with 40% lost          1,050
+                       to arbitration
+=====================  ==================================================  ===========
+
+Events take 1/8 of a bank's cycles (one event every 16 cycles, two port
+cycles each), which leaves 7/8 for the sweep. The stages run side by side,
+so an epoch lasts about as long as its slowest stage plus the 11-cycle
+pipeline and the close, a few tens of cycles. That is under 1,100 cycles,
+less than the 1,500 we assumed, so the epoch settles below 1,500 cycles and
+well inside the limit of 2,000.
+
+With one lane the lanes still keep ahead of the shards, but each lane then
+carries deltas for all eight shards, and a head that waits for its shard
+holds up the deltas behind it. The crossbar loses more than 40%, and the
+requirements (*Firn-CAE requirements*, Function) expect about twice the
+epoch time, so the testbench's figure ``epoch_cycles`` decides whether one
+lane still meets the limit.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's area is set by 62% utilization of standard cells with scan,
+taps and macros over the core, at an aspect of 1:1.6 with the long edge on
+the spine.
+
+==============================================  ====================  ============
+item                                            sum                   area (um2)
+==============================================  ====================  ============
+partial banks, fakeram7_256x32                  8 x 8.36 x 42.0       2,809
+total macros, fakeregfile_128x64                4 x 8.36 x 33.6       1,124
+standard cells, 0.10 to 0.15 um2 a cell         29,000 cells          2,900 to 4,350
+scan, SDFHx1 (0.365 um2) for DFFHQNx1 (0.292)   at most 6,400 flops   at most 470
+taps, one every 25 um of row                    about 2,700 taps      80
+==============================================  ====================  ============
+
+The cell area is an estimate, and the first synthesis replaces it. At 62%
+the range gives a core of 11,900 to 14,200 um2, that is 86 x 138 um to
+94 x 151 um at 1:1.6. We plan 92 x 147 um (13,524 um2), which holds
+13,524 x 0.62 - 3,933 = 4,450 um2 of cells, close to the top of the range.
+
+Inside the partition the eight banks sit in two rows of four along the two
+short edges, as back-to-back pairs whose pin edges face the logic. The four
+total macros stand as two pairs beside the inner edge, next to the apply and
+register logic. Event logic sits near the outer edge, and the drain queues
+near the inner edge. The partition routes on M1 to M6.
+
+Die
+~~~
+
+The die has two columns of four partitions with the spine between them. Row
+0 is at the bottom, beside the register port. The right column is placed R0
+with its inner edge on the left, and the left column MY, so every row is a
+mirrored pair whose inner-edge pins face each other across the spine at the
+same heights. Rows are 4 um apart, and the partitions stand 5 um inside the
+die edge.
+
+* Width: 5 + 92 + 56 + 92 + 5 = 250 um.
+* Height: 5 + 4 x 147 + 3 x 4 + 5 = 610 um.
+
+The register port, the clocks and resets, the test pins and ``epoch_done``
+sit on the spine's bottom edge. Each port's event pins sit on the die edge
+beside its partition. Macro placement, pin placement and channels are
+scripts that find the macros and ports by query.
+
+Spine width
+~~~~~~~~~~~
+
+The spine's width comes from wiring. The top routes signals up to M7, and
+along the spine the vertical layers M5 and M7 carry the long wires. A
+horizontal line just above the centre is crossed by the wires of the four
+partitions in rows 2 and 3.
+
+==================================================================  =============
+wires of one partition (DRAIN_LANES = 2)                            count
+==================================================================  =============
+drain lanes, 2 x (51 data + valid + ready)                          106
+apply lane, valid, ready, index 8, packets 16, bytes 24, epoch 8,   59
+done
+register read, request, address 9, valid, data 16                   27
+epoch and wake, open, epoch 8, swept epoch 8, dirty, clk_req        19
+BIST, start, done, fail 12                                          14
+test, three static signals, scan in 8, scan out 8                   19
+reset and the two clock branches                                    3
+total                                                               247
+==================================================================  =============
+
+Four partitions give 988 wires, about 980. The technology LEF of the kit
+gives M5 a pitch of 48 nm and M7 a pitch of 64 nm, which is 20.8 and 15.6
+tracks a micron, 36.5 together. We keep the crossing wires under half of
+them, 18.2 a micron, and leave the rest to the M7 straps, the spine's own
+logic and detours. That needs 988 / 18.2 = 54 um, and we plan 56 um. The
+spine's 35,000 cells take well under a fifth of its 56 x 610 um, so wiring
+and not cells sets the width. The width is set again from the wire count and
+the congestion map of the first top placement.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+=================  ========================  ========  ================================================
+clock              source                    period    notes
+=================  ========================  ========  ================================================
+``clk_core``       top port, bottom edge     709 ps    setup uncertainty 21 ps, hold 8 ps
+``clk_reg``        top port, bottom edge     4.0 ns    asynchronous to ``clk_core``
+shift              both clock ports          10 ns     scan shift; a chain never mixes the two clocks
+=================  ========================  ========  ================================================
+
+The core clock enters at the bottom edge and runs up the spine as a
+double-width trunk to the clock root at the spine centre. There it feeds the
+spine's own tree and sixteen balanced branches, two for each partition. The
+gated branch of partition p passes through its clock gate (``ICGx2`` behind
+the wrapper ``firn_clock_gate`` in ``clk_root``) and drives the partition's
+``clk_core_gated``. The free branch drives ``clk_core``, which reaches only
+the event input stage and the wake logic, well under a hundred flops.
+
+The enable of partition p's gate is the OR of the partition's ``clk_req``,
+any valid that the spine sends into it (apply, register read, BIST start,
+epoch open), the core reset and test mode. After each such valid the enable
+stays on for 16 cycles, long enough for the partition's own ``clk_req`` to
+take over. An event into a sleeping partition waits in the four-entry queue
+of ``evt_in`` until the gated clock runs.
+
+The gate adds its insertion delay to the partition's registers, so paths
+from partition to spine lose setup and paths from spine to partition (S7 to
+A1) lose hold. The top's clock tree balances the spine's registers to the
+partitions' gated leaves, gate included, and hold buffers on the spine side
+take up what is left. The two branches of a partition are balanced to
+within 20 ps of each other. The spine's pipeline registers use clock gates
+that synthesis infers from their load enables.
+
+``clk_reg`` reaches only the register side of ``reg_if`` and the
+synchronizers at the bottom edge.
+
+Resets
+~~~~~~
+
+==============  ==================  ==================================================================
+reset           released in         reaches
+==============  ==================  ==================================================================
+``rst_core_n``  ``clk_core``        spine registers, then every partition through two pipeline stages
+                                    (``rst_n``), with the partition clock gates held open
+``rst_reg_n``   ``clk_reg``         the register side of ``reg_if``
+==============  ==================  ==================================================================
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in ``rst_sync``. Every functional flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. A core reset is
+followed by a memory clear of 256 cycles. The minimum lengths of both
+resets, and what each does alone, are given in the specification
+(*Firn-CAE interface*, section Resets).
+
+Modes
+~~~~~
+
+========  =============  ================  ==============  =====================
+mode      ``test_mode``  ``test_scan_en``  ``test_mbist``  clocks
+========  =============  ================  ==============  =====================
+func      0              0                 0               709 ps and 4.0 ns
+shift     1              1                 0               10 ns on both
+bist      0              0                 1               709 ps and 4.0 ns
+========  =============  ================  ==============  =====================
+
+Each mode has its own constraints, set by case analysis on the three test
+pins.
+
+Budgets
+-------
+
+Top
+~~~
+
+======================  =========  ====================  ===========================================
+ports                   clock      budget outside        note
+======================  =========  ====================  ===========================================
+``evt<p>_*``            clk_core   input 0 to 250 ps     captured in partition p on its free branch
+``reg_*``               clk_reg    input and output      1.6 ns of the 4.0 ns cycle
+                                   0 to 1.6 ns
+``epoch_done``          clk_core   output 0 to 390 ps    from a register beside the pin
+======================  =========  ====================  ===========================================
+
+Every budget counts from the mean clock arrival at the registers. A flop at
+the spine centre could not reach the ``epoch_done`` pin, about 300 um away,
+in the 709 - 390 - 21 = 298 ps that are left. The tracker therefore decides
+one cycle early, and the last register stands beside the pin, clocked at the
+spine's mean arrival.
+
+Partition
+~~~~~~~~~
+
+The partition's budgets are derived from the top's, and its constraints
+count them from the mean arrival of the partition's own clocks.
+
+=======================================  =========  ==============  ==============
+ports                                    clock      outside         inside
+=======================================  =========  ==============  ==============
+inner-edge data and valid, both ways     gated      40%, 284 ps     60%, 425 ps
+``rst_n``                                gated      40%, 284 ps     60%, 425 ps
+``drain_ready`` (in)                     gated      25%, 177 ps     75%, 532 ps
+``apply_ready`` (out)                    gated      75%, 532 ps     25%, 177 ps
+``clk_req`` (out)                        free       60%, 425 ps     40%, 284 ps
+``evt_*`` (in)                           free       -150 to 250 ps  the rest
+=======================================  =========  ==============  ==============
+
+Inner-edge data and valid signals run from a register on one side of the
+boundary to a register on the other. The spine's registers stand beside the
+partition, so 40% of the period covers a clock-to-output and the short wire
+across, and the partition keeps 60% for the way between its pin and its
+register. Each ready is registered only on the receiving side and goes
+straight into the sender's logic, so the sender gets the larger share. For
+``drain_ready`` that is the partition and for ``apply_ready`` the spine.
+``clk_req`` runs to the gate's enable at the spine centre, up to a row and a
+half away, so the spine keeps 60%.
+
+The event inputs carry the top's clock arrival. The top budgets them from
+its mean, but they are captured at the end of the longest clock path, up to
+150 ps after that mean by the design review's estimate. The partition
+therefore closes hold against a minimum input delay of -150 ps and keeps
+the full 250 ps for setup. The 150 ps are set again from the first clock
+tree of the top.
+
+Both partition clocks carry 21 ps of setup and 8 ps of hold uncertainty.
+Paths between ``clk_core`` and ``clk_core_gated`` carry the 20 ps between
+the two branches on top of that, 41 ps and 28 ps.
+
+Power
+-----
+
+Every level has M1 and M2 rails. The partition adds M5 and M6 straps and
+exposes its supply pins on M6. The top adds M7 straps to join the partitions
+and a mesh on M8 and M9, fed from VDD and VSS bumps on a 50 um grid, which
+are the sources of the top's IR analysis.
+
+The static drop may reach 3% of the supply on each rail. Because the drops of
+the two levels add, 1% goes to the partition, from its M6 pins down, and 2%
+to the top, from the bumps to the partition pins. At the typical supply of
+0.7 V that is 7 mV and 14 mV. The memories are taken at 1.2 mW for each
+256x32 and 1.6 mW for each 128x64, so 16 mW (23 mA) a partition and 128 mW
+for the die. The standard-cell power comes from the testbench's sustained
+workload.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop except the synchronizer stages is a scan flop (``SDFH``). A chain
+holds at most 800 flops and never leaves its level, and no chain ends on a
+synchronizer's first stage. In shift mode every clock gate is held open
+through its test pin. ``test_mode``, ``test_scan_en`` and ``test_mbist`` are
+buffered trees and never pass through a scan flop.
+
+=========  ======  ====================  ======================================
+level      chains  flops at most         top pins
+=========  ======  ====================  ======================================
+partition  8       6,400 (8 x 800)       chain c of partition p at 8p + c
+spine      16      12,800 (16 x 800)     chain k of the spine at 64 + k
+=========  ======  ====================  ======================================
+
+The top therefore has 80 scan inputs and outputs. The flops of ``clk_reg``
+get spine chains of their own. The chain counts are fixed at the first
+synthesis. Scan flops are swapped in after the floorplan and the chains are
+stitched by location after a first global placement, so in the RTL the scan
+outputs are tied low.
+
+Memory BIST
+~~~~~~~~~~~
+
+Every memory has a collar. Each partition has its own March engine, and
+``mbist_ctrl`` starts all eight together from CONTROL bit 1 or a rising edge
+of ``test_bist_start``. March C- makes 10 operations at each address, and we
+run it with a solid and a checkerboard background, so the 256-address banks
+need 2 x 10 x 256 = 5,120 cycles, about 5,200 with the steps between
+elements. The 128-address total macros finish in half that. All 96
+memories run at once, so a run takes about 5,200 cycles against the limit of
+20,000, and the memory clear of 256 cycles that follows still leaves a wide
+margin. The results, one bit for each memory, are read in the BIST p
+registers.
+
+BIST destroys the counters, so from its start until the memory clear after
+it has ended, the sweep, the lanes, the spine pipeline, the apply stage, the
+in-flight counts and the epoch state are held in reset.
+
+Sizing
+------
+
+``DRAIN_LANES`` is planned at 2, and 1 is accepted. By the requirements'
+estimate one lane takes about a third off the size and doubles the epoch
+time. The first synthesis counts the cells of both levels, and
+``DRAIN_LANES`` is then set to the value that comes nearest 270,000 cells in
+all.
+
+.. note::
+
+   The first synthesis has not run yet. Its cell counts are recorded in
+   runs/, and ``DRAIN_LANES`` follows them.
+
+Hazards
+-------
+
+==================================================  ==========================================================================
+hazard                                              answer
+==================================================  ==========================================================================
+one-cycle partial update                            From the bank's read (218 ps, 240 ps with the 10% derate of a typical-only
+                                                    view) to its write (50 ps setup), 709 - 21 - 240 - 50 - 35 = 363 ps
+                                                    remain with the 35 ps of required slack, about 340 ps of logic before the
+                                                    5% derate. The forwarding mux, 20-bit add, early-take select and collar
+                                                    mux must fit in it.
+full-rate events into one bank or one counter       The forwarded value saves the read, and the sweep window guarantees one
+                                                    read and one clear in every eight cycles.
+forwarded partial against the sweep's clear         The forwarded value is zeroed whenever the sweep or a memory clear writes
+                                                    that word, and after an early take 0 is forwarded.
+event in the sweep window with a full lane queue    A window is granted only while the sweep runs and the lane queue has room
+                                                    reserved for the swept partial and every event the window can displace.
+early take while its lane waits                     The bytes field has 32 maximum-length events (64 cycles) of headroom, and
+                                                    round robin serves a head within about twelve cycles. A field that would
+                                                    still wrap saturates and sets the sticky flag.
+deltas of one total one to three cycles apart       Bypass from every apply stage up to the cycle in which the write lands.
+a total read against a write                        Register reads go through the same bypass. The read of word 0 takes a
+                                                    128-bit snapshot in the spine, and words 1 to 3 come from it.
+end of an epoch                                     Partitions report ``swept_epoch``, and in-flight counts are kept per epoch
+                                                    parity, so neither a stale report nor an uncounted beat closes an epoch.
+epoch field of a total                              The stored epoch stays when it equals the delta's epoch + 1 (mod 256), and
+                                                    otherwise takes the delta's.
+a partition whose gated clock is off                Events wait in the free-clock queue, and every spine valid holds the gate
+                                                    open for 16 cycles.
+BIST in the middle of traffic                       Pipelines, in-flight counts and epoch state are held in reset until the
+                                                    memory clear ends.
+a reset of one domain during a register access      The core keeps its acknowledge and data until it sees the request low,
+                                                    reports busy to the register side, and starts no access during the
+                                                    memory clear.
+hold from spine to partition across the gate        The top balances the spine's registers to the gated leaves and adds hold
+                                                    buffers on the spine side.
+hold on the event inputs                            The partition closes it against the top's clock arrival.
+``epoch_done`` at 390 ps                            Launched from a register beside its pin.
+==================================================  ==========================================================================
