@@ -1,4 +1,12 @@
 // Apply stage of the shard's 256 unified totals
+//
+// Merged deltas enter a two-entry input register (A1), read both macros of
+// their pair (A2), add packets and bytes and set the epoch (A3), and write
+// both macros from the write register (W). A delta whose total is still on
+// its way to the macros takes the newer value from W, or from W2 which keeps
+// the last write one more cycle, because the macros return the old word and
+// the regfile returns X for a row written on the same edge. Register reads
+// take a slot in the same pipeline and leave at A3 without a write.
 module total_apply
   import firn_pkg::*;
 (
@@ -28,5 +36,226 @@ module total_apply
   output logic [6:0] macro_waddr,
   output logic [RF_MACROS*64-1:0] macro_wdata
 );
+
+  localparam int WORD_W = EPOCH_W + TOTAL_PKT_W + TOTAL_BYTE_W;
+
+  typedef struct packed {
+    logic [INDEX_W-1:0] index;
+    logic [SUM_PKT_W-1:0] pkts;
+    logic [SUM_BYTE_W-1:0] bytes;
+    logic [EPOCH_W-1:0] epoch;
+  } merged_t;
+
+  // A1 input register
+  logic head_valid;
+  merged_t head;
+  logic spare_valid;
+  merged_t spare;
+  merged_t incoming;
+  logic push;
+  logic pop;
+  logic head_valid_next;
+  logic spare_valid_next;
+
+  // register read waiting for a slot
+  logic read_pending;
+  logic [INDEX_W-1:0] read_pending_index;
+
+  // issue
+  logic issue_valid;
+  logic issue_read;
+  logic [INDEX_W-1:0] issue_index;
+  logic hit_a2;
+  logic hit_a3;
+  logic hit_w;
+
+  // A2
+  logic a2_valid;
+  logic a2_write;
+  merged_t a2;
+  logic [EPOCH_W-1:0] a2_epoch_next;
+  logic a2_from_a3;
+  logic a2_from_w;
+  logic a2_from_w2;
+  logic [WORD_W-1:0] a2_read_word;
+
+  // A3
+  logic a3_valid;
+  logic a3_write;
+  merged_t a3;
+  logic [EPOCH_W-1:0] a3_epoch_next;
+  logic a3_from_w;
+  logic [WORD_W-1:0] a3_base;
+  logic [WORD_W-1:0] a3_old;
+  logic [EPOCH_W-1:0] old_epoch;
+  logic [TOTAL_PKT_W-1:0] old_pkts;
+  logic [TOTAL_BYTE_W-1:0] old_bytes;
+  logic [EPOCH_W-1:0] new_epoch;
+  logic [TOTAL_PKT_W-1:0] new_pkts;
+  logic [TOTAL_BYTE_W-1:0] new_bytes;
+
+  // W and W2
+  logic w_valid;
+  logic [1:0] w_pair_write;
+  logic [INDEX_W-1:0] w_index;
+  logic [WORD_W-1:0] w_word;
+  logic [WORD_W-1:0] w2_word;
+
+  // input register, two entries
+  assign incoming = '{
+    index: apply_index,
+    pkts: apply_pkts,
+    bytes: apply_bytes,
+    epoch: apply_epoch
+  };
+  assign push = apply_valid & apply_ready;
+  assign pop = head_valid & ~read_pending;
+
+  always_comb begin
+    head_valid_next = head_valid;
+    spare_valid_next = spare_valid;
+    if (pop) begin
+      head_valid_next = spare_valid | push;
+      spare_valid_next = spare_valid & push;
+    end else if (push) begin
+      head_valid_next = 1'b1;
+      spare_valid_next = head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      apply_ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      apply_ready <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop || !head_valid) begin
+      head <= spare_valid ? spare : incoming;
+    end
+    if (push && head_valid && !pop) begin
+      spare <= incoming;
+    end
+  end
+
+  // register read request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      read_pending_index <= read_index;
+    end
+  end
+
+  // issue and hazard check; a read has the slot over the input register
+  assign issue_read = read_pending;
+  assign issue_valid = read_pending | head_valid;
+  assign issue_index = read_pending ? read_pending_index : head.index;
+  assign hit_a2 = a2_valid & a2_write & (a2.index == issue_index);
+  assign hit_a3 = a3_valid & a3_write & (a3.index == issue_index);
+  assign hit_w = w_valid & (w_index == issue_index);
+
+  // skip the read of a row that W writes on the same edge
+  assign macro_raddr = issue_index[6:0];
+  assign macro_ren[0] = issue_valid & ~hit_w & ~issue_index[7];
+  assign macro_ren[1] = issue_valid & ~hit_w & ~issue_index[7];
+  assign macro_ren[2] = issue_valid & ~hit_w & issue_index[7];
+  assign macro_ren[3] = issue_valid & ~hit_w & issue_index[7];
+
+  // A2: macro read, base word from the macros, W or W2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a2_valid <= 1'b0;
+      a2_write <= 1'b0;
+    end else begin
+      a2_valid <= issue_valid;
+      a2_write <= ~issue_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a2 <= '{index: issue_index, pkts: head.pkts, bytes: head.bytes, epoch: head.epoch};
+    a2_epoch_next <= head.epoch + 1'b1;
+    a2_from_a3 <= hit_a2;
+    a2_from_w <= hit_a3;
+    a2_from_w2 <= hit_w;
+  end
+
+  assign a2_read_word = a2.index[7] ? {macro_rdata[2*64 +: 64], macro_rdata[3*64 +: 64]}
+                                    : {macro_rdata[0*64 +: 64], macro_rdata[1*64 +: 64]};
+
+  always_ff @(posedge clk) begin
+    if (a2_from_w) begin
+      a3_base <= w_word;
+    end else if (a2_from_w2) begin
+      a3_base <= w2_word;
+    end else begin
+      a3_base <= a2_read_word;
+    end
+  end
+
+  // A3: add, epoch rule
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a3_valid <= 1'b0;
+      a3_write <= 1'b0;
+    end else begin
+      a3_valid <= a2_valid;
+      a3_write <= a2_valid & a2_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a3 <= a2;
+    a3_epoch_next <= a2_epoch_next;
+    a3_from_w <= a2_from_a3;
+  end
+
+  // the delta one slot ahead is in W now and holds the newest value
+  assign a3_old = a3_from_w ? w_word : a3_base;
+  assign {old_epoch, old_pkts, old_bytes} = a3_old;
+
+  assign new_bytes = old_bytes + TOTAL_BYTE_W'(a3.bytes);
+  assign new_pkts = old_pkts + TOTAL_PKT_W'(a3.pkts);
+  assign new_epoch = (old_epoch == a3_epoch_next) ? old_epoch : a3.epoch;
+
+  assign read_valid = a3_valid & ~a3_write;
+  assign read_word = a3_old;
+
+  // W: write both macros of the pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      w_pair_write <= '0;
+      apply_done <= 1'b0;
+    end else begin
+      w_valid <= a3_write;
+      w_pair_write[0] <= a3_write & ~a3.index[7];
+      w_pair_write[1] <= a3_write & a3.index[7];
+      apply_done <= w_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_index <= a3.index;
+    w_word <= {new_epoch, new_pkts, new_bytes};
+    w2_word <= w_word;
+  end
+
+  assign macro_waddr = w_index[6:0];
+  assign macro_wen = {w_pair_write[1], w_pair_write[1], w_pair_write[0], w_pair_write[0]};
+  assign macro_wdata = {w_word[63:0], w_word[WORD_W-1:64], w_word[63:0], w_word[WORD_W-1:64]};
 
 endmodule
