@@ -1,0 +1,189 @@
+Firn-CAE design review
+======================
+
+The plan was reviewed against the requirements before design work began.
+Each case below was worked through the plan step by step and shown to fail,
+and the plan now carries the fix. Cases R1 to R11 come from the review of
+the first plan, and S1 to S5 from the review of the plan with those fixes.
+
+Every case is covered by a testbench run, named by its plusarg, or by a
+layout run recorded in runs/. The status column says what has been seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 18 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1
+     - One port sends an event every two cycles to counter 5. Bank 5's single
+       port is busy every cycle, its sweep pointer never moves, and no epoch
+       closes on any port. Full-rate events spread over one bank do the same.
+     - high
+     - An event to the word that the previous event wrote takes the forwarded
+       value. Every bank reserves a sweep window of one read and one clear in
+       eight cycles, and an event that meets it leaves as a one-event delta.
+       A bank's sweep is bounded at 2,048 cycles.
+     - ``test=hot``: a hot counter and a full-rate stream into one bank,
+       checking that epochs keep closing in bound and every total is exact
+     - not yet run
+   * - R2
+     - With ready registered on both sides of a boundary, L0 acts on a ready
+       two cycles old. With S1 holding one entry and S2 stalled, L0 sends two
+       beats and one is lost. On the apply lane S7 sends a delta twice.
+     - high
+     - Each ready comes from the receiver's register straight into the
+       sender's logic, and receivers are two-entry skid buffers.
+     - ``test=shard``: every port at one shard, so every boundary stalls,
+       with every total checked
+     - not yet run
+   * - R3
+     - When N + 1 opens, every ``sweep_done`` still reads 1 from N and the
+       in-flight count is 0, so N + 1 closes before anything is swept.
+     - high
+     - Partitions report ``swept_epoch``, which the tracker compares with
+       the open epoch. Deltas after a partition's sweep are stamped N + 1,
+       in-flight counts are kept per epoch parity, and only deltas of the
+       same counter and epoch merge.
+     - ``test=workload``, and the check at every ``epoch_done`` in every
+       run: each total holds every event accepted before the epoch opened,
+       and no epoch closes sooner than one sweep after it opened
+     - not yet run
+   * - R4
+     - A core reset clears a raised acknowledge within a cycle or two, and
+       the register side misses it or reads 0. A short register reset in the
+       middle of a total read lets the next request take the old data. A
+       request held across a core reset is served during the memory clear.
+     - high
+     - The core's acknowledge and read data hold through a core reset until
+       the request is seen low. A busy level returns to the register side,
+       whose synchronizer resets to 1, and a new request waits for busy to
+       read 0. The core starts no access during the memory clear. Both
+       minimum reset lengths are derived from these paths.
+     - ``test=resets``: each reset alone and both together at the minimum
+       length, in mid-traffic, from a random start state, in each cycle of a
+       register transfer, and an access in the first cycle after each reset
+     - not yet run
+   * - R5
+     - Delta X for total 100 writes on the edge on which X' for the same
+       total, two cycles behind, reads. The macro returns the old word and no
+       stage holds X, so X is lost. A register read on that edge fails alike.
+     - medium
+     - Bypass from every apply stage up to the cycle in which the write
+       lands, with register reads through the same check. The regfile model
+       returns unknown data for a read of an index written in the same
+       cycle, so a missed case shows.
+     - ``test=samecounter``: deltas of one total one, two and three cycles
+       apart, with register reads placed against the writes
+     - not yet run
+   * - R6
+     - The spine's wire count left out register read, epoch, wake, BIST,
+       test, scan, reset and clocks, about 80 wires a partition. About 980
+       wires cross above the centre and need about 56 um, not 40.
+     - medium
+     - The spine is planned at 56 um and the die at about 250 x 610 um. The
+       width is set again from the first top placement.
+     - runs/: the first top placement and global route, with its congestion
+       map
+     - not yet run
+   * - R7
+     - With every inner-edge signal registered and every flop on scan,
+       ``test_scan_en`` and ``test_mode`` pass through scan flops and toggle
+       with chain data during shift.
+     - medium
+     - Clocks, the two ready signals and the static test signals are exempt
+       from boundary registers. ``test_scan_en`` has a buffer tree.
+     - scan shift simulation through every chain of the routed netlists, in
+       the first full pass of the layout
+     - not yet run
+   * - R8
+     - A sleeping shard gets one gated edge from ``apply_valid`` and none
+       until its own ``clk_req`` reaches the root, so the write completes at
+       cycle 13, not 11. An ``epoch_open`` into a sleeping partition can be
+       captured and never acted on.
+     - low
+     - The root holds the gate of partition p open for 16 cycles after any
+       valid that the spine sends toward p.
+     - ``test=latency`` into a sleeping shard, and ``test=wake`` with an
+       epoch opened into sleeping partitions
+     - not yet run
+   * - R9
+     - The root gate clocks the partition late, so spine-to-partition paths
+       (S7 to A1) lose about 25 ps of hold at the fast corner. The first plan
+       had the direction reversed.
+     - low
+     - The text is corrected. The top's tree balances the spine's registers
+       to the gated leaves, gate included, and hold buffers on the spine side
+       take the rest.
+     - flat hold across both levels at the fast corner, in the first full
+       pass of the layout
+     - not yet run
+   * - R10
+     - The event capture flops sit at the end of the longest clock path.
+       With a minimum input delay of 0, each of the 26 event bits needs about
+       150 ps of delay, which a partition closed alone does not see.
+     - low
+     - The partition's input budgets carry the top's clock arrival at its
+       registers relative to the top's mean.
+     - flat hold on ``evt*`` at the fast corner, in the first full pass of
+       the layout
+     - not yet run
+   * - R11
+     - Launched at the spine centre, ``epoch_done`` crosses about 300 um to
+       its pin and misses the 298 ps left after the 390 ps output delay and
+       the uncertainty.
+     - medium
+     - ``epoch_done`` is launched from a register beside its pin, clocked at
+       the spine's mean arrival and fed by the tracker a cycle earlier.
+     - runs/: placed timing of ``epoch_done`` at the top in func and bist
+     - not yet run
+   * - S1
+     - A forwarded partial survives the sweep's clear of its word. The next
+       event adds to the old value, so the swept counts are counted twice.
+     - high
+     - The forwarded value is dropped or zeroed whenever the sweep or a
+       memory clear writes that word. After an early take the 0 that was
+       written is forwarded.
+     - ``test=hot``, with a hot counter across sweeps, and ``test=bist``
+     - not yet run
+   * - S2
+     - An event that meets the sweep window is lost when its lane queue is
+       full.
+     - high
+     - A window is granted only while the sweep runs and the lane queue has
+       space reserved for the swept partial and every event the window can
+       displace.
+     - ``test=shard``, with the lanes stalled during sweeps, and ``test=hot``
+     - not yet run
+   * - S3
+     - A 128-bit total read through the 32-bit register port is torn when a
+       delta is applied between the reads of its words.
+     - medium
+     - A read of word 0 takes a snapshot of all 128 bits in the spine, and
+       words 1 to 3 are read from it.
+     - ``test=registers``, with totals read while deltas are applied
+     - not yet run
+   * - S4
+     - A BIST run leaves old deltas in the pipelines and a sweep half done.
+       They land in the cleared totals or close an epoch after the run.
+     - medium
+     - From the BIST start until the memory clear ends, the sweep, the lanes,
+       the spine pipeline, the apply stage, the in-flight counts and the
+       epoch state are held in reset.
+     - ``test=bist``, started in mid-traffic
+     - not yet run
+   * - S5
+     - The epoch stored with a total can step back when deltas of two
+       neighbouring epochs meet in it, and what the field means was not
+       defined.
+     - low
+     - The stored epoch stays when it equals the delta's epoch + 1 (mod 256),
+       and otherwise takes the delta's. The specification says what the
+       field tells the host.
+     - ``test=workload`` and ``test=registers``, checking the field of every
+       total read
+     - not yet run
