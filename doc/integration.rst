@@ -37,10 +37,12 @@ Placement and power
 
 The register port, clocks, resets, test pins and ``epoch_done`` sit on the
 bottom edge, under the spine. The event pins of port p sit on the die edge
-beside partition p. Signals are routed up to M7, and M8 and M9 carry only power.
-The block's M8 and M9 mesh expects VDD and VSS bumps on a 50 um grid. The
-block's static IR drop is held to 3% of the supply, 2% of it at the top
-level and 1% inside each partition, counted from the bumps.
+beside partition p, which stands in row p/2 (rounded down) from the
+bottom, even p in the left column. Signals are routed up to M7, and M8 and
+M9 carry only power. The block's M8 and M9 mesh expects VDD and VSS bumps
+on a 50 um grid. The block's static IR drop is held to 3% of the supply,
+2% of it at the top level and 1% inside each partition, counted from the
+bumps.
 
 Clocks and resets
 -----------------

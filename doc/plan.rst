@@ -213,17 +213,23 @@ the range gives a core of 11,900 to 14,200 um2, that is 86 x 138 um to
 13,524 x 0.62 - 3,933 = 4,450 um2 of cells, close to the top of the range.
 
 Inside the partition the eight banks sit in two rows of four along the two
-short edges, as back-to-back pairs whose pin edges face the logic. The four
-total macros stand as two pairs beside the inner edge, next to the apply and
-register logic. Event logic sits near the outer edge, and the drain queues
-near the inner edge. The partition routes on M1 to M6.
+short edges, lane 0's banks at the bottom and lane 1's at the top. Each row
+holds two back-to-back pairs, one macro placed R0 and its neighbour MY, so
+that every pin edge faces a logic channel. The four total macros stand as
+two such pairs side by side, midway up and 12 um in from the inner edge,
+next to the apply and register logic. Event logic sits near the outer edge,
+and the drain queues near the inner edge. The partition routes on M1 to M6.
+The floorplan script computes the outline from the synthesized cell area,
+with every flop counted as its scan twin, so the estimate above only
+checks that the die below holds.
 
 Die
 ~~~
 
 The die has two columns of four partitions with the spine between them. Row
-0 is at the bottom, beside the register port. The right column is placed R0
-with its inner edge on the left, and the left column MY, so every row is a
+0 is at the bottom, beside the register port, and partition p stands in row
+p/2 (rounded down), even p on the left. The right column is placed R0 with
+its inner edge on the left, and the left column MY, so every row is a
 mirrored pair whose inner-edge pins face each other across the spine at the
 same heights. Rows are 4 um apart, and the partitions stand 5 um inside the
 die edge.
