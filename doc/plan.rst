@@ -453,11 +453,11 @@ Every memory has a collar. Each partition has its own March engine, and
 of ``test_bist_start``. March C- makes 10 operations at each address, and we
 run it with a solid and a checkerboard background, so the 256-address banks
 need 2 x 10 x 256 = 5,120 cycles, about 5,200 with the steps between
-elements. The 128-address total macros finish in half that. All 96
-memories run at once, so a run takes about 5,200 cycles against the limit of
-20,000, and the memory clear of 256 cycles that follows still leaves a wide
-margin. The results, one bit for each memory, are read in the BIST p
-registers.
+elements. The 128-row total macros take part in the low half of the
+addresses. All 96 memories run at once, so a run takes about 5,200 cycles
+against the limit of 20,000, and the memory clear of 256 cycles that
+follows still leaves a wide margin. The results, one bit for each memory,
+are read in the BIST p registers.
 
 BIST destroys the counters, so from its start until the memory clear after
 it has ended, the sweep, the lanes, the spine pipeline, the apply stage, the
