@@ -494,9 +494,11 @@ forwarded partial against the sweep's clear         The forwarded value is zeroe
                                                     that word, and after an early take 0 is forwarded.
 event in the sweep window with a full lane queue    A window is granted only while the sweep runs and the lane queue has room
                                                     reserved for the swept partial and every event the window can displace.
-early take while its lane waits                     The bytes field has 32 maximum-length events (64 cycles) of headroom, and
-                                                    round robin serves a head within about twelve cycles. A field that would
-                                                    still wrap saturates and sets the sticky flag.
+early take while its lane waits                     A take that finds its lane's priority slot occupied leaves the partial in
+                                                    place, where the bytes field still has at least 31 maximum-length events
+                                                    (62 cycles) of headroom. The slot frees as soon as the lane moves on by
+                                                    one delta, which round robin allows within about twelve cycles. A field
+                                                    that would still wrap saturates and sets the sticky flag.
 deltas of one total one to three cycles apart       Bypass from every apply stage up to the cycle in which the write lands.
 a total read against a write                        Register reads go through the same bypass. The read of word 0 takes a
                                                     128-bit snapshot in the spine, and words 1 to 3 come from it.
