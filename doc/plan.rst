@@ -269,7 +269,7 @@ gives M5 a pitch of 48 nm and M7 a pitch of 64 nm, which is 20.8 and 15.6
 tracks a micron, 36.5 together. We keep the crossing wires under half of
 them, 18.2 a micron, and leave the rest to the M7 straps, the spine's own
 logic and detours. That needs 988 / 18.2 = 54 um, and we plan 56 um. The
-spine's 35,000 cells take well under a fifth of its 56 x 610 um, so wiring
+spine's 35,000 cells take under a fifth of its 56 x 610 um, so wiring
 and not cells sets the width. The width is set again from the wire count and
 the congestion map of the first top placement.
 
@@ -284,7 +284,7 @@ clock              source                    period    notes
 =================  ========================  ========  ================================================
 ``clk_core``       top port, bottom edge     709 ps    setup uncertainty 21 ps, hold 8 ps
 ``clk_reg``        top port, bottom edge     4.0 ns    asynchronous to ``clk_core``
-shift              both clock ports          10 ns     scan shift; a chain never mixes the two clocks
+shift              both clock ports          10 ns     scan shift, no chain mixes the two clocks
 =================  ========================  ========  ================================================
 
 The core clock enters at the bottom edge and runs up the spine as a
