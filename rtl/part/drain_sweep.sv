@@ -1,0 +1,173 @@
+// Slot schedule of the partial banks and the pushes into the drain lanes
+//
+// Every bank works in two-cycle slots, all in step. The queue head is taken
+// in the read half, at most one event a slot, which matches the port's rate.
+// Each bank has a window slot in every four, in turn with the other banks of
+// its lane. It opens only while the sweep runs and the lane has two free
+// entries, one for the displaced event (pushed in the read half) and one for
+// the swept partial (pushed in the write half). Outside its window a bank
+// that read a partial with a count competes for its lane's one push in the
+// write half, and a bank that loses keeps the partial and reads it again.
+module drain_sweep
+  import firn_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  output logic phase,
+
+  // queue head
+  input  logic head_valid,
+  input  logic [ID_W-1:0] head_id,
+  input  logic [LEN_W-1:0] head_len,
+  input  logic flush,
+  output logic pop,
+  output logic event_taken,
+  output logic slot_busy,
+
+  // banks
+  output logic [NUM_BANKS-1:0] event_valid,
+  output logic [ROW_W-1:0] event_row,
+  output logic [ROW_W-1:0] held_row,
+  output logic [LEN_W-1:0] held_len,
+  input  logic sweep_run,
+  output logic [NUM_BANKS-1:0] window_open,
+  input  logic [NUM_BANKS-1:0] displace,
+  input  logic [NUM_BANKS-1:0] sweep_request,
+  input  logic [NUM_BANKS-1:0] sweep_window,
+  output logic [NUM_BANKS-1:0] sweep_grant,
+  input  logic [NUM_BANKS*ROW_W-1:0] sweep_row,
+  input  logic [NUM_BANKS*PARTIAL_W-1:0] sweep_data,
+  input  logic [NUM_BANKS-1:0] update_valid,
+  input  logic [NUM_BANKS*PARTIAL_W-1:0] update,
+  input  logic [NUM_BANKS-1:0] take,
+
+  // lanes
+  input  logic stamp_next,
+  input  logic [DRAIN_LANES-1:0] room_one,
+  input  logic [DRAIN_LANES-1:0] room_two,
+  output logic [DRAIN_LANES-1:0] push_valid,
+  output logic [DRAIN_LANES*ID_W-1:0] push_id,
+  output logic [DRAIN_LANES*PARTIAL_W-1:0] push_partial,
+  output logic [DRAIN_LANES-1:0] push_next,
+  output logic [DRAIN_LANES-1:0] take_valid,
+  output logic [DRAIN_LANES*ID_W-1:0] take_id,
+  output logic [DRAIN_LANES*PARTIAL_W-1:0] take_partial,
+  output logic [DRAIN_LANES-1:0] take_next
+);
+
+  logic [1:0] slot_count;
+  logic [BANK_W-1:0] held_bank;
+  logic held_valid;
+  logic head_event;
+  logic [PARTIAL_W-1:0] one_event;
+
+  // slot phase and window turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      slot_count <= '0;
+    end else begin
+      phase <= ~phase;
+      if (phase) begin
+        slot_count <= slot_count + 1'b1;
+      end
+    end
+  end
+
+  // queue head, read half only; the memory clear empties the queue
+  assign head_event = head_valid & ~phase & ~flush;
+  assign pop = head_valid & (~phase | flush);
+  assign event_taken = head_event;
+  assign event_row = head_id[ID_W-1:BANK_W];
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_event
+    assign event_valid[bank] = head_event & (head_id[BANK_W-1:0] == BANK_W'(bank));
+  end
+
+  // event fields for the write half
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= head_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_event) begin
+      held_row <= head_id[ID_W-1:BANK_W];
+      held_bank <= head_id[BANK_W-1:0];
+      held_len <= head_len;
+    end
+  end
+
+  assign slot_busy = held_valid;
+
+  // windows
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_window
+    localparam int LANE = bank / BANKS_PER_LANE;
+    assign window_open[bank] = sweep_run & (slot_count == 2'(bank % 4)) & room_two[LANE];
+  end
+
+  // one-event delta of a displaced event
+  assign one_event = {PART_PKT_W'(1), {(PART_BYTE_W - LEN_W){1'b0}}, head_len};
+
+  for (genvar lane = 0; lane < DRAIN_LANES; lane++) begin : g_lane
+    localparam int FIRST = lane * BANKS_PER_LANE;
+    logic [BANKS_PER_LANE-1:0] request;
+    logic [BANKS_PER_LANE-1:0] window;
+    logic [BANKS_PER_LANE-1:0] grant;
+    logic window_request;
+    logic displaced;
+    logic swept;
+    logic [ID_W-1:0] swept_id;
+    logic [PARTIAL_W-1:0] swept_partial;
+    logic [PARTIAL_W-1:0] taken_partial;
+
+    assign request = sweep_request[FIRST +: BANKS_PER_LANE];
+    assign window = sweep_window[FIRST +: BANKS_PER_LANE];
+    assign window_request = |(request & window);
+
+    // write-half push: the window bank first, then the lowest bank
+    always_comb begin
+      logic lower;
+      lower = 1'b0;
+      for (int index = 0; index < BANKS_PER_LANE; index++) begin
+        grant[index] = room_one[lane] & request[index] & (window[index] | (~window_request & ~lower));
+        lower = lower | request[index];
+      end
+    end
+
+    assign sweep_grant[FIRST +: BANKS_PER_LANE] = grant;
+    assign swept = |grant;
+
+    always_comb begin
+      swept_id = '0;
+      swept_partial = '0;
+      taken_partial = '0;
+      for (int index = 0; index < BANKS_PER_LANE; index++) begin
+        if (grant[index]) begin
+          swept_id = {sweep_row[(FIRST + index) * ROW_W +: ROW_W], BANK_W'(FIRST + index)};
+          swept_partial = sweep_data[(FIRST + index) * PARTIAL_W +: PARTIAL_W];
+        end
+        if (update_valid[FIRST + index]) begin
+          taken_partial = update[(FIRST + index) * PARTIAL_W +: PARTIAL_W];
+        end
+      end
+    end
+
+    // read half pushes the displaced event, write half the swept partial
+    assign displaced = |displace[FIRST +: BANKS_PER_LANE];
+    assign push_valid[lane] = phase ? swept : displaced;
+    assign push_id[lane * ID_W +: ID_W] = phase ? swept_id : head_id;
+    assign push_partial[lane * PARTIAL_W +: PARTIAL_W] = phase ? swept_partial : one_event;
+    assign push_next[lane] = ~phase & stamp_next;
+
+    // early take into the lane's priority slot
+    assign take_valid[lane] = |take[FIRST +: BANKS_PER_LANE];
+    assign take_id[lane * ID_W +: ID_W] = {held_row, held_bank};
+    assign take_partial[lane * PARTIAL_W +: PARTIAL_W] = taken_partial;
+    assign take_next[lane] = stamp_next;
+  end
+
+endmodule
