@@ -1,0 +1,62 @@
+// One drain lane from its partition toward the spine centre (S1 and S2)
+module lane_in
+  import firn_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // from the partition's lane register
+  input  logic drain_valid,
+  output logic drain_ready,
+  input  logic [DELTA_W-1:0] drain_data,
+
+  // toward the lane head at the centre
+  output logic head_valid,
+  input  logic head_ready,
+  output logic [DELTA_W-1:0] head_data,
+
+  // acceptance, for the in-flight count
+  output logic accepted,
+  output logic accepted_parity
+);
+
+  logic transport_valid;
+  logic transport_ready;
+  logic [DELTA_W-1:0] transport_data;
+
+  // S1 beside the partition
+  spine_skid #(.WIDTH(DELTA_W)) u_input (
+    .clk (clk),
+    .rst (rst),
+    .in_valid (drain_valid),
+    .in_ready (drain_ready),
+    .in_data (drain_data),
+    .out_valid (transport_valid),
+    .out_ready (transport_ready),
+    .out_data (transport_data)
+  );
+
+  // S2 halfway to the centre
+  spine_skid #(.WIDTH(DELTA_W)) u_transport (
+    .clk (clk),
+    .rst (rst),
+    .in_valid (transport_valid),
+    .in_ready (transport_ready),
+    .in_data (transport_data),
+    .out_valid (head_valid),
+    .out_ready (head_ready),
+    .out_data (head_data)
+  );
+
+  // acceptance at S1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted <= 1'b0;
+      accepted_parity <= 1'b0;
+    end else begin
+      accepted <= drain_valid & drain_ready;
+      accepted_parity <= drain_data[0];
+    end
+  end
+
+endmodule
