@@ -3,10 +3,11 @@
 // Merged deltas enter a two-entry input register (A1), read both macros of
 // their pair (A2), add packets and bytes and set the epoch (A3), and write
 // both macros from the write register (W). A delta whose total is still on
-// its way to the macros takes the newer value from W, or from W2 which keeps
-// the last write one more cycle, because the macros return the old word and
-// the regfile returns X for a row written on the same edge. Register reads
-// take a slot in the same pipeline and leave at A3 without a write.
+// its way to the macros takes the newer value from the sum in A3, from W, or
+// from W2 which keeps the last write one more cycle, because the macros
+// return the old word and the regfile returns X for a row written on the same
+// edge. Register reads take a slot in the same pipeline and leave at A3
+// without a write.
 module total_apply
   import firn_pkg::*;
 (
@@ -46,6 +47,26 @@ module total_apply
     logic [EPOCH_W-1:0] epoch;
   } merged_t;
 
+  // add a delta to a total; the epoch stays when it is already the next one
+  function automatic logic [WORD_W-1:0] apply_delta(
+    input logic [WORD_W-1:0] total,
+    input logic [SUM_PKT_W-1:0] delta_pkts,
+    input logic [SUM_BYTE_W-1:0] delta_bytes,
+    input logic [EPOCH_W-1:0] delta_epoch,
+    input logic [EPOCH_W-1:0] epoch_next
+  );
+    logic [EPOCH_W-1:0] epoch;
+    logic [TOTAL_PKT_W-1:0] pkts;
+    logic [TOTAL_BYTE_W-1:0] bytes;
+    {epoch, pkts, bytes} = total;
+    bytes = bytes + TOTAL_BYTE_W'(delta_bytes);
+    pkts = pkts + TOTAL_PKT_W'(delta_pkts);
+    if (epoch != epoch_next) begin
+      epoch = delta_epoch;
+    end
+    return {epoch, pkts, bytes};
+  endfunction
+
   // A1 input register
   logic head_valid;
   merged_t head;
@@ -84,15 +105,8 @@ module total_apply
   logic a3_write;
   merged_t a3;
   logic [EPOCH_W-1:0] a3_epoch_next;
-  logic a3_from_w;
   logic [WORD_W-1:0] a3_base;
-  logic [WORD_W-1:0] a3_old;
-  logic [EPOCH_W-1:0] old_epoch;
-  logic [TOTAL_PKT_W-1:0] old_pkts;
-  logic [TOTAL_BYTE_W-1:0] old_bytes;
-  logic [EPOCH_W-1:0] new_epoch;
-  logic [TOTAL_PKT_W-1:0] new_pkts;
-  logic [TOTAL_BYTE_W-1:0] new_bytes;
+  logic [WORD_W-1:0] a3_sum;
 
   // W and W2
   logic w_valid;
@@ -174,7 +188,7 @@ module total_apply
   assign macro_ren[2] = issue_valid & ~hit_w & issue_index[7];
   assign macro_ren[3] = issue_valid & ~hit_w & issue_index[7];
 
-  // A2: macro read, base word from the macros, W or W2
+  // A2: macro read, base word from A3, W, W2 or the macros
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a2_valid <= 1'b0;
@@ -196,8 +210,13 @@ module total_apply
   assign a2_read_word = a2.index[7] ? {macro_rdata[2*64 +: 64], macro_rdata[3*64 +: 64]}
                                     : {macro_rdata[0*64 +: 64], macro_rdata[1*64 +: 64]};
 
+  // The delta one slot ahead is in A3 now, and its sum goes straight into
+  // the base. The mux sits behind the add with an early select, because a
+  // mux in front of the 64-bit add missed the clock at the slow corner.
   always_ff @(posedge clk) begin
-    if (a2_from_w) begin
+    if (a2_from_a3) begin
+      a3_base <= a3_sum;
+    end else if (a2_from_w) begin
       a3_base <= w_word;
     end else if (a2_from_w2) begin
       a3_base <= w2_word;
@@ -220,19 +239,12 @@ module total_apply
   always_ff @(posedge clk) begin
     a3 <= a2;
     a3_epoch_next <= a2_epoch_next;
-    a3_from_w <= a2_from_a3;
   end
 
-  // the delta one slot ahead is in W now and holds the newest value
-  assign a3_old = a3_from_w ? w_word : a3_base;
-  assign {old_epoch, old_pkts, old_bytes} = a3_old;
-
-  assign new_bytes = old_bytes + TOTAL_BYTE_W'(a3.bytes);
-  assign new_pkts = old_pkts + TOTAL_PKT_W'(a3.pkts);
-  assign new_epoch = (old_epoch == a3_epoch_next) ? old_epoch : a3.epoch;
+  assign a3_sum = apply_delta(a3_base, a3.pkts, a3.bytes, a3.epoch, a3_epoch_next);
 
   assign read_valid = a3_valid & ~a3_write;
-  assign read_word = a3_old;
+  assign read_word = a3_base;
 
   // W: write both macros of the pair
   always_ff @(posedge clk) begin
@@ -250,7 +262,7 @@ module total_apply
 
   always_ff @(posedge clk) begin
     w_index <= a3.index;
-    w_word <= {new_epoch, new_pkts, new_bytes};
+    w_word <= a3_sum;
     w2_word <= w_word;
   end
 
