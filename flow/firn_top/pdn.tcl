@@ -1,0 +1,37 @@
+# firn_top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 join the M7 straps through via stacks. The M7 straps
+# also cross every partition and meet its M6 supply pins. The M8 and M9 mesh
+# puts a strap of each net under every bump of the 50 um grid, VDD bumps at
+# (25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j).
+set strap_width 0.544
+set strap_pitch 10.8
+set mesh_width 1.6
+set bump_pitch 50.0
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 2.0
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid top -layer $layer -width $mesh_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $mesh_width}] -offset [expr {$bump_pitch / 2 - $mesh_width / 2}]
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# The default via array between M8 and M9 breaks the cut spacing rule.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions
+define_pdn_grid -name partitions -macro -cells $part_master -voltage_domains CORE
+# The default V6 array between M6 and M7 breaks the cut spacing rule.
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

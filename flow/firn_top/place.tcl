@@ -1,0 +1,73 @@
+# firn_top placement: port buffers, a first placement that orders the spine's
+# scan chains, then the stitched netlist placed for timing and routes
+
+source flow/firn_top/setup.tcl
+open_stage 1_floorplan 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# port buffers
+buffer_ports
+
+# The register that launches epoch_done is placed beside its pin, because
+# the output budget leaves only 298 ps for the register and the wire.
+proc register_behind {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "no register drives [$net getName]"
+    }
+    if {[regexp {^(SDFH|DFF)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no register within reach of [$net getName]"
+}
+set launch [register_behind [[$block findBTerm epoch_done] getNet]]
+set pin_box [[lindex [[$block findBTerm epoch_done] getBPins] 0] getBBox]
+set reach [expr {4 * [$block getDbUnitsPerMicron]}]
+set region [odb::dbRegion_create $block epoch_done_launch]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$pin_box xMin] - $reach}] 0 [expr {[$pin_box xMax] + $reach}] $reach
+[odb::dbGroup_create $region epoch_done_launch] addInst $launch
+puts "place: [$launch getName] kept within 4 um of epoch_done"
+
+# scan chains
+# A quick placement orders the spine's chains by location, at most 800 flops
+# each and one clock to a chain. The partitions' chains take the first 64
+# scan ports.
+set place_density 0.40
+set scan_chain_length 800
+global_placement -density $place_density
+set scan_in {}
+set scan_out {}
+for {set bit 64} {$bit < 80} {incr bit} {
+  lappend scan_in "test_scan_in\[$bit\]"
+  lappend scan_out "test_scan_out\[$bit\]"
+}
+file mkdir $level_dir/reports
+stitch_scan_chains $scan_in $scan_out $scan_chain_length $level_dir/reports/scan_chains.txt
+
+# placement
+global_placement -density $place_density -incremental -timing_driven -routability_driven
+
+# repair
+# The scan enable reaches every flop and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 2_place
+save_stage 2_place
+write_def $level_dir/2_place.def
