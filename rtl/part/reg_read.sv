@@ -47,7 +47,7 @@ module reg_read
   end
 
   always_ff @(posedge clk) begin
-    if (rd_req) begin
+    if (rd_req && idle) begin
       addr_q <= rd_addr;
     end
   end
