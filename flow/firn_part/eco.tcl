@@ -1,0 +1,31 @@
+# firn_part engineering change on the final database
+# Edits for a change stand in eco/firn_part/*.tcl and are applied in name
+# order; the round then repairs timing, legalizes and routes what changed.
+
+source flow/firn_part/setup.tcl
+open_stage 6_final 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+remove_fillers
+global_route -start_incremental
+foreach edit [lsort [glob -nocomplain eco/firn_part/*.tcl]] {
+  source $edit
+}
+estimate_parasitics -global_routing
+repair_timing -setup_margin 5 -hold_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $level_dir/reports/7_eco.drc.rpt
+
+set fill_cells {}
+foreach vt $kit_vts {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
+
+save_stage 7_eco
+write_def $level_dir/7_eco.def
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 7_eco

@@ -1,0 +1,23 @@
+# firn_part power grid: M1/M2 rails, M5/M6 straps over cells and memories,
+# supply pins on M6
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The memories' supply rails run across them on M4, under the M5 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram7_256x32 fakeregfile_128x64} -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,36 @@
+# firn_part placement: a first placement orders the scan chains, then the
+# stitched netlist is placed for timing and routes, and repaired
+
+source flow/firn_part/setup.tcl
+open_stage 1_floorplan 0
+
+set place_density 0.68
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# scan chains
+# Chains are cut by location from a quick placement, at most 800 flops
+# each, one clock to a chain.
+set scan_chain_length 800
+global_placement -density $place_density -skip_io
+set scan_in [lsort -dictionary [lmap port [get_ports test_scan_in*] { get_name $port }]]
+set scan_out [lsort -dictionary [lmap port [get_ports test_scan_out*] { get_name $port }]]
+stitch_scan_chains $scan_in $scan_out $scan_chain_length $level_dir/reports/scan_chains.txt
+
+# placement
+global_placement -density $place_density -skip_io -incremental -timing_driven -routability_driven
+
+# repair
+# The scan enable reaches every flop and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 2_place
+save_stage 2_place
+write_def $level_dir/2_place.def

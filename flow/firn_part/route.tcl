@@ -1,0 +1,13 @@
+# firn_part detailed route
+
+source flow/firn_part/setup.tcl
+open_stage 4_grt 1
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $level_dir/reports/5_route.drc.rpt -verbose 1
+check_wiring
+
+save_stage 5_route
+estimate_parasitics -global_routing
+report_stage 5_route
