@@ -105,7 +105,6 @@ module firn_part
   logic open_pulse;
   logic [EPOCH_W-1:0] current_epoch;
   logic sweep_start;
-  logic sweep_run;
   logic stamp_next;
   logic sweep_done;
   logic lanes_current;
@@ -123,11 +122,9 @@ module firn_part
     .open_pulse (open_pulse),
     .current_epoch (current_epoch),
     .sweep_start (sweep_start),
-    .sweep_run (sweep_run),
     .stamp_next (stamp_next),
     .sweep_done (sweep_done),
     .lanes_current (lanes_current),
-    .head_valid (head_valid),
     .event_taken (event_taken),
     .slot_busy (slot_busy),
     .lanes_busy (lanes_busy),
@@ -181,7 +178,6 @@ module firn_part
     .event_row (event_row),
     .held_row (held_row),
     .held_len (held_len),
-    .sweep_run (sweep_run),
     .window_open (window_open),
     .displace (displace),
     .sweep_request (sweep_request),
@@ -258,7 +254,6 @@ module firn_part
       .held_row (held_row),
       .held_len (held_len),
       .sweep_start (sweep_start),
-      .sweep_run (sweep_run),
       .window_open (window_open[bank]),
       .displace (displace[bank]),
       .done (bank_done[bank]),

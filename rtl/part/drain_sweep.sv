@@ -29,7 +29,6 @@ module drain_sweep
   output logic [ROW_W-1:0] event_row,
   output logic [ROW_W-1:0] held_row,
   output logic [LEN_W-1:0] held_len,
-  input  logic sweep_run,
   output logic [NUM_BANKS-1:0] window_open,
   input  logic [NUM_BANKS-1:0] displace,
   input  logic [NUM_BANKS-1:0] sweep_request,
@@ -106,7 +105,7 @@ module drain_sweep
   // windows
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_window
     localparam int LANE = bank / BANKS_PER_LANE;
-    assign window_open[bank] = sweep_run & (slot_count == 2'(bank % 4)) & room_two[LANE];
+    assign window_open[bank] = (slot_count == 2'(bank % 4)) & room_two[LANE];
   end
 
   // one-event delta of a displaced event

@@ -22,13 +22,11 @@ module part_control
   output logic open_pulse,
   output logic [EPOCH_W-1:0] current_epoch,
   output logic sweep_start,
-  output logic sweep_run,
   output logic stamp_next,
   input  logic sweep_done,
   input  logic lanes_current,
 
   // activity
-  input  logic head_valid,
   input  logic event_taken,
   input  logic slot_busy,
   input  logic lanes_busy,
@@ -41,10 +39,10 @@ module part_control
 
   logic [EPOCH_W-1:0] open_epoch;
   logic waiting;
+  logic sweep_run;
   logic [3:0] wait_count;
   logic swept;
   logic epoch_active;
-  logic written;
 
   // boundary registers
   always_ff @(posedge clk) begin
@@ -107,22 +105,14 @@ module part_control
     end
   end
 
-  // dirty: an event reached a bank since the sweep started, or is queued
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written <= 1'b0;
-    end else if (event_taken) begin
-      written <= 1'b1;
-    end else if (sweep_start) begin
-      written <= 1'b0;
-    end
-  end
-
+  // dirty: an event reached a bank since the sweep started
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dirty <= 1'b0;
-    end else begin
-      dirty <= written | head_valid;
+    end else if (event_taken) begin
+      dirty <= 1'b1;
+    end else if (sweep_start) begin
+      dirty <= 1'b0;
     end
   end
 

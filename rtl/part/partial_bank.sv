@@ -24,7 +24,6 @@ module partial_bank
 
   // sweep
   input  logic sweep_start,
-  input  logic sweep_run,
   input  logic window_open,
   output logic displace,
   output logic done,
@@ -53,7 +52,6 @@ module partial_bank
   logic forward_valid;
   logic [ROW_W-1:0] forward_row;
   logic [PARTIAL_W-1:0] forward_data;
-  logic sweeping;
   logic window;
   logic forward_hit;
   logic do_event;
@@ -75,14 +73,13 @@ module partial_bank
 
   assign done = pointer[ROW_W];
   assign sweep_row = pointer[ROW_W-1:0];
-  assign sweeping = sweep_run & ~done;
 
   // read half
   assign window = event_valid & window_open & ~done;
   assign forward_hit = forward_valid & (forward_row == event_row);
   assign do_event = event_valid & ~window;
-  assign do_sweep = sweeping & (~event_valid | window);
-  assign do_peek = do_event & forward_hit & sweeping;
+  assign do_sweep = ~done & (~event_valid | window);
+  assign do_peek = do_event & forward_hit & ~done;
   assign read_event = do_event & ~forward_hit;
   assign read_ce = ~phase & (read_event | do_sweep | do_peek);
   assign read_addr = read_event ? event_row : pointer[ROW_W-1:0];
