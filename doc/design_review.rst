@@ -49,9 +49,10 @@ layout run recorded in runs/. The status column says what has been seen.
        the open epoch. Deltas after a partition's sweep are stamped N + 1,
        in-flight counts are kept per epoch parity, and only deltas of the
        same counter and epoch merge.
-     - ``test=workload``, and the check at every ``epoch_done`` in every
-       run: each total holds every event accepted before the epoch opened,
-       and no epoch closes sooner than one sweep after it opened
+     - ``test=workload``, and the check at every ``epoch_done`` that also
+       runs in ``test=hot``, ``test=shard`` and ``test=merge``: each total
+       holds every event accepted before the epoch opened, and no epoch
+       closes sooner than one sweep after it opened
      - not yet run
    * - R4
      - A core reset clears a raised acknowledge within a cycle or two, and
@@ -65,8 +66,9 @@ layout run recorded in runs/. The status column says what has been seen.
        read 0. The core starts no access during the memory clear. Both
        minimum reset lengths are derived from these paths.
      - ``test=resets``: each reset alone and both together at the minimum
-       length, in mid-traffic, from a random start state, in each cycle of a
-       register transfer, and an access in the first cycle after each reset
+       length, in mid-traffic, from a random start state, and an access in
+       the first cycle after each reset. ``test=sweep``: each reset in each
+       cycle of a register transfer
      - not yet run
    * - R5
      - Delta X for total 100 writes on the edge on which X' for the same
@@ -77,8 +79,8 @@ layout run recorded in runs/. The status column says what has been seen.
        lands, with register reads through the same check. The regfile model
        returns unknown data for a read of an index written in the same
        cycle, so a missed case shows.
-     - ``test=samecounter``: deltas of one total one, two and three cycles
-       apart, with register reads placed against the writes
+     - ``test=merge``: deltas of one total one, two and three cycles apart,
+       with register reads placed against the writes
      - not yet run
    * - R6
      - The spine's wire count left out register read, epoch, wake, BIST,
