@@ -19,8 +19,8 @@ PNR_TOOL := laypnr
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION = $(PNR_TOOL) -version
 
-# pictures are drawn by OpenROAD's GUI, which laypnr lacks
-VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit
+# pictures are drawn by OpenROAD, which laypnr cannot do
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # GDS merge
 GDS_MERGE = klayout -zz
