@@ -9,8 +9,9 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1200 $::env(IMAGE)
+# supply nets and fill hidden, so that memories, cells and signal wires show
+save_image -width 1000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/Fill\ cell false} \
+  $::env(IMAGE)
