@@ -66,6 +66,7 @@ module firn_top
   logic [NUM_PARTS-1:0] clk_gated;
   logic [NUM_PARTS-1:0] clk_free;
   logic [NUM_PARTS-1:0] wake;
+  logic [NUM_PARTS-1:0] clocked;
 
   // partition inner edges
   logic [NUM_PARTS-1:0][DRAIN_LANES-1:0] drain_valid;
@@ -184,7 +185,8 @@ module firn_top
     .clk_req (clk_req),
     .wake (wake),
     .clk_gated (clk_gated),
-    .clk_free (clk_free)
+    .clk_free (clk_free),
+    .clocked (clocked)
   );
 
   // boundary registers facing each partition
@@ -197,6 +199,7 @@ module firn_top
       .read_request (read_request[p]),
       .read_address (read_address),
       .start_bist (start_bist),
+      .clocked (clocked[p]),
       .epoch_open (epoch_open[p]),
       .epoch_id (epoch_id[p]),
       .rd_req (rd_req[p]),
@@ -225,6 +228,7 @@ module firn_top
       lane_in u_lane (
         .clk (clk_core),
         .rst (rst_pipe),
+        .clocked (clocked[p]),
         .drain_valid (drain_valid[p][l]),
         .drain_ready (drain_ready[p][l]),
         .drain_data (drain_data[p][l*DELTA_W +: DELTA_W]),
@@ -265,6 +269,7 @@ module firn_top
       .merged_bytes (merged_bytes[s]),
       .merged_epoch (merged_epoch[s]),
       .room (shard_room[s]),
+      .clocked (clocked[s]),
       .apply_valid (apply_valid[s]),
       .apply_ready (apply_ready[s]),
       .apply_index (apply_index[s]),

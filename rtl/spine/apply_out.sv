@@ -20,7 +20,8 @@ module apply_out
   input  logic [EPOCH_W-1:0] merged_epoch,
   output logic room,
 
-  // apply lane of the shard partition
+  // apply lane of the shard partition, taken only when it is clocked
+  input  logic clocked,
   output logic apply_valid,
   input  logic apply_ready,
   output logic [INDEX_W-1:0] apply_index,
@@ -54,6 +55,7 @@ module apply_out
   logic [APPLY_W-1:0] transport_data;
   logic output_ready;
   logic [APPLY_W-1:0] output_data;
+  logic apply_taken;
 
   // parities of applies not yet done
   logic [PARITY_DEPTH-1:0] parity;
@@ -109,14 +111,16 @@ module apply_out
     .in_ready (output_ready),
     .in_data (transport_data),
     .out_valid (apply_valid),
-    .out_ready (apply_ready),
+    .out_ready (apply_taken),
     .out_data (output_data)
   );
+
+  assign apply_taken = apply_ready & clocked;
 
   assign {apply_index, apply_pkts, apply_bytes, apply_epoch} = output_data;
 
   // epoch parity of every apply in the partition
-  assign taken = apply_valid & apply_ready;
+  assign taken = apply_valid & apply_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin

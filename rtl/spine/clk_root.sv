@@ -5,7 +5,10 @@
 // and in test mode. The enable is registered, so the gate's enable pin sees a
 // short path, and every wake input is taken from the cycle in which the
 // spine loads its boundary register, so the partition's first edge comes in
-// time. The free branch is the root clock itself.
+// time. A partition may still pause for a few cycles when its own work
+// starts at the end of a wake, so clocked tells the spine's edge registers
+// in which cycles the partition's outputs are taken. The free branch is the
+// root clock itself.
 module clk_root
   import firn_pkg::*;
 (
@@ -18,7 +21,10 @@ module clk_root
   input  logic [NUM_PARTS-1:0] wake,
 
   output logic [NUM_PARTS-1:0] clk_gated,
-  output logic [NUM_PARTS-1:0] clk_free
+  output logic [NUM_PARTS-1:0] clk_free,
+
+  // the partition's gated clock has an edge at the end of this cycle
+  output logic [NUM_PARTS-1:0] clocked
 );
 
   localparam int HOLD_CYCLES = 16;
@@ -46,9 +52,11 @@ module clk_root
     end
 
     // test mode is static and joins after the register
+    assign clocked[p] = enable[p] | test_mode;
+
     firn_clock_gate u_gate (
       .clk (clk),
-      .enable (enable[p] | test_mode),
+      .enable (clocked[p]),
       .test_en (test_scan_en),
       .gated_clk (clk_gated[p])
     );

@@ -5,7 +5,8 @@ module lane_in
   input  logic clk,
   input  logic rst,
 
-  // from the partition's lane register
+  // from the partition's lane register, valid only when it is clocked
+  input  logic clocked,
   input  logic drain_valid,
   output logic drain_ready,
   input  logic [DELTA_W-1:0] drain_data,
@@ -20,15 +21,19 @@ module lane_in
   output logic accepted_parity
 );
 
+  logic offered;
   logic transport_valid;
   logic transport_ready;
   logic [DELTA_W-1:0] transport_data;
+
+  // a beat moves only on an edge that the partition also sees
+  assign offered = drain_valid & clocked;
 
   // S1 beside the partition
   spine_skid #(.WIDTH(DELTA_W)) u_input (
     .clk (clk),
     .rst (rst),
-    .in_valid (drain_valid),
+    .in_valid (offered),
     .in_ready (drain_ready),
     .in_data (drain_data),
     .out_valid (transport_valid),
@@ -54,7 +59,7 @@ module lane_in
       accepted <= 1'b0;
       accepted_parity <= 1'b0;
     end else begin
-      accepted <= drain_valid & drain_ready;
+      accepted <= offered & drain_ready;
       accepted_parity <= drain_data[0];
     end
   end

@@ -17,7 +17,8 @@ module spine_edge
   output logic [RD_ADDR_W-1:0] rd_addr,
   output logic bist_start,
 
-  // from the partition
+  // from the partition; its pulses last until its next clock edge
+  input  logic clocked,
   input  logic [EPOCH_W-1:0] swept_epoch,
   input  logic dirty,
   input  logic apply_done,
@@ -72,8 +73,8 @@ module spine_edge
     end else begin
       swept_seen <= swept_epoch;
       dirty_seen <= dirty;
-      done_seen <= apply_done;
-      beat_valid <= rd_valid;
+      done_seen <= apply_done & clocked;
+      beat_valid <= rd_valid & clocked;
       bist_done_seen <= bist_done;
     end
   end
