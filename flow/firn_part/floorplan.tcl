@@ -35,8 +35,9 @@ set core_width [expr {sqrt(($cell_area + $tap_area) / $utilization / $aspect)}]
 set core_height [expr {$aspect * $core_width}]
 
 # The memory column sets a least core height: two bank rows and the total
-# macros between them, a keep-out apart. A netlist smaller than planned grows the outline to that height
-# at the same aspect, and its utilization falls below 62%.
+# macros between them, a keep-out apart. A netlist smaller than planned
+# grows the outline to that height at the same aspect, and its utilization
+# falls below 62%.
 set memory_halo 2.16
 set bank_height [expr {[[$db findMaster fakeram7_256x32] getHeight] / double($dbu)}]
 set total_height [expr {[[$db findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
@@ -47,8 +48,8 @@ if {$core_height < $least_core_height} {
   set core_width [expr {$core_height / $aspect}]
 }
 
-# The die snaps to 1.728 um across and 2.16 um up, which keeps the routing
-# tracks of a mirrored copy on the top's grid.
+# The die snaps to 1.728 um across, a whole number of sites and of every
+# routing pitch, and to 2.16 um up, a whole number of rows and M4 tracks.
 set die_width [expr {1.728 * ceil(($core_width + 2 * $core_margin) / 1.728)}]
 set die_height [expr {2.16 * ceil(($core_height + 2 * $core_margin) / 2.16)}]
 puts "floorplan: cells and memories [format %.1f $cell_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um"
