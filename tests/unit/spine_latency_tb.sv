@@ -1,0 +1,139 @@
+// Developer test of the delta latency with the real partitions: measures
+// the lane-to-write latency through internal probes and the close delay of
+// the two epochs of the specification at the ports
+module spine_latency_tb;
+  import firn_pkg::*;
+
+  localparam int CORE_PS = 709;
+  localparam int REG_PS = 4000;
+  localparam int X = 7;
+  localparam int Y = 2047;
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic [NUM_PARTS-1:0] evt_valid = '0;
+  logic [ID_W-1:0] evt_id = '0;
+  logic [LEN_W-1:0] evt_len = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic epoch_done;
+  logic test_bist_done;
+  logic test_bist_fail;
+  logic [TOP_SCAN_CHAINS-1:0] test_scan_out;
+  longint cycle = 0;
+
+  always #(CORE_PS / 2) clk_core = ~clk_core;
+  always #(REG_PS / 2) clk_reg = ~clk_reg;
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  firn_top dut (
+    .clk_core (clk_core),
+    .clk_reg (clk_reg),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n (rst_reg_n),
+    .evt0_valid (evt_valid[0]), .evt0_id (evt_id), .evt0_len (evt_len),
+    .evt1_valid (evt_valid[1]), .evt1_id (evt_id), .evt1_len (evt_len),
+    .evt2_valid (evt_valid[2]), .evt2_id (evt_id), .evt2_len (evt_len),
+    .evt3_valid (evt_valid[3]), .evt3_id (evt_id), .evt3_len (evt_len),
+    .evt4_valid (evt_valid[4]), .evt4_id (evt_id), .evt4_len (evt_len),
+    .evt5_valid (evt_valid[5]), .evt5_id (evt_id), .evt5_len (evt_len),
+    .evt6_valid (evt_valid[6]), .evt6_id (evt_id), .evt6_len (evt_len),
+    .evt7_valid (evt_valid[7]), .evt7_id (evt_id), .evt7_len (evt_len),
+    .reg_req (1'b0),
+    .reg_we (1'b0),
+    .reg_addr ('0),
+    .reg_wdata ('0),
+    .reg_ack (reg_ack),
+    .reg_rdata (reg_rdata),
+    .epoch_done (epoch_done),
+    .test_mode (1'b0),
+    .test_scan_en (1'b0),
+    .test_mbist (1'b0),
+    .test_bist_start (1'b0),
+    .test_bist_done (test_bist_done),
+    .test_bist_fail (test_bist_fail),
+    .test_scan_in ('0),
+    .test_scan_out (test_scan_out)
+  );
+
+  // probes: the delta of a counter leaving partition 0 and its write in shard 7
+  longint leave_cycle = -1;
+  longint write_cycle = -1;
+  longint swept_cycle = -1;
+  longint done_cycle = -1;
+  int watch_id = -1;
+  always @(posedge clk_core) begin
+    if (dut.drain_valid[0][1] && dut.drain_ready[0][1]
+        && int'(dut.drain_data[0][DELTA_W + ID_W + PART_PKT_W + PART_BYTE_W + EPOCH_W - 1 -: ID_W]) == watch_id) begin
+      leave_cycle = cycle;
+    end
+    if (dut.u_part7.u_total_apply.w_valid && int'(dut.u_part7.u_total_apply.w_index) == watch_id >> 3) begin
+      write_cycle = cycle;
+    end
+    if (dut.apply_done[7]) begin
+      done_cycle = cycle;
+    end
+    if (dut.swept_epoch[0] != dut.u_epoch_tracker.last_closed && dut.swept_epoch[0] == dut.u_epoch_tracker.epoch
+        && swept_cycle < 0 && dut.u_epoch_tracker.is_open) begin
+      swept_cycle = cycle;
+    end
+  end
+
+  task automatic one_event(input int id, output longint event_cycle, output longint close_cycle);
+    @(negedge clk_core);
+    evt_valid[0] = 1'b1;
+    evt_id = ID_W'(id);
+    evt_len = 14'd64;
+    event_cycle = cycle;
+    @(negedge clk_core);
+    evt_valid[0] = 1'b0;
+    while (!epoch_done) begin
+      @(posedge clk_core);
+    end
+    close_cycle = cycle;
+  endtask
+
+  initial begin
+    longint event_x;
+    longint close_x;
+    longint event_y;
+    longint close_y;
+    longint latency;
+    longint delay;
+    repeat (10) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (600) @(posedge clk_core);
+
+    watch_id = X;
+    swept_cycle = -1;
+    one_event(X, event_x, close_x);
+    $display("X: event %0d, leaves %0d, write %0d, swept seen %0d, close %0d",
+             event_x, leave_cycle, write_cycle, swept_cycle, close_x);
+    repeat (1000) @(posedge clk_core);
+
+    watch_id = Y;
+    swept_cycle = -1;
+    leave_cycle = -1;
+    write_cycle = -1;
+    one_event(Y, event_y, close_y);
+    $display("Y: event %0d, leaves %0d, write %0d, swept seen %0d, done %0d, close %0d",
+             event_y, leave_cycle, write_cycle, swept_cycle, done_cycle, close_y);
+
+    latency = write_cycle - leave_cycle;
+    delay = (close_y - event_y) - (close_x - event_x);
+    $display("FIGURE lane_to_write_cycles %0d", latency);
+    $display("FIGURE close_delay_cycles %0d", delay);
+    $display("FIGURE latency_offset_cycles %0d", latency - delay);
+    $finish;
+  end
+
+  initial begin
+    #(64'd200000000);
+    $display("watchdog");
+    $finish;
+  end
+
+endmodule
