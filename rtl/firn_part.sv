@@ -137,6 +137,10 @@ module firn_part
   logic [ROW_W-1:0] event_row;
   logic [ROW_W-1:0] held_row;
   logic [LEN_W-1:0] held_len;
+  logic [NUM_BANKS*PARTIAL_W-1:0] forward_data;
+  logic [PARTIAL_W-1:0] forward_update;
+  logic forward_take;
+  logic forward_overflow;
   logic [NUM_BANKS-1:0] window_open;
   logic [NUM_BANKS-1:0] displace;
   logic [NUM_BANKS-1:0] bank_done;
@@ -178,6 +182,10 @@ module firn_part
     .event_row (event_row),
     .held_row (held_row),
     .held_len (held_len),
+    .forward_data (forward_data),
+    .forward_update (forward_update),
+    .forward_take (forward_take),
+    .forward_overflow (forward_overflow),
     .window_open (window_open),
     .displace (displace),
     .sweep_request (sweep_request),
@@ -189,6 +197,7 @@ module firn_part
     .update (update),
     .take (take),
     .stamp_next (stamp_next),
+    .slot_free (slot_free),
     .room_one (room_one),
     .room_two (room_two),
     .push_valid (push_valid),
@@ -253,6 +262,10 @@ module firn_part
       .event_row (event_row),
       .held_row (held_row),
       .held_len (held_len),
+      .forward_data (forward_data[bank * PARTIAL_W +: PARTIAL_W]),
+      .forward_update (forward_update),
+      .forward_take (forward_take),
+      .forward_overflow (forward_overflow),
       .sweep_start (sweep_start),
       .window_open (window_open[bank]),
       .displace (displace[bank]),

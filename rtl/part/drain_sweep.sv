@@ -1,13 +1,15 @@
 // Slot schedule of the partial banks and the pushes into the drain lanes
 //
-// Every bank works in two-cycle slots, all in step. The queue head is taken
-// in the read half, at most one event a slot, which matches the port's rate.
+// Every bank works in two-cycle slots, all in step. The queue head moves into
+// the event register in the write half and is served in the next read half,
+// at most one event a slot, which matches the port's rate. An event for a
+// forwarded word is added here in the read half, one adder for all banks.
 // Each bank has a window slot in every four, in turn with the other banks of
-// its lane. It opens only while the sweep runs and the lane has two free
-// entries, one for the displaced event (pushed in the read half) and one for
-// the swept partial (pushed in the write half). Outside its window a bank
-// that read a partial with a count competes for its lane's one push in the
-// write half, and a bank that loses keeps the partial and reads it again.
+// its lane. It opens only while the lane has two free entries, one for the
+// displaced event (pushed in the read half) and one for the swept partial
+// (pushed in the write half). Outside its window a bank that read a partial
+// with a count competes for its lane's one push in the write half, and a bank
+// that loses keeps the partial and reads it again.
 module drain_sweep
   import firn_pkg::*;
 (
@@ -29,6 +31,10 @@ module drain_sweep
   output logic [ROW_W-1:0] event_row,
   output logic [ROW_W-1:0] held_row,
   output logic [LEN_W-1:0] held_len,
+  input  logic [NUM_BANKS*PARTIAL_W-1:0] forward_data,
+  output logic [PARTIAL_W-1:0] forward_update,
+  output logic forward_take,
+  output logic forward_overflow,
   output logic [NUM_BANKS-1:0] window_open,
   input  logic [NUM_BANKS-1:0] displace,
   input  logic [NUM_BANKS-1:0] sweep_request,
@@ -42,6 +48,7 @@ module drain_sweep
 
   // lanes
   input  logic stamp_next,
+  input  logic [DRAIN_LANES-1:0] slot_free,
   input  logic [DRAIN_LANES-1:0] room_one,
   input  logic [DRAIN_LANES-1:0] room_two,
   output logic [DRAIN_LANES-1:0] push_valid,
@@ -55,10 +62,20 @@ module drain_sweep
 );
 
   logic [1:0] slot_count;
+  logic event_ready;
+  logic [ID_W-1:0] event_id;
+  logic [LEN_W-1:0] event_len;
+  logic [BANK_W-1:0] event_bank;
   logic [BANK_W-1:0] held_bank;
   logic held_valid;
   logic head_event;
   logic [PARTIAL_W-1:0] one_event;
+  logic [PARTIAL_W-1:0] forward_base;
+  logic forward_slot_free;
+  logic [PARTIAL_W-1:0] forward_sum;
+  logic forward_sum_take;
+  logic forward_sum_overflow;
+  logic [PARTIAL_W-1:0] unused_forward_write;
 
   // slot phase and window turn
   always_ff @(posedge clk) begin
@@ -73,14 +90,32 @@ module drain_sweep
     end
   end
 
-  // queue head, read half only; the memory clear empties the queue
-  assign head_event = head_valid & ~phase & ~flush;
-  assign pop = head_valid & (~phase | flush);
+  // queue head into the event register in the write half; the memory clear
+  // empties the queue
+  assign pop = head_valid & (phase | flush);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_ready <= 1'b0;
+    end else begin
+      event_ready <= head_valid & phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid && phase) begin
+      event_id <= head_id;
+      event_len <= head_len;
+    end
+  end
+
+  assign head_event = event_ready & ~phase;
   assign event_taken = head_event;
-  assign event_row = head_id[ID_W-1:BANK_W];
+  assign event_bank = event_id[BANK_W-1:0];
+  assign event_row = event_id[ID_W-1:BANK_W];
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_event
-    assign event_valid[bank] = head_event & (head_id[BANK_W-1:0] == BANK_W'(bank));
+    assign event_valid[bank] = head_event & (event_bank == BANK_W'(bank));
   end
 
   // event fields for the write half
@@ -94,13 +129,45 @@ module drain_sweep
 
   always_ff @(posedge clk) begin
     if (head_event) begin
-      held_row <= head_id[ID_W-1:BANK_W];
-      held_bank <= head_id[BANK_W-1:0];
-      held_len <= head_len;
+      held_row <= event_row;
+      held_bank <= event_bank;
+      held_len <= event_len;
     end
   end
 
-  assign slot_busy = held_valid;
+  assign slot_busy = held_valid | event_ready;
+
+  // forwarded update of the event's bank
+  // The slot can only be emptied between the two halves, so a slot seen
+  // free here is still free when the bank writes.
+  assign forward_base = forward_data[event_bank * PARTIAL_W +: PARTIAL_W];
+  always_comb begin
+    forward_slot_free = 1'b0;
+    for (int lane = 0; lane < DRAIN_LANES; lane++) begin
+      if (int'(event_bank) / BANKS_PER_LANE == lane) begin
+        forward_slot_free = slot_free[lane];
+      end
+    end
+  end
+
+  early_take u_forward_take (
+    .base (forward_base),
+    .len (event_len),
+    .write_event (1'b1),
+    .slot_free (forward_slot_free),
+    .updated (forward_sum),
+    .take (forward_sum_take),
+    .overflow (forward_sum_overflow),
+    .write_data (unused_forward_write)
+  );
+
+  always_ff @(posedge clk) begin
+    if (head_event) begin
+      forward_update <= forward_sum;
+      forward_take <= forward_sum_take;
+      forward_overflow <= forward_sum_overflow;
+    end
+  end
 
   // windows
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_window
@@ -109,7 +176,7 @@ module drain_sweep
   end
 
   // one-event delta of a displaced event
-  assign one_event = {PART_PKT_W'(1), {(PART_BYTE_W - LEN_W){1'b0}}, head_len};
+  assign one_event = {PART_PKT_W'(1), {(PART_BYTE_W - LEN_W){1'b0}}, event_len};
 
   for (genvar lane = 0; lane < DRAIN_LANES; lane++) begin : g_lane
     localparam int FIRST = lane * BANKS_PER_LANE;
@@ -158,7 +225,7 @@ module drain_sweep
     // read half pushes the displaced event, write half the swept partial
     assign displaced = |displace[FIRST +: BANKS_PER_LANE];
     assign push_valid[lane] = phase ? swept : displaced;
-    assign push_id[lane * ID_W +: ID_W] = phase ? swept_id : head_id;
+    assign push_id[lane * ID_W +: ID_W] = phase ? swept_id : event_id;
     assign push_partial[lane * PARTIAL_W +: PARTIAL_W] = phase ? swept_partial : one_event;
     assign push_next[lane] = ~phase & stamp_next;
 

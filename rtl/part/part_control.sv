@@ -33,8 +33,9 @@ module part_control
   output logic gated_busy
 );
 
-  // Four queued events leave in at most eight cycles and are written one
-  // cycle later, so the sweep starts ten cycles after the registered open.
+  // Four queued events leave in at most eight cycles, and the last one is
+  // written two cycles later, so the sweep starts ten cycles after the
+  // registered open.
   localparam int WAIT_CYCLES = 9;
 
   logic [EPOCH_W-1:0] open_epoch;

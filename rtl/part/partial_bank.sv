@@ -2,8 +2,9 @@
 //
 // The bank works in two-cycle slots: the read half reads the word and the
 // write half adds the event and writes it back. An event for the word that
-// the bank last wrote takes the forwarded value and skips the read, and the
-// sweep then uses the free read to pass over a zero row. Without an event the
+// the bank last wrote skips the read: its update is added in the read half
+// from the forwarded value, and the sweep uses the free read to pass over a
+// zero row. Without an event the
 // slot belongs to the sweep, which reads a row and clears it if it holds a
 // count. In the bank's window slot the sweep wins and the event is displaced
 // to the lane as a one-event delta.
@@ -21,6 +22,12 @@ module partial_bank
   // event of the slot, held for the write half
   input  logic [ROW_W-1:0] held_row,
   input  logic [LEN_W-1:0] held_len,
+
+  // forwarded update, worked out in the read half
+  output logic [PARTIAL_W-1:0] forward_data,
+  input  logic [PARTIAL_W-1:0] forward_update,
+  input  logic forward_take,
+  input  logic forward_overflow,
 
   // sweep
   input  logic sweep_start,
@@ -51,7 +58,6 @@ module partial_bank
   logic [ROW_W:0] pointer;
   logic forward_valid;
   logic [ROW_W-1:0] forward_row;
-  logic [PARTIAL_W-1:0] forward_data;
   logic window;
   logic forward_hit;
   logic do_event;
@@ -69,7 +75,12 @@ module partial_bank
   logic clear;
   logic write_en;
   logic advance;
-  logic [PARTIAL_W-1:0] base;
+  logic read_update;
+  logic [PARTIAL_W-1:0] read_updated;
+  logic read_take;
+  logic read_overflow;
+  logic [PARTIAL_W-1:0] read_write_data;
+  logic forward_keep;
 
   assign done = pointer[ROW_W];
   assign sweep_row = pointer[ROW_W-1:0];
@@ -95,7 +106,7 @@ module partial_bank
       op_window <= 1'b0;
     end else begin
       op_event <= do_event;
-      op_forward <= forward_hit;
+      op_forward <= do_event & forward_hit;
       op_sweep <= do_sweep;
       op_peek <= do_peek;
       op_window <= window;
@@ -112,19 +123,27 @@ module partial_bank
   assign clear = sweep_request & sweep_grant;
   assign write_en = op_event | clear;
   assign advance = (op_sweep & (~nonzero | sweep_grant)) | (op_peek & ~nonzero);
-  assign base = op_forward ? forward_data : mem_rdata;
+
+  // The forwarded update was added in the read half, so the read data
+  // alone goes through the adder and the forward select comes last.
+  assign read_update = op_event & ~op_forward;
 
   early_take u_early_take (
-    .base (base),
+    .base (mem_rdata),
     .len (held_len),
-    .write_event (op_event),
+    .write_event (read_update),
     .slot_free (slot_free),
-    .updated (update),
-    .take (take),
-    .overflow (overflow),
-    .write_data (mem_wdata)
+    .updated (read_updated),
+    .take (read_take),
+    .overflow (read_overflow),
+    .write_data (read_write_data)
   );
 
+  assign forward_keep = op_event & ~forward_take;
+  assign update = op_forward ? forward_update : read_updated;
+  assign take = op_forward ? (op_event & forward_take) : read_take;
+  assign overflow = op_forward ? (op_event & forward_overflow) : read_overflow;
+  assign mem_wdata = op_forward ? (forward_update & {PARTIAL_W{forward_keep}}) : read_write_data;
   assign update_valid = op_event;
 
   // memory port

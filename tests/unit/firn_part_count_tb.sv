@@ -47,6 +47,7 @@ module firn_part_count_tb;
   logic [RD_ADDR_W-1:0] rd_addr;
   logic rd_valid;
   logic [RD_DATA_W-1:0] rd_data;
+  logic bist_start = 1'b0;
   logic bist_done;
   logic [BIST_MACROS-1:0] bist_fail;
   logic [PART_SCAN_CHAINS-1:0] test_scan_out;
@@ -77,7 +78,7 @@ module firn_part_count_tb;
     .rd_addr (rd_addr),
     .rd_valid (rd_valid),
     .rd_data (rd_data),
-    .bist_start (1'b0),
+    .bist_start (bist_start),
     .bist_done (bist_done),
     .bist_fail (bist_fail),
     .test_mode (1'b0),
@@ -113,6 +114,7 @@ module firn_part_count_tb;
   int deltas = 0;
   int takes = 0;
   int expected_drops = 0;
+  bit spacing_seen = 1'b0;
   int sleeping_cycles = 0;
   bit epoch_pending = 1'b0;
   bit stop_epochs = 1'b0;
@@ -137,10 +139,20 @@ module firn_part_count_tb;
   end
 
   // events as seen at the port
+  // a memory clear or BIST run drops events and wipes the counts
   always @(posedge clk_core) begin
+    if (dut.memory_busy) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        accepted_packets[counter] = 0;
+        accepted_bytes[counter] = 0;
+        drained_packets[counter] = 0;
+        drained_bytes[counter] = 0;
+      end
+    end
     if (rst_n && evt_valid) begin
-      if (prev_event) begin
+      if (prev_event || dut.memory_busy) begin
         expected_drops++;
+        spacing_seen |= prev_event;
       end else begin
         accepted_packets[evt_id] += 1;
         accepted_bytes[evt_id] += longint'(evt_len);
@@ -379,6 +391,36 @@ module firn_part_count_tb;
         hot_pair(1, 2, 6000);
         stall_bursts = 1'b0;
       end
+      "bist": begin
+        // a BIST run started in mid-traffic, then traffic again
+        uniform(1500);
+        stop_epochs = 1'b1;
+        while (swept_epoch != EPOCH_W'(open_epoch)) begin
+          uniform(1);
+        end
+        fork
+          uniform(3500);
+          begin
+            idle(300);
+            bist_start = 1'b1;
+            hold_cycles = 16;
+            idle(1);
+            bist_start = 1'b0;
+            while (!dut.memory_busy) begin
+              idle(1);
+            end
+            while (dut.memory_busy) begin
+              idle(1);
+            end
+            open_epoch = -1;
+            if (!bist_done || bist_fail != '0) begin
+              fail("BIST run did not pass");
+            end
+          end
+        join
+        stop_epochs = 1'b0;
+        uniform(1000);
+      end
       "wake": begin
         bursts(1500);
       end
@@ -449,7 +491,7 @@ module firn_part_count_tb;
     if (status[16]) begin
       fail("overflow flag set");
     end
-    if (status[17] != (expected_drops > 0)) begin
+    if (status[17] != spacing_seen) begin
       fail("spacing flag wrong");
     end
 
