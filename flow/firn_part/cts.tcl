@@ -19,7 +19,9 @@ detailed_placement
 read_constraints $flow_sdc 1
 
 # repair
-set setup_margin 5
+# The memories' functional paths must keep 35 ps of setup slack at sign-off,
+# so repair aims 40 ps past zero on every path.
+set setup_margin 40
 set hold_margin 10
 estimate_parasitics -placement
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

@@ -8,7 +8,9 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 100 -congestion_report_file $level_dir/reports/4_grt.congestion.rpt
 
 # repair
-set setup_margin 5
+# The memories' functional paths must keep 35 ps of setup slack at sign-off,
+# so repair aims 40 ps past zero on every path.
+set setup_margin 40
 set hold_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
