@@ -1,7 +1,7 @@
-// Developer test of the delta latency with the real partitions: measures
-// the lane-to-write latency through internal probes and the close delay of
-// the two epochs of the specification at the ports
-module spine_latency_tb;
+// Developer test of the spine with the real partitions: the lane-to-write
+// latency through internal probes, the close delay of the two epochs of the
+// specification at the ports, and totals after random traffic
+module spine_system_tb;
   import firn_pkg::*;
 
   localparam int CORE_PS = 709;
@@ -16,6 +16,8 @@ module spine_latency_tb;
   logic [NUM_PARTS-1:0] evt_valid = '0;
   logic [ID_W-1:0] evt_id = '0;
   logic [LEN_W-1:0] evt_len = '0;
+  logic reg_req = 1'b0;
+  logic [15:0] reg_addr = '0;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic epoch_done;
@@ -41,9 +43,9 @@ module spine_latency_tb;
     .evt5_valid (evt_valid[5]), .evt5_id (evt_id), .evt5_len (evt_len),
     .evt6_valid (evt_valid[6]), .evt6_id (evt_id), .evt6_len (evt_len),
     .evt7_valid (evt_valid[7]), .evt7_id (evt_id), .evt7_len (evt_len),
-    .reg_req (1'b0),
+    .reg_req (reg_req),
     .reg_we (1'b0),
-    .reg_addr ('0),
+    .reg_addr (reg_addr),
     .reg_wdata ('0),
     .reg_ack (reg_ack),
     .reg_rdata (reg_rdata),
@@ -80,6 +82,50 @@ module spine_latency_tb;
       swept_cycle = cycle;
     end
   end
+
+  longint unsigned expect_pkts [2048];
+  longint unsigned expect_bytes [2048];
+  int errors = 0;
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] value);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_addr = addr;
+    while (!reg_ack) begin
+      @(negedge clk_reg);
+    end
+    value = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack) begin
+      @(negedge clk_reg);
+    end
+  endtask
+
+  // events on every port, at most one every two cycles
+  task automatic traffic(input int length);
+    logic [NUM_PARTS-1:0] last;
+    last = '0;
+    for (int t = 0; t < length; t++) begin
+      @(negedge clk_core);
+      evt_valid = '0;
+      for (int p = 0; p < NUM_PARTS; p++) begin
+        if (!last[p] && $urandom_range(99) < 45) begin
+          evt_valid[p] = 1'b1;
+        end
+      end
+      evt_id = ID_W'($urandom_range(2047));
+      evt_len = LEN_W'($urandom_range(16383));
+      for (int p = 0; p < NUM_PARTS; p++) begin
+        if (evt_valid[p]) begin
+          expect_pkts[evt_id] += 1;
+          expect_bytes[evt_id] += longint'(evt_len);
+        end
+      end
+      last = evt_valid;
+    end
+    @(negedge clk_core);
+    evt_valid = '0;
+  endtask
 
   task automatic one_event(input int id, output longint event_cycle, output longint close_cycle);
     @(negedge clk_core);
@@ -127,11 +173,42 @@ module spine_latency_tb;
     $display("FIGURE lane_to_write_cycles %0d", latency);
     $display("FIGURE close_delay_cycles %0d", delay);
     $display("FIGURE latency_offset_cycles %0d", latency - delay);
+
+    // random traffic, then totals through the register port
+    for (int i = 0; i < 2048; i++) begin
+      expect_pkts[i] = 0;
+      expect_bytes[i] = 0;
+    end
+    expect_pkts[X] = 1;
+    expect_bytes[X] = 64;
+    expect_pkts[Y] = 1;
+    expect_bytes[Y] = 64;
+    traffic(4000);
+    repeat (6000) @(posedge clk_core);
+    for (int k = 0; k < 400; k++) begin
+      int id;
+      logic [31:0] bytes_low;
+      logic [31:0] pkts_low;
+      id = (k < 2) ? (k == 0 ? X : Y) : $urandom_range(2047);
+      reg_read(16'(16'h8000 + 16 * id), bytes_low);
+      reg_read(16'(16'h8000 + 16 * id + 8), pkts_low);
+      if (bytes_low != 32'(expect_bytes[id]) || pkts_low != 32'(expect_pkts[id])) begin
+        $display("FAIL counter %0d reads %0d/%0d, expected %0d/%0d", id, pkts_low, bytes_low,
+                 expect_pkts[id], expect_bytes[id]);
+        errors++;
+      end
+    end
+    $display("epochs closed %0d", dut.u_epoch_tracker.closed_count);
+    if (latency == 11 && errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL");
+    end
     $finish;
   end
 
   initial begin
-    #(64'd200000000);
+    #(64'd2000000000);
     $display("watchdog");
     $finish;
   end
