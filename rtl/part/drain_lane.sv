@@ -97,8 +97,10 @@ module drain_lane
     end
   end
 
+  // The free entry at the write pointer takes the push data in every cycle,
+  // so the late push grant only sets its valid bit.
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (room_one) begin
       entry[write_ptr] <= {push_id, push_partial};
     end
   end
@@ -123,8 +125,9 @@ module drain_lane
     end
   end
 
+  // like the queue entries, a free slot takes the data in every cycle
   always_ff @(posedge clk) begin
-    if (take_valid) begin
+    if (!slot_valid) begin
       slot <= {take_id, take_partial};
     end
   end

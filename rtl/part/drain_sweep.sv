@@ -66,6 +66,7 @@ module drain_sweep
   logic [ID_W-1:0] event_id;
   logic [LEN_W-1:0] event_len;
   logic [BANK_W-1:0] event_bank;
+  logic [NUM_BANKS-1:0] event_select;
   logic [BANK_W-1:0] held_bank;
   logic held_valid;
   logic head_event;
@@ -102,10 +103,15 @@ module drain_sweep
     end
   end
 
+  // The bank is also kept one-hot, so that the bank decode and the forward
+  // mux of the read half select straight from flops.
   always_ff @(posedge clk) begin
     if (head_valid && phase) begin
       event_id <= head_id;
       event_len <= head_len;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        event_select[bank] <= head_id[BANK_W-1:0] == BANK_W'(bank);
+      end
     end
   end
 
@@ -114,9 +120,7 @@ module drain_sweep
   assign event_bank = event_id[BANK_W-1:0];
   assign event_row = event_id[ID_W-1:BANK_W];
 
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_event
-    assign event_valid[bank] = head_event & (event_bank == BANK_W'(bank));
-  end
+  assign event_valid = event_select & {NUM_BANKS{head_event}};
 
   // event fields for the write half
   always_ff @(posedge clk) begin
@@ -140,12 +144,13 @@ module drain_sweep
   // forwarded update of the event's bank
   // The slot can only be emptied between the two halves, so a slot seen
   // free here is still free when the bank writes.
-  assign forward_base = forward_data[event_bank * PARTIAL_W +: PARTIAL_W];
   always_comb begin
+    forward_base = '0;
     forward_slot_free = 1'b0;
-    for (int lane = 0; lane < DRAIN_LANES; lane++) begin
-      if (int'(event_bank) / BANKS_PER_LANE == lane) begin
-        forward_slot_free = slot_free[lane];
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (event_select[bank]) begin
+        forward_base = forward_base | forward_data[bank * PARTIAL_W +: PARTIAL_W];
+        forward_slot_free = forward_slot_free | slot_free[bank / BANKS_PER_LANE];
       end
     end
   end

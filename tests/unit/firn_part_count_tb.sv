@@ -347,6 +347,7 @@ module firn_part_count_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "hot";
     end
+    void'($value$plusargs("wake=%d", wake_delay));
     for (int counter = 0; counter < COUNTERS; counter++) begin
       accepted_packets[counter] = 0;
       accepted_bytes[counter] = 0;
@@ -423,6 +424,13 @@ module firn_part_count_tb;
       end
       "wake": begin
         bursts(1500);
+      end
+      "wakerate": begin
+        // full-rate bursts into a sleeping partition
+        for (int round = 0; round < 40; round++) begin
+          uniform($urandom_range(40, 4));
+          idle($urandom_range(200, 60));
+        end
       end
       "early": begin
         // events queued in a sleeping partition, the last one on the edge of
