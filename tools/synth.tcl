@@ -3,6 +3,8 @@
 set level $::env(SYNTH_LEVEL)
 set out_dir $::env(SYNTH_OUT)
 set platform $::env(PLATFORM_DIR)
+set macros [expr {[info exists ::env(SYNTH_MACROS)] ? $::env(SYNTH_MACROS) : ""}]
+set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : ""}]
 set_thread_count $::env(THREADS)
 
 # slow corner libraries, macros last
@@ -14,10 +16,10 @@ foreach vt $::env(SYNTH_VT) {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_211120.lib.gz
   }
 }
-foreach macro $::env(SYNTH_MACROS) {
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
-foreach block_lib [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : ""}] {
+foreach block_lib $block_libs {
   read_liberty $block_lib
 }
 
@@ -26,7 +28,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(SYNTH_VT) {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro $::env(SYNTH_MACROS) {
+foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 flow_source $platform/setRC.tcl
