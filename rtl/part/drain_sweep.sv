@@ -1,15 +1,12 @@
 // Slot schedule of the partial banks and the pushes into the drain lanes
 //
-// Every bank works in two-cycle slots, all in step. The queue head moves into
-// the event register in the write half and is served in the next read half,
-// at most one event a slot, which matches the port's rate. An event for a
+// All banks work in step in two-cycle slots, and the event register feeds at
+// most one event a slot, which matches the port's rate. An event for a
 // forwarded word is added here in the read half, one adder for all banks.
-// Each bank has a window slot in every four, in turn with the other banks of
-// its lane. It opens only while the lane has two free entries, one for the
-// displaced event (pushed in the read half) and one for the swept partial
-// (pushed in the write half). Outside its window a bank that read a partial
-// with a count competes for its lane's one push in the write half, and a bank
-// that loses keeps the partial and reads it again.
+// Each bank gets a window slot in every four, which opens only while its lane
+// has room for the displaced event and the swept partial. Outside the window,
+// banks that read a count compete for the lane's one push in the write half,
+// and a bank that loses reads the row again later.
 module drain_sweep
   import firn_pkg::*;
 (

@@ -1,11 +1,11 @@
 // Event capture and wake queue
 //
-// Events are written straight from the port into a four-entry queue on the
-// free clock, so the port can keep sending while the gated clock wakes up.
-// The read pointer runs on the gated clock. Both clocks leave one root, so the
-// pointers are compared without synchronizers. An event in the cycle right
-// after another, during a memory clear or BIST, or into a full queue is
-// dropped and counted.
+// Events go straight from the port into a four-entry queue on the free
+// clock, so the port can keep sending while the gated clock wakes up. The
+// read pointer runs on the gated clock, and both clocks leave one root, so
+// the pointers are compared without synchronizers. An event right after
+// another, during a memory clear or BIST, or into a full queue is dropped and
+// counted.
 module evt_in
   import firn_pkg::*;
 (

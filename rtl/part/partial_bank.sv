@@ -1,13 +1,11 @@
 // Read-modify-write of one 256x32 partial bank
 //
-// The bank works in two-cycle slots: the read half reads the word and the
-// write half adds the event and writes it back. An event for the word that
-// the bank last wrote skips the read: its update is added in the read half
-// from the forwarded value, and the sweep uses the free read to pass over a
-// zero row. Without an event the
-// slot belongs to the sweep, which reads a row and clears it if it holds a
-// count. In the bank's window slot the sweep wins and the event is displaced
-// to the lane as a one-event delta.
+// The bank works in two-cycle slots: the read half reads the word, and the
+// write half adds the event and writes it back, or clears a swept row that
+// holds a count. An event for the word that the bank last wrote skips the
+// read, and the sweep uses that free read to pass over a zero row. In the
+// bank's window slot the sweep wins and the event goes to the lane as a
+// one-event delta.
 module partial_bank
   import firn_pkg::*;
 (

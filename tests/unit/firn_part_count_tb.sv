@@ -1,11 +1,4 @@
-// Developer bench of the partition's counting path: banks, sweep and lanes
-//
-// The bench stands in for the spine: it gates the partition clock from
-// clk_req, opens epochs when swept_epoch reaches the open one, and accepts
-// drain beats with a random ready. It checks that every accepted event comes
-// back in exactly one delta, that the events captured before an epoch opened
-// are in deltas of that epoch once the partition reports it swept, and that
-// no delta of an epoch leaves after that report.
+// Developer bench of the partition's counting path against a stand-in spine
 `timescale 1ns/1ps
 
 module firn_part_count_tb;
