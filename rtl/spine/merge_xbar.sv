@@ -32,11 +32,13 @@ module merge_xbar
 
   localparam int KEY_W = INDEX_W + EPOCH_W;
 
-  // S3 heads
+  // S3 heads, with the shard decoded on the way in
   logic [NUM_LANES-1:0] head_valid;
   logic [NUM_LANES-1:0] pop;
   delta_t head [NUM_LANES];
-  logic [NUM_LANES-1:0][DELTA_W-1:0] head_word;
+  logic [NUM_LANES-1:0][BANKS_PER_LANE+DELTA_W-1:0] lane_word;
+  logic [NUM_LANES-1:0][BANKS_PER_LANE+DELTA_W-1:0] head_word;
+  logic [NUM_LANES-1:0][BANKS_PER_LANE-1:0] head_target;
   logic [NUM_LANES-1:0][KEY_W-1:0] head_key;
 
   // lane l of every partition forms group l
@@ -73,17 +75,23 @@ module merge_xbar
 
   // S3 head registers
   for (genvar j = 0; j < NUM_LANES; j++) begin : gen_head
-    spine_skid #(.WIDTH(DELTA_W)) u_head (
+    for (genvar t = 0; t < BANKS_PER_LANE; t++) begin : gen_target
+      assign lane_word[j][DELTA_W+t] = 32'(lane_data[j][DELTA_W-ID_W +: BANK_W]) % BANKS_PER_LANE == t;
+    end
+    assign lane_word[j][DELTA_W-1:0] = lane_data[j];
+
+    spine_skid #(.WIDTH(BANKS_PER_LANE + DELTA_W)) u_head (
       .clk (clk),
       .rst (rst),
       .in_valid (lane_valid[j]),
       .in_ready (lane_ready[j]),
-      .in_data (lane_data[j]),
+      .in_data (lane_word[j]),
       .out_valid (head_valid[j]),
       .out_ready (pop[j]),
       .out_data (head_word[j])
     );
-    assign head[j] = delta_t'(head_word[j]);
+    assign head[j] = delta_t'(head_word[j][DELTA_W-1:0]);
+    assign head_target[j] = head_word[j][BANKS_PER_LANE+DELTA_W-1:DELTA_W];
     assign head_key[j] = {head[j].id[ID_W-1:BANK_W], head[j].epoch};
   end
 
@@ -103,7 +111,7 @@ module merge_xbar
     for (genvar p = 0; p < NUM_PARTS; p++) begin : gen_request
       assign request[s][p] = shard_room[s]
                            & head_valid[lane_of(p, G)]
-                           & (head[lane_of(p, G)].id[BANK_W-1:0] == BANK_W'(s));
+                           & head_target[lane_of(p, G)][s % BANKS_PER_LANE];
     end
 
     assign any_request[s] = |request[s];
