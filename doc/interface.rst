@@ -148,10 +148,10 @@ delta of X is applied long before the sweep ends, so that epoch closes at a
 time set by the sweep alone. The delta of Y leaves as the sweep ends, so
 that epoch closes later by
 
-    close delay = lane-to-write latency - 1
+    close delay = lane-to-write latency + 2
 
 cycles, counted between the event and ``epoch_done`` in each epoch. The
-offset of 1 is the time from the end of a sweep, through the partition's
+offset of -2 is the time from the end of a sweep, through the partition's
 ``swept_epoch``, the tracker and the ``epoch_done`` register, less the
 time from the last delta's write through ``apply_done``, the in-flight count,
 the tracker and that register. The bench reports the lane-to-write latency
