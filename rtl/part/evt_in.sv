@@ -1,7 +1,8 @@
 // Event capture and wake queue
 //
-// Events go straight from the port into a four-entry queue on the free
-// clock, so the port can keep sending while the gated clock wakes up. The
+// Events are registered at the port and then held in a four-entry queue on
+// the free clock, so the port can keep sending while the gated clock wakes
+// up. The
 // read pointer runs on the gated clock, and both clocks leave one root, so
 // the pointers are compared without synchronizers. An event right after
 // another, during a memory clear or BIST, or into a full queue is dropped and
@@ -36,6 +37,9 @@ module evt_in
   localparam int DEPTH = 4;
   localparam int PTR_W = 3;
 
+  logic capture_valid;
+  logic [ID_W-1:0] capture_id;
+  logic [LEN_W-1:0] capture_len;
   logic prev_valid;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
@@ -45,10 +49,26 @@ module evt_in
   logic accept;
   logic drop;
 
+  // port capture
+  // The event port is registered before any logic, so that hold padding
+  // for the outer edge lands on these flops alone.
+  always_ff @(posedge clk_free) begin
+    if (!rst_free_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= evt_valid;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    capture_id <= evt_id;
+    capture_len <= evt_len;
+  end
+
   // admission
   assign queue_full = (write_ptr[1:0] == read_ptr[1:0]) & (write_ptr[2] != read_ptr[2]);
-  assign accept = evt_valid & ~prev_valid & ~drop_all & ~queue_full;
-  assign drop = evt_valid & ~accept;
+  assign accept = capture_valid & ~prev_valid & ~drop_all & ~queue_full;
+  assign drop = capture_valid & ~accept;
   assign head_valid = write_ptr != read_ptr;
 
   // free clock side
@@ -58,7 +78,7 @@ module evt_in
       write_ptr <= '0;
       clk_req <= 1'b0;
     end else begin
-      prev_valid <= evt_valid;
+      prev_valid <= capture_valid;
       if (accept) begin
         write_ptr <= write_ptr + 1'b1;
       end
@@ -68,8 +88,8 @@ module evt_in
 
   always_ff @(posedge clk_free) begin
     if (accept) begin
-      entry_id[write_ptr[1:0]] <= evt_id;
-      entry_len[write_ptr[1:0]] <= evt_len;
+      entry_id[write_ptr[1:0]] <= capture_id;
+      entry_len[write_ptr[1:0]] <= capture_len;
     end
   end
 
@@ -82,7 +102,7 @@ module evt_in
       if (drop && drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 1'b1;
       end
-      if (evt_valid && prev_valid) begin
+      if (capture_valid && prev_valid) begin
         spacing_error <= 1'b1;
       end
     end

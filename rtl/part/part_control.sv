@@ -33,10 +33,10 @@ module part_control
   output logic gated_busy
 );
 
-  // Four queued events leave in at most eight cycles, and the last one is
-  // written two cycles later, so the sweep starts ten cycles after the
-  // registered open.
-  localparam int WAIT_CYCLES = 9;
+  // Four queued events and one in the port register leave in at most ten
+  // cycles, and the last one is written two cycles later, so the sweep
+  // starts twelve cycles after the registered open.
+  localparam int WAIT_CYCLES = 11;
 
   logic [EPOCH_W-1:0] open_epoch;
   logic waiting;
