@@ -62,13 +62,14 @@ set core_gated [at_mean_arrival clk_core_gated]
 # partition has 425 ps less uncertainty between its pin and its register.
 
 # event inputs, outer edge
-# 250 ps is the top's budget from its mean arrival. The top's clock reaches
-# the free branch of a partition up to 150 ps after that mean, so the
-# earliest event can come 150 ps before the partition's own mean, and hold
-# is closed here against -150 ps. The maximum keeps the full 250 ps.
+# 250 ps is the top's budget from its mean arrival. The top's tree balances
+# both branches of every partition to its own mean within 20 ps, so the
+# earliest event can come 20 ps before the partition's mean, and hold is
+# closed here against -20 ps. The maximum keeps the full 250 ps. Flat
+# timing at the top checks the arrival that this assumes.
 set event_inputs [get_ports {evt_valid evt_id* evt_len*}]
 set_input_delay {*}$core_free -max 250 $event_inputs
-set_input_delay {*}$core_free -min -150 $event_inputs
+set_input_delay {*}$core_free -min -20 $event_inputs
 
 # reset, from the spine's reset pipeline
 set_input_delay {*}$core_gated -max [expr {0.4 * $core_period}] [get_ports rst_n]
