@@ -88,6 +88,14 @@ foreach column [list [list 0 $spine_left] [list $spine_right $die_width]] {
   create_blockage -soft -region [list $x0 $y0 $x1 $die_height]
 }
 
+# The clock root at the spine centre keeps room for its gates and the first
+# buffers of the sixteen partition branches.
+set root_room 10.0
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {$die_height / 2}]
+create_blockage -soft -region [list [expr {$centre_x - $root_room}] [expr {$centre_y - $root_room}] \
+  [expr {$centre_x + $root_room}] [expr {$centre_y + $root_room}]]
+
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -1,16 +1,6 @@
 # firn_top scan wiring that does not depend on placement: the partitions'
 # chains between their top pins, and the test enable of inferred clock gates
 
-# the instance that drives a net, or an empty string
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # A net that nothing reads goes, with the buffers and ties that only fed it.
 proc drop_unread {net} {
   while {$net ne "NULL"} {
