@@ -1,0 +1,95 @@
+{
+ "top": "firn_part",
+ "files": [
+  "rtl/firn_pkg.sv",
+  "rtl/lib/firn_clock_gate.sv",
+  "rtl/lib/firn_regfile_128x64.sv",
+  "rtl/lib/firn_reset_sync.sv",
+  "rtl/lib/firn_sram_256x32.sv",
+  "rtl/lib/firn_sync.sv",
+  "rtl/part/drain_lane.sv",
+  "rtl/part/drain_sweep.sv",
+  "rtl/part/early_take.sv",
+  "rtl/part/evt_in.sv",
+  "rtl/part/part_bist.sv",
+  "rtl/part/part_control.sv",
+  "rtl/part/partial_bank.sv",
+  "rtl/part/reg_read.sv",
+  "rtl/part/sram_collar.sv",
+  "rtl/part/total_apply.sv",
+  "rtl/firn_part.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 0.709,
+   "target_ns": 0.709
+  },
+  {
+   "port": "clk_core_gated",
+   "period_ns": 0.709,
+   "target_ns": 0.709
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "firn_tb",
+  "files": [
+   "rtl/firn_pkg.sv",
+   "rtl/lib/firn_clock_gate.sv",
+   "rtl/lib/firn_regfile_128x64.sv",
+   "rtl/lib/firn_reset_sync.sv",
+   "rtl/lib/firn_sram_256x32.sv",
+   "rtl/lib/firn_sync.sv",
+   "rtl/spine/apply_out.sv",
+   "rtl/spine/clk_root.sv",
+   "rtl/spine/epoch_tracker.sv",
+   "rtl/spine/inflight.sv",
+   "rtl/spine/lane_in.sv",
+   "rtl/spine/mbist_ctrl.sv",
+   "rtl/spine/merge_xbar.sv",
+   "rtl/spine/reg_core.sv",
+   "rtl/spine/reg_if.sv",
+   "rtl/spine/rst_sync.sv",
+   "rtl/spine/spine_edge.sv",
+   "rtl/spine/spine_skid.sv",
+   "rtl/spine/spine_sum8.sv",
+   "rtl/firn_top.sv",
+   "model/firn_fault_pkg.sv",
+   "model/firn_model_pkg.sv",
+   "tb/firn_tb.sv"
+  ],
+  "inc": [],
+  "instance": "dut.u_part0",
+  "plusargs": [
+   "+test=workload"
+  ],
+  "seconds": 40
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/firn_model_pkg.sv",
+ "macros": [
+  "fakeram7_256x32",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/firn_part/part.mk",
+  "sdc": [
+   "constraints/firn_part/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_epoch_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,70 @@
+# Firn-CAE top: the spine around eight placed partitions
+include = "signoff/firn_top.limits.toml"
+design = "signoff/design.json"
+patience = 3
+
+[files]
+synth = "build/firn_top/synth/firn_top.v"
+def = "build/firn_top/6_final.def"
+gds = "build/firn_top/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/firn_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/firn_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/firn_top/bist.sdc"]
+
+# the hardened partition
+[[macro]]
+name = "firn_part"
+lef = "build/firn_part/views/firn_part.lef"
+gds = "build/firn_part/6_final.gds"
+lib = { slow = "build/firn_part/views/firn_part_SS.lib", typical = "build/firn_part/views/firn_part_TT.lib", fast = "build/firn_part/views/firn_part_FF.lib" }
+
+# memories inside the partition, with our own behavioural models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/firn_fault_pkg.sv", "rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/firn_fault_pkg.sv", "rtl/macros/fakeregfile_128x64.sv"]
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "bist"]
+reason = "both resets are asserted asynchronously and released through their own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_bist_start"]
+reason = "a test pin with no clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request", "u_reg_core.ack", "u_reg_core.busy"]
+reason = "four-phase register handshake between clk_reg and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.command_*", "u_reg_core.rdata*"]
+reason = "register command and read data are held while the synchronized request or acknowledge qualifies them"
+
+[power]
+mode = "func"
