@@ -20,7 +20,7 @@ TOP_ENV := LEVEL_DIR=$(TOP) NETLIST=$(TOP)/synth/firn_top.v PLATFORM_DIR=$(PLATF
 LEVELS += top
 CLEAN_DIRS += $(TOP)
 
-.PHONY: top top_synth top_floorplan top_place top_cts top_grt top_route top_final top_eco top_check
+.PHONY: top top_synth top_floorplan top_place top_cts top_grt top_route top_final top_eco top_check top_congestion top_modes
 
 top: top_final
 top_synth: $(TOP)/synth/firn_top.v
@@ -28,6 +28,7 @@ top_floorplan: $(TOP)/1_floorplan.odb
 top_place: $(TOP)/2_place.odb
 top_cts: $(TOP)/3_cts.odb
 top_grt: $(TOP)/4_grt.odb
+top_congestion: $(TOP)/4_grt.congestion.png
 top_route: $(TOP)/5_route.odb
 top_final: $(TOP)/6_final.gds $(TOP)/6_final.png
 top_eco: $(TOP)/7_eco.odb
@@ -79,6 +80,11 @@ $(TOP)/4_grt.sum: $(TOP)/3_cts.odb FORCE
 $(TOP)/4_grt.odb: $(TOP)/4_grt.sum
 	$(call top_layout,grt)
 
+# routing demand over the die from the global route's guides
+$(TOP)/4_grt.congestion.png: $(TOP)/4_grt.odb flow/firn_top/congestion_map.py
+	python3 flow/firn_top/congestion_map.py --def $(TOP)/4_grt.def --guides $(TOP)/4_grt.guide \
+	  --lef $(TOP_PART_LEF) --out $@ > $(TOP)/reports/4_grt.congestion.txt
+
 # detailed route
 $(TOP)/5_route.sum: $(TOP)/4_grt.odb FORCE
 	$(call stamp,$< flow/firn_top/route.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL),)
@@ -108,6 +114,11 @@ $(TOP)/6_final.png: $(TOP)/6_final.def flow/firn_top/picture.tcl
 # an engineering change on the final database
 $(TOP)/7_eco.odb: $(TOP)/6_final.def flow/firn_top/eco.tcl
 	$(call top_layout,eco)
+
+# every mode's timing of a saved stage (TOP_STAGE, default the global route)
+TOP_STAGE ?= 4_grt
+top_modes: $(TOP)/$(TOP_STAGE).odb
+	$(TOP_ENV) STAGE=$(TOP_STAGE) $(PNR) flow/firn_top/modes.tcl > $(TOP)/logs/modes_$(TOP_STAGE).log 2>&1
 
 # floorplan and scan targets on the placed top
 top_check: $(TOP)/2_place.def

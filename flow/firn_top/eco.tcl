@@ -1,0 +1,33 @@
+# firn_top engineering change on the final database
+# Edits for a change stand in eco/firn_top/*.tcl and are applied in name
+# order; the round then repairs timing, legalizes and routes what changed.
+
+source flow/firn_top/setup.tcl
+open_stage 6_final 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+remove_fillers
+global_route -start_incremental
+foreach edit [lsort [glob -nocomplain eco/firn_top/*.tcl]] {
+  source $edit
+}
+estimate_parasitics -global_routing
+repair_timing -setup_margin 5 -hold_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $level_dir/reports/7_eco.drc.rpt
+
+set fill_cells {}
+foreach vt $kit_vts {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+
+save_stage 7_eco
+write_def $level_dir/7_eco.def
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 7_eco
