@@ -10,12 +10,21 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [0:255];
 
+  // fault hook: one data bit stuck at 0 while the testbench arms this instance
+  int fault_index;
+
+  initial fault_index = firn_fault_pkg::enrol_ram();
+
   // write-through off: a write cycle returns the old word
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
-      if (we_in)
-        mem[addr_in] <= wd_in;
+      if (we_in) begin
+        if (firn_fault_pkg::ram_fault == fault_index)
+          mem[addr_in] <= wd_in & ~(32'd1 << (firn_fault_pkg::fault_bit % 32));
+        else
+          mem[addr_in] <= wd_in;
+      end
     end
   end
 

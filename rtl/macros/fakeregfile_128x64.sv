@@ -13,6 +13,11 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
+  // fault hook: one data bit stuck at 0 while the testbench arms this instance
+  int fault_index;
+
+  initial fault_index = firn_fault_pkg::enrol_regfile();
+
   // a read of the row written on the same edge returns X
   always_ff @(posedge rclk) begin
     if (ren_in) begin
@@ -26,8 +31,12 @@ module fakeregfile_128x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        if (wmask_in[bit_index])
-          mem[waddr_in][bit_index] <= wdata_in[bit_index];
+        if (wmask_in[bit_index]) begin
+          if (firn_fault_pkg::regfile_fault == fault_index && firn_fault_pkg::fault_bit % 64 == bit_index)
+            mem[waddr_in][bit_index] <= 1'b0;
+          else
+            mem[waddr_in][bit_index] <= wdata_in[bit_index];
+        end
       end
     end
   end

@@ -1,0 +1,1860 @@
+// Firn-CAE self-checking top-level testbench
+module firn_tb;
+  import firn_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SCAN_CHAINS = 80;
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int REG_RESET_CYCLES = 2;
+  localparam int EPOCH_SPACING = 256;
+  localparam int EPOCH_LIMIT = 2000;
+  localparam int APPLY_LIMIT = 13;
+  localparam int BIST_LIMIT = 20000;
+  localparam int UNCERTAIN_BASE = 2040;
+
+  // Sweep bound of a bank under full-rate events, plus the close: the
+  // sweep's end through swept_epoch, the tracker, the last apply and the
+  // epoch_done register, and the next open.
+  localparam int HOT_EPOCH_LIMIT = 2048 + 64;
+
+  // a stall of the engine that no case here can explain
+  localparam int EPOCH_STALL = 8192;
+
+  // ports
+  logic clk_core;
+  logic clk_reg;
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic evt_valid [PORTS];
+  logic [10:0] evt_id [PORTS];
+  logic [13:0] evt_len [PORTS];
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic epoch_done;
+  logic test_mode;
+  logic test_scan_en;
+  logic test_mbist;
+  logic test_bist_start;
+  logic test_bist_done;
+  logic test_bist_fail;
+  logic [SCAN_CHAINS-1:0] test_scan_in;
+  logic [SCAN_CHAINS-1:0] test_scan_out;
+
+  firn_top dut (
+    .clk_core (clk_core),
+    .clk_reg (clk_reg),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n (rst_reg_n),
+    .evt0_valid (evt_valid[0]),
+    .evt0_id (evt_id[0]),
+    .evt0_len (evt_len[0]),
+    .evt1_valid (evt_valid[1]),
+    .evt1_id (evt_id[1]),
+    .evt1_len (evt_len[1]),
+    .evt2_valid (evt_valid[2]),
+    .evt2_id (evt_id[2]),
+    .evt2_len (evt_len[2]),
+    .evt3_valid (evt_valid[3]),
+    .evt3_id (evt_id[3]),
+    .evt3_len (evt_len[3]),
+    .evt4_valid (evt_valid[4]),
+    .evt4_id (evt_id[4]),
+    .evt4_len (evt_len[4]),
+    .evt5_valid (evt_valid[5]),
+    .evt5_id (evt_id[5]),
+    .evt5_len (evt_len[5]),
+    .evt6_valid (evt_valid[6]),
+    .evt6_id (evt_id[6]),
+    .evt6_len (evt_len[6]),
+    .evt7_valid (evt_valid[7]),
+    .evt7_id (evt_id[7]),
+    .evt7_len (evt_len[7]),
+    .reg_req (reg_req),
+    .reg_we (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack (reg_ack),
+    .reg_rdata (reg_rdata),
+    .epoch_done (epoch_done),
+    .test_mode (test_mode),
+    .test_scan_en (test_scan_en),
+    .test_mbist (test_mbist),
+    .test_bist_start (test_bist_start),
+    .test_bist_done (test_bist_done),
+    .test_bist_fail (test_bist_fail),
+    .test_scan_in (test_scan_in),
+    .test_scan_out (test_scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
+  real reg_offset_ns;
+  longint watchdog_cycles;
+
+  firn_model model;
+
+  // ---------------------------------------------------------------------
+  // clocks and cycle count
+
+  longint cycle;
+  bit clocks_on;
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_on);
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    wait (clocks_on);
+    #(reg_offset_ns);
+    forever begin
+      #(REG_PERIOD_NS / 2.0) clk_reg = 1'b1;
+      #(REG_PERIOD_NS / 2.0) clk_reg = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // results
+
+  int errors;
+  string first_error;
+  int r3_checks;
+
+  function void fail(string message);
+    $display("ERROR [%s] %0t ps, cycle %0d: %s", test_name, $time, cycle, message);
+    if (errors == 0)
+      first_error = message;
+    errors++;
+  endfunction
+
+  function void note(string message);
+    $display("NOTE [%s] cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  function void check(string message);
+    if (message != "")
+      fail(message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // event stimulus
+
+  typedef struct {
+    longint cycle;
+    int id;
+    int length;
+  } directed_t;
+
+  directed_t directed [PORTS][$];
+
+  // generator settings of each port
+  bit gen_on [PORTS];
+  int gen_bank [PORTS];
+  int gen_row_base [PORTS];
+  int gen_rows [PORTS];
+  bit gen_sequential [PORTS];
+  int gen_row_next [PORTS];
+  int gen_length [PORTS];
+  int gen_gap [PORTS];
+  longint gen_phase [PORTS];
+  bit redirect_uncertain;
+
+  // share of uniform events that go to the directed counters, out of 64
+  int directed_share;
+  int directed_counter [$];
+  int directed_length [$];
+  bit is_directed [COUNTERS];
+
+  // events driven for the next rising edge
+  bit pending_valid [PORTS];
+  int pending_id [PORTS];
+  int pending_length [PORTS];
+
+  longint last_event_cycle;
+  int last_accepted_id;
+  int accepted_before_pulse [2];
+  int events_sent;
+
+  function void gen_stop_all();
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 1'b0;
+  endfunction
+
+  function void gen_set(int port, int bank, int row_base, int rows, int length, bit sequential);
+    gen_bank[port] = bank;
+    gen_row_base[port] = row_base;
+    gen_rows[port] = rows;
+    gen_length[port] = length;
+    gen_sequential[port] = sequential;
+    gen_row_next[port] = 0;
+    gen_gap[port] = 2;
+    gen_phase[port] = cycle + 2 + ($urandom % 2);
+    gen_on[port] = 1'b1;
+  endfunction
+
+  function void schedule(int port, longint at, int id, int length);
+    directed_t entry;
+    entry.cycle = at;
+    entry.id = id;
+    entry.length = length;
+    directed[port].push_back(entry);
+  endfunction
+
+  function int random_length();
+    int pick;
+    pick = $urandom % 16;
+    if (pick == 0)
+      return 0;
+    if (pick == 1)
+      return 16383;
+    return $urandom % 16384;
+  endfunction
+
+  function void generate_event(int port, longint at, output int id, output int length);
+    int row;
+    int bank;
+    int pick;
+    if (gen_sequential[port]) begin
+      row = gen_row_base[port] + gen_row_next[port];
+      gen_row_next[port] = (gen_row_next[port] + 1) % gen_rows[port];
+    end else begin
+      row = gen_row_base[port] + ($urandom % gen_rows[port]);
+    end
+    bank = gen_bank[port] < 0 ? ($urandom % 8) : gen_bank[port];
+    id = row * 8 + bank;
+    length = gen_length[port] < 0 ? random_length() : gen_length[port];
+
+    // a small share goes to the directed counters, each with its own length
+    if (gen_bank[port] < 0 && directed_counter.size() > 0) begin
+      if (($urandom % 64) < directed_share) begin
+        pick = $urandom % directed_counter.size();
+        id = directed_counter[pick];
+        length = directed_length[pick];
+      end else begin
+        while (is_directed[id])
+          id = ($urandom % gen_rows[port] + gen_row_base[port]) * 8 + ($urandom % 8);
+      end
+    end
+  endfunction
+
+  task automatic drive_events();
+    longint at;
+    int id;
+    int length;
+    bit valid;
+    at = cycle + 1;
+    for (int p = 0; p < PORTS; p++) begin
+      valid = 1'b0;
+      id = $urandom % COUNTERS;
+      length = $urandom % 16384;
+      while (directed[p].size() > 0 && directed[p][0].cycle < at) begin
+        fail($sformatf("bench: directed event on port %0d for cycle %0d missed", p, directed[p][0].cycle));
+        void'(directed[p].pop_front());
+      end
+      if (directed[p].size() > 0 && directed[p][0].cycle == at) begin
+        valid = 1'b1;
+        id = directed[p][0].id;
+        length = directed[p][0].length;
+        void'(directed[p].pop_front());
+      end else if (gen_on[p] && at >= gen_phase[p] && ((at - gen_phase[p]) % gen_gap[p]) == 0) begin
+        valid = 1'b1;
+        generate_event(p, at, id, length);
+      end
+      if (valid && redirect_uncertain && model.fate(p, at) == FATE_EITHER)
+        id = UNCERTAIN_BASE + p;
+      evt_valid[p] = valid;
+      evt_id[p] = id[10:0];
+      evt_len[p] = length[13:0];
+      pending_valid[p] = valid;
+      pending_id[p] = id;
+      pending_length[p] = length;
+    end
+  endtask
+
+  function void commit_events();
+    fate_t fate;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!pending_valid[p])
+        continue;
+      fate = model.fate(p, cycle);
+      model.add_event(p, pending_id[p], pending_length[p], cycle);
+      events_sent++;
+      last_event_cycle = cycle;
+      if (fate == FATE_ACCEPTED)
+        last_accepted_id = pending_id[p];
+      pending_valid[p] = 1'b0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // output monitors
+
+  bit monitor_on;
+  longint last_pulse;
+  longint pulse_count;
+  longint pulse_cycles [$];
+  event pulse_seen;
+  bit bist_done_seen;
+  longint bist_done_cycle;
+  logic last_bist_done;
+
+  // epoch intervals while measuring
+  bit measure_epochs;
+  longint epoch_max;
+  int epoch_intervals;
+  int epoch_limit;
+
+  task automatic monitor_outputs();
+    if (!monitor_on)
+      return;
+    if ($isunknown({epoch_done, test_bist_done, test_bist_fail}))
+      fail($sformatf("unknown output after reset: epoch_done %b test_bist_done %b test_bist_fail %b",
+                     epoch_done, test_bist_done, test_bist_fail));
+
+    if (epoch_done === 1'b1) begin
+      if (last_pulse > 0 && cycle - last_pulse < EPOCH_SPACING)
+        fail($sformatf("epoch_done %0d cycles after the last one, at least %0d expected", cycle - last_pulse,
+                       EPOCH_SPACING));
+      if (model.bist_running && cycle > model.bist_last)
+        fail("epoch_done during a BIST run");
+      if (measure_epochs && last_pulse > 0) begin
+        epoch_intervals++;
+        if (cycle - last_pulse > epoch_max)
+          epoch_max = cycle - last_pulse;
+        if (cycle - last_pulse > epoch_limit)
+          fail($sformatf("epoch took %0d cycles between epoch_done pulses, limit %0d", cycle - last_pulse,
+                         epoch_limit));
+      end
+      model.epoch_done(cycle);
+      accepted_before_pulse[0] = accepted_before_pulse[1];
+      accepted_before_pulse[1] = last_accepted_id;
+      last_pulse = cycle;
+      pulse_count++;
+      pulse_cycles.push_back(cycle);
+      -> pulse_seen;
+    end
+
+    // BIST done and fail
+    if (test_bist_done === 1'b1 && last_bist_done !== 1'b1) begin
+      if (!model.bist_running)
+        fail("test_bist_done rose with no BIST run started");
+      else if (cycle <= model.bist_last)
+        fail("test_bist_done rose inside the start window");
+      else begin
+        model.bist_finished(cycle);
+        bist_done_seen = 1'b1;
+        bist_done_cycle = cycle;
+      end
+    end
+    if (test_bist_done === 1'b1 && !model.bist_ran)
+      fail("test_bist_done high with no BIST run since the core reset");
+    if (test_bist_done === 1'b1 && model.bist_running && cycle > model.bist_last + 2)
+      fail("test_bist_done high during a BIST run");
+    if (test_bist_done !== 1'b1 && model.bist_ran && !model.bist_running && last_bist_done === 1'b1)
+      fail("test_bist_done fell with no new start");
+    if (test_bist_done === 1'b1 && !model.bist_running && test_bist_fail !== model.bist_fault_expected)
+      fail($sformatf("test_bist_fail %b, expected %b", test_bist_fail, model.bist_fault_expected));
+    last_bist_done = test_bist_done;
+  endtask
+
+  always @(negedge clk_core) begin
+    monitor_outputs();
+    commit_events();
+    drive_events();
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // register port host, four-phase on clk_reg
+
+  semaphore host = new(1);
+  bit host_abort;
+  bit settled;
+  int snapshot_id;
+  access_t snapshot_access;
+  longint snapshot_ack;
+  int host_timeout;
+
+  // protocol monitor
+  logic prev_req;
+  logic prev_ack;
+  logic [31:0] prev_rdata;
+  bit reg_monitor_on;
+
+  always @(negedge clk_reg) begin
+    if (reg_monitor_on && rst_reg_n === 1'b1) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (reg_ack === 1'b1 && prev_ack === 1'b0 && prev_req === 1'b0)
+        fail("reg_ack rose with no request");
+      if (reg_ack === 1'b0 && prev_ack === 1'b1 && prev_req === 1'b1)
+        fail("reg_ack fell while the request was still high");
+      if (reg_ack === 1'b1 && prev_ack === 1'b1 && prev_req === 1'b1 && reg_rdata !== prev_rdata)
+        fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x while acknowledged", prev_rdata, reg_rdata));
+    end
+    prev_req = reg_req;
+    prev_ack = reg_ack;
+    prev_rdata = reg_rdata;
+  end
+
+  // One access. ok is 0 when a register reset or a timeout cut it short.
+  // hold keeps the request up for that many more clk_reg cycles after the
+  // acknowledge, to check that acknowledge and data hold.
+  task automatic access_raw(input bit write, input int address, input logic [31:0] wdata, input int hold,
+                            output logic [31:0] rdata, output access_t access, output longint ack_cycle,
+                            output bit ok);
+    int waited;
+    ok = 1'b0;
+    rdata = '0;
+    ack_cycle = cycle;
+    @(negedge clk_reg);
+    while (reg_ack !== 1'b0 || rst_reg_n !== 1'b1) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > host_timeout) begin
+        fail("reg_ack stuck high before a new request");
+        return;
+      end
+    end
+    host_abort = 1'b0;
+    reg_we = write;
+    reg_addr = address[15:0];
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    access = model.begin_access(cycle);
+    if (write && (address & 'hFFFC) == ADDR_CONTROL && wdata[1])
+      bist_write_started();
+
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (host_abort) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited * REG_PERIOD_NS > host_timeout * period_ns) begin
+        fail($sformatf("no reg_ack for %s of 0x%04x after %0d clk_reg cycles", write ? "write" : "read",
+                       address, waited));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    ack_cycle = cycle;
+    if (write && (address & 'hFFFC) == ADDR_CONTROL && wdata[1])
+      bist_write_acknowledged(ack_cycle);
+
+    for (int k = 0; k < hold; k++) begin
+      @(negedge clk_reg);
+      if (host_abort) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell while the request was held");
+      if (reg_rdata !== rdata)
+        fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x while the request was held", rdata, reg_rdata));
+    end
+    reg_req = 1'b0;
+    reg_we = $urandom % 2;
+    reg_addr = $urandom;
+    reg_wdata = $urandom;
+
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (host_abort)
+        return;
+      if (reg_ack === 1'b0)
+        break;
+      waited++;
+      if (waited > host_timeout) begin
+        fail($sformatf("reg_ack stuck high after the request of 0x%04x fell", address));
+        return;
+      end
+    end
+    ok = 1'b1;
+  endtask
+
+  // register read, checked against the model unless it is a total word
+  task automatic reg_read(input int address, output logic [31:0] rdata, output bit ok);
+    access_t access;
+    longint ack_cycle;
+    host.get(1);
+    access_raw(1'b0, address, '0, 0, rdata, access, ack_cycle, ok);
+    host.put(1);
+    if (ok && address < ADDR_TOTAL)
+      check(model.check_register(address, access, rdata, ack_cycle, settled));
+  endtask
+
+  task automatic reg_check(input int address);
+    logic [31:0] rdata;
+    bit ok;
+    reg_read(address, rdata, ok);
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    access_t access;
+    longint ack_cycle;
+    bit ok;
+    host.get(1);
+    access_raw(1'b1, address, wdata, 0, rdata, access, ack_cycle, ok);
+    host.put(1);
+  endtask
+
+  // One total, words in the given order; word 0 may only come first. The
+  // first word takes the snapshot unless the last one was of this counter.
+  task automatic total_check_words(input int id, input int words [$], input bit locked);
+    logic [31:0] data [4];
+    bit have [4];
+    logic [31:0] rdata;
+    access_t access;
+    access_t window;
+    longint ack_cycle;
+    longint window_ack;
+    bit ok;
+    int word;
+    longint unsigned bytes;
+    longint unsigned pkts;
+    string result;
+    for (int w = 0; w < 4; w++) begin
+      have[w] = 1'b0;
+      data[w] = '0;
+    end
+    if (!locked)
+      host.get(1);
+    for (int k = 0; k < words.size(); k++) begin
+      word = words[k];
+      access_raw(1'b0, ADDR_TOTAL + 16 * id + 4 * word, '0, 0, rdata, access, ack_cycle, ok);
+      if (!ok) begin
+        if (!locked)
+          host.put(1);
+        snapshot_id = -2;
+        return;
+      end
+      if (word == 0 || snapshot_id != id) begin
+        if (k > 0)
+          fail("bench: total words read across two snapshots");
+        snapshot_id = id;
+        snapshot_access = access;
+        snapshot_ack = ack_cycle;
+      end
+      data[word] = rdata;
+      have[word] = 1'b1;
+    end
+    if (!locked)
+      host.put(1);
+    window = snapshot_access;
+    window_ack = snapshot_ack;
+    bytes = {data[1], data[0]};
+    pkts = {8'h00, data[3][23:0], data[2]};
+    check(model.check_total(id, window, window_ack, settled, bytes, pkts, data[3][31:24], have[3]));
+    if (settled && have[0] && have[2])
+      model.record_settled(id, pkts);
+  endtask
+
+  task automatic total_check(input int id);
+    int words [$];
+    words = '{0, 2, 3, 1};
+    total_check_words(id, words, 1'b0);
+  endtask
+
+  task automatic total_check_quick(input int id);
+    int words [$];
+    words = '{0, 2};
+    total_check_words(id, words, 1'b0);
+  endtask
+
+  // a total read whose value the bench needs: packets and bytes
+  task automatic total_value(input int id, output longint unsigned pkts, output longint unsigned bytes,
+                             output logic [7:0] epoch_field, output longint ack_cycle, output bit ok);
+    logic [31:0] data [4];
+    access_t access;
+    host.get(1);
+    ok = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      bit word_ok;
+      access_raw(1'b0, ADDR_TOTAL + 16 * id + 4 * w, '0, 0, data[w], access, ack_cycle, word_ok);
+      ok &= word_ok;
+      if (w == 0) begin
+        snapshot_id = id;
+        snapshot_access = access;
+        snapshot_ack = ack_cycle;
+      end
+    end
+    host.put(1);
+    bytes = {data[1], data[0]};
+    pkts = {8'h00, data[3][23:0], data[2]};
+    epoch_field = data[3][31:24];
+  endtask
+
+  // ---------------------------------------------------------------------
+  // R3 sampling: at every epoch_done, totals hold what was accepted before
+  // the pulse ahead of it
+
+  bit r3_on;
+
+  initial begin
+    int id;
+    r3_on = 1'b0;
+    forever begin
+      @(pulse_seen);
+      if (!r3_on)
+        continue;
+      if (!host.try_get(1))
+        continue;
+      host.put(1);
+      id = accepted_before_pulse[0];
+      if (id >= 0) begin
+        total_check_quick(id);
+        r3_checks++;
+      end
+      id = $urandom % COUNTERS;
+      if (model.touched(id)) begin
+        total_check_quick(id);
+        r3_checks++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  bit core_in_reset;
+
+  task automatic core_reset(input real length_ns);
+    core_in_reset = 1'b1;
+    monitor_on = 1'b0;
+    rst_core_n = 1'b0;
+    model.reset_asserted(cycle);
+    snapshot_id = -1;
+    last_pulse = -1;
+    bist_done_seen = 1'b0;
+    last_bist_done = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    model.reset_released(cycle + 1);
+    core_in_reset = 1'b0;
+    fork
+      begin
+        // outputs are judged once the reset pipeline has acted
+        repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
+        if (!core_in_reset)
+          monitor_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic reg_reset(input real length_ns);
+    rst_reg_n = 1'b0;
+    host_abort = 1'b1;
+    reg_req = 1'b0;
+    if (snapshot_id >= 0)
+      snapshot_id = -2;
+    #(length_ns);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack high at the end of a register reset");
+    rst_reg_n = 1'b1;
+  endtask
+
+  // a point between two edges of clk_core, so that a reset edge is never on a clock edge
+  task automatic between_edges();
+    @(negedge clk_core);
+    #(core_low_ns * (0.1 + 0.8 * ($urandom % 1000) / 1000.0));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // BIST
+
+  logic [MACROS-1:0] no_faults [PORTS];
+  logic [MACROS-1:0] bist_plan [PORTS];
+  longint bist_start_cycle;
+
+  function void bist_write_started();
+    if (model.bist_running)
+      return;
+    if (model.bist_done_cycle != NEVER && cycle < model.bist_done_cycle + CLEAR_CYCLES + BIST_CLEAR_LATE)
+      return;
+    model.bist_started(cycle, NEVER - 1, bist_plan);
+    bist_start_cycle = cycle;
+    snapshot_id = -1;
+    bist_done_seen = 1'b0;
+  endfunction
+
+  function void bist_write_acknowledged(longint ack_cycle);
+    if (model.bist_running && model.bist_last == NEVER - 1)
+      model.bist_last = ack_cycle + BIST_WRITE_LATE;
+  endfunction
+
+  task automatic bist_pin_start();
+    between_edges();
+    test_bist_start = 1'b1;
+    if (!model.bist_running) begin
+      model.bist_started(cycle, cycle + 1 + BIST_PIN_LATE, bist_plan);
+      bist_start_cycle = cycle + 1;
+      snapshot_id = -1;
+      bist_done_seen = 1'b0;
+    end
+    wait_cycles(8);
+    test_bist_start = 1'b0;
+  endtask
+
+  task automatic wait_bist_done(output longint cycles);
+    longint start;
+    start = cycle;
+    while (!bist_done_seen) begin
+      @(negedge clk_core);
+      if (cycle - start > BIST_LIMIT + 2000) begin
+        fail("no test_bist_done");
+        cycles = -1;
+        return;
+      end
+    end
+    cycles = bist_done_cycle - bist_start_cycle;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // helpers
+
+  // Waits for rest: no epoch open, none pending, no partition dirty, seen
+  // twice. Events must have stopped.
+  task automatic wait_rest(input int limit, input string where);
+    logic [31:0] status;
+    bit ok;
+    int quiet;
+    longint start;
+    start = cycle;
+    quiet = 0;
+    settled = 1'b0;
+    while (quiet < 2) begin
+      reg_read(ADDR_STATUS, status, ok);
+      if (ok && status[16] == 1'b0 && status[21] == 1'b0 && status[22] == 1'b0 && cycle > last_event_cycle + 64)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no rest after %0d cycles (STATUS 0x%08x)", where, cycle - start, status));
+        return;
+      end
+      if (quiet < 2)
+        wait_cycles(40);
+    end
+    settled = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    gen_stop_all();
+    wait_cycles(4);
+    settled = 1'b0;
+  endtask
+
+  task automatic traffic_resumes();
+    settled = 1'b0;
+  endtask
+
+  task automatic check_ports();
+    logic [31:0] data;
+    bit ok;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(ADDR_PORT + 4 * p, data, ok);
+      if (ok && settled)
+        check(model.check_balance(p, data[15:0]));
+    end
+  endtask
+
+  task automatic check_uncertain_counters();
+    for (int p = 0; p < PORTS; p++)
+      total_check(UNCERTAIN_BASE + p);
+  endtask
+
+  task automatic check_random_counters(input int count);
+    for (int k = 0; k < count; k++)
+      total_check($urandom % COUNTERS);
+  endtask
+
+  task automatic check_directed_counters();
+    foreach (directed_counter[k])
+      total_check(directed_counter[k]);
+  endtask
+
+  // waits for the next epoch_done, up to limit cycles
+  task automatic wait_pulse(input int limit, output longint at, output bit ok);
+    longint count;
+    longint start;
+    count = pulse_count;
+    start = cycle;
+    ok = 1'b1;
+    while (pulse_count == count) begin
+      @(negedge clk_core);
+      if (cycle - start > limit) begin
+        ok = 1'b0;
+        at = -1;
+        return;
+      end
+    end
+    at = last_pulse;
+  endtask
+
+  // startup: both resets from time 0, clear done, first checks
+  task automatic start_up(input int free_cycles);
+    real core_length;
+    real reg_length;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    clocks_on = 1'b1;
+
+    // the design runs from its start state for a while unless free_cycles is 0
+    if (free_cycles == 0) begin
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+    end
+    wait_cycles(free_cycles + 2);
+    between_edges();
+    core_length = period_ns * (CORE_RESET_CYCLES + ($urandom % 8));
+    reg_length = REG_PERIOD_NS * (REG_RESET_CYCLES + ($urandom % 3));
+    fork
+      core_reset(core_length);
+      begin
+        rst_reg_n = 1'b0;
+        #(reg_length);
+        rst_reg_n = 1'b1;
+      end
+    join
+    reg_monitor_on = 1'b1;
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    reg_check(ADDR_ID);
+    settled = 1'b1;
+    reg_check(ADDR_STATUS);
+  endtask
+
+  task automatic print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  function void use_directed_counters(int count);
+    directed_counter.delete();
+    directed_length.delete();
+    for (int i = 0; i < COUNTERS; i++)
+      is_directed[i] = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      int id;
+      id = (254 - k) * 8 + (k % 8);
+      directed_counter.push_back(id);
+      directed_length.push_back(1 + 509 * k);
+      is_directed[id] = 1'b1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // tests
+
+  // sustained full rate on every port, uniform IDs, then an idle window
+  task automatic test_workload();
+    longint at;
+    bit ok;
+    longint pulses_at_stop;
+    int steady_epochs;
+    steady_epochs = 6;
+    void'($value$plusargs("epochs=%d", steady_epochs));
+
+    start_up(0);
+    r3_on = 1'b1;
+    use_directed_counters(32);
+    directed_share = 2;
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, -1, 0, 256, -1, 1'b0);
+    traffic_resumes();
+
+    // steady from the third epoch on
+    for (int k = 0; k < 3; k++) begin
+      wait_pulse(EPOCH_STALL, at, ok);
+      if (!ok) begin
+        fail("workload: no epoch_done at full rate");
+        return;
+      end
+    end
+    print_figure("load_start_ns", $time);
+    measure_epochs = 1'b1;
+    epoch_limit = EPOCH_LIMIT;
+    for (int k = 0; k < steady_epochs; k++) begin
+      wait_pulse(EPOCH_STALL, at, ok);
+      if (!ok) begin
+        fail("workload: epochs stopped closing at full rate");
+        return;
+      end
+    end
+    measure_epochs = 1'b0;
+    print_figure("load_end_ns", $time);
+    print_figure("epoch_cycles", epoch_max);
+
+    // after the events stop, at most two more epochs
+    stop_traffic();
+    pulses_at_stop = pulse_count;
+    wait_rest(4 * EPOCH_STALL, "workload");
+    if (pulse_count - pulses_at_stop > 2)
+      fail($sformatf("workload: %0d epochs closed after the events stopped, at most 2 expected",
+                     pulse_count - pulses_at_stop));
+    r3_on = 1'b0;
+    check_directed_counters();
+    check_random_counters(40);
+    check_ports();
+    reg_check(ADDR_EPOCHS);
+
+    // clocks only
+    at = pulse_count;
+    print_figure("idle_start_ns", $time);
+    wait_cycles(2000);
+    print_figure("idle_end_ns", $time);
+    if (pulse_count != at)
+      fail("workload: epoch_done while idle");
+    reg_check(ADDR_STATUS);
+  endtask
+
+  // no events, drain done, clocks on
+  task automatic test_idle();
+    longint at;
+    int ids [PORTS];
+    start_up(0);
+    for (int p = 0; p < PORTS; p++) begin
+      ids[p] = $urandom % COUNTERS;
+      schedule(p, cycle + 10 + 2 * p, ids[p], random_length());
+    end
+    wait_cycles(30);
+    wait_rest(4000, "idle");
+    for (int p = 0; p < PORTS; p++)
+      total_check(ids[p]);
+
+    at = pulse_count;
+    print_figure("idle_start_ns", $time);
+    wait_cycles(4000);
+    print_figure("idle_end_ns", $time);
+    if (pulse_count != at)
+      fail("idle: epoch_done while idle");
+    if (reg_ack !== 1'b0 || epoch_done !== 1'b0)
+      fail("idle: outputs not at rest");
+    reg_check(ADDR_STATUS);
+    check_ports();
+  endtask
+
+  // one epoch from rest with a single event on port, optionally with a burst
+  // on port 7 from first to last cycles after the event
+  task automatic latency_epoch(input int port, input int id, input int burst_first, input int burst_last,
+                               output longint close_delay);
+    longint at;
+    longint done_at;
+    bit ok;
+    wait_rest(4000, "latency");
+    at = cycle + 8;
+    schedule(port, at, id, 100);
+    if (burst_last > burst_first) begin
+      for (int k = burst_first; k <= burst_last; k += 2)
+        schedule(7, at + k, 0, 64);
+    end
+    traffic_resumes();
+    wait_pulse(4000, done_at, ok);
+    if (!ok) begin
+      fail($sformatf("latency: no epoch_done after an event for counter %0d", id));
+      close_delay = 0;
+      return;
+    end
+    close_delay = done_at - at;
+    wait_cycles(burst_last > 0 ? burst_last : 4);
+    wait_rest(4000, "latency");
+    total_check(id);
+    if (burst_last > burst_first)
+      total_check(0);
+  endtask
+
+  // the specification's two-epoch measurement, into a sleeping and an awake shard
+  task automatic test_latency();
+    int port;
+    longint row0;
+    longint row255;
+    longint latency_sleeping;
+    longint latency_awake;
+    port = 2;
+    start_up(0);
+    wait_cycles(200);
+
+    // shard 7 asleep: only the sweep wakes it
+    latency_epoch(port, 7, 0, 0, row0);
+    latency_epoch(port, 2047, 0, 0, row255);
+    latency_sleeping = row255 - row0 + 9;
+    note($sformatf("latency: close %0d cycles after the event in row 0, %0d in row 255", row0, row255));
+
+    // shard 7 kept awake by its own events around the end of the sweep
+    latency_epoch(port, 7, row0 - 40, row0 + 8, row0);
+    latency_epoch(port, 2047, row0 - 40, row0 + 8, row255);
+    latency_awake = row255 - row0 + 9;
+    note($sformatf("latency: sleeping shard %0d cycles, awake shard %0d cycles", latency_sleeping, latency_awake));
+
+    print_figure("apply_latency_cycles", latency_sleeping > latency_awake ? latency_sleeping : latency_awake);
+    if (latency_sleeping > APPLY_LIMIT)
+      fail($sformatf("latency: %0d cycles into a sleeping shard, limit %0d", latency_sleeping, APPLY_LIMIT));
+    if (latency_awake > APPLY_LIMIT)
+      fail($sformatf("latency: %0d cycles into an awake shard, limit %0d", latency_awake, APPLY_LIMIT));
+    check_ports();
+  endtask
+
+  // reads every BIST result and checks the fault bits of a planted fault
+  task automatic check_planted_faults();
+    logic [31:0] data;
+    bit ok;
+    int bank_faults;
+    int total_faults;
+    logic [MACROS-1:0] found [PORTS];
+    bank_faults = 0;
+    total_faults = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(ADDR_BIST + 4 * p, data, ok);
+      found[p] = data[MACROS-1:0];
+      if (data[31:12] != 0)
+        fail($sformatf("BIST %0d bits 31:12 not 0: 0x%08x", p, data));
+      for (int m = 0; m < MACROS; m++) begin
+        if (data[m] && m < 8)
+          bank_faults++;
+        if (data[m] && m >= 8)
+          total_faults++;
+      end
+      if (data[MACROS-1:0] != 0)
+        note($sformatf("bist: partition %0d reports faults 0x%03x", p, data[MACROS-1:0]));
+    end
+    if (bank_faults != 1 || total_faults != 1)
+      fail($sformatf("bist: %0d partial banks and %0d total macros report a fault, one of each planted",
+                     bank_faults, total_faults));
+    model.bist_expect(found);
+  endtask
+
+  task automatic test_bist();
+    longint clean_cycles;
+    longint fault_cycles;
+    longint cycles;
+    longint unsigned pkts;
+    longint unsigned bytes;
+    logic [7:0] epoch_field;
+    longint ack_cycle;
+    bit ok;
+    int ids [PORTS];
+    start_up(0);
+
+    // counts in place before the run
+    for (int p = 0; p < PORTS; p++) begin
+      ids[p] = $urandom % UNCERTAIN_BASE;
+      schedule(p, cycle + 10 + 2 * p, ids[p], random_length());
+    end
+    wait_cycles(30);
+    wait_rest(4000, "bist");
+    for (int p = 0; p < PORTS; p++)
+      total_check(ids[p]);
+
+    // clean run from the test pin; a second pulse and a total read in it
+    bist_plan = no_faults;
+    bist_pin_start();
+    wait_cycles(100);
+    settled = 1'b0;
+    reg_check(ADDR_STATUS);
+    bist_pin_start();
+    total_value(ids[0], pkts, bytes, epoch_field, ack_cycle, ok);
+    if (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
+      fail("bist: a total read was served before the run and its memory clear had ended");
+    if (pkts != 0 || bytes != 0 || epoch_field != 0)
+      fail($sformatf("bist: counter %0d reads %0d packets, %0d bytes after a run", ids[0], pkts, bytes));
+    wait_bist_done(clean_cycles);
+    print_figure("bist_cycles", clean_cycles);
+    if (clean_cycles > BIST_LIMIT)
+      fail($sformatf("bist: run took %0d cycles, limit %0d", clean_cycles, BIST_LIMIT));
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 16);
+    settled = 1'b1;
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCHS);
+    for (int p = 0; p < PORTS; p++)
+      reg_check(ADDR_BIST + 4 * p);
+    for (int p = 0; p < PORTS; p++)
+      total_check(ids[p]);
+
+    // run from the register with a fault planted in one bank and one total macro, during traffic
+    if (firn_fault_pkg::ram_count != 8 * PORTS || firn_fault_pkg::regfile_count != 4 * PORTS)
+      fail($sformatf("bist: %0d 256x32 and %0d 128x64 macros, 64 and 32 expected", firn_fault_pkg::ram_count,
+                     firn_fault_pkg::regfile_count));
+    firn_fault_pkg::ram_fault = (seed * 7 + 19) % firn_fault_pkg::ram_count;
+    firn_fault_pkg::regfile_fault = (seed * 5 + 3) % firn_fault_pkg::regfile_count;
+    firn_fault_pkg::fault_bit = (seed * 11) % 32;
+    redirect_uncertain = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, -1, 0, 255, -1, 1'b0);
+    traffic_resumes();
+    wait_cycles(300);
+    reg_write(ADDR_CONTROL, 32'h2);
+    model.bist_unknown();
+    wait_cycles(200);
+    reg_write(ADDR_CONTROL, 32'h2);
+    bist_pin_start();
+    reg_check(ADDR_STATUS);
+    wait_bist_done(fault_cycles);
+    firn_fault_pkg::ram_fault = -1;
+    firn_fault_pkg::regfile_fault = -1;
+    note($sformatf("bist: clean run %0d cycles from the pin, faulty run %0d cycles from the write", clean_cycles,
+                   fault_cycles));
+    if (fault_cycles < clean_cycles - 64 || fault_cycles > clean_cycles + 64)
+      fail("bist: a second start during the run changed its length");
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 600);
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "bist");
+    check_planted_faults();
+    reg_check(ADDR_STATUS);
+    check_uncertain_counters();
+    check_random_counters(24);
+    check_ports();
+
+    // a clean run from the register clears the fault bits
+    bist_plan = no_faults;
+    reg_write(ADDR_CONTROL, 32'h2);
+    wait_bist_done(cycles);
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 16);
+    settled = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      reg_check(ADDR_BIST + 4 * p);
+    reg_check(ADDR_STATUS);
+    check_ports();
+  endtask
+
+  // three words of one total after its word 0, with other reads between
+  task automatic snapshot_sequence(input int id, input int other);
+    logic [31:0] data [4];
+    logic [31:0] rdata;
+    access_t access;
+    access_t window;
+    longint ack_cycle;
+    longint window_ack;
+    bit ok;
+    host.get(1);
+    access_raw(1'b0, ADDR_TOTAL + 16 * id, '0, 0, data[0], window, window_ack, ok);
+    snapshot_id = id;
+    host.put(1);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_ID);
+    host.get(1);
+    access_raw(1'b0, ADDR_TOTAL + 16 * id + 8, '0, 0, data[2], access, ack_cycle, ok);
+    host.put(1);
+    wait_cycles($urandom % 100);
+    host.get(1);
+    access_raw(1'b0, ADDR_TOTAL + 16 * id + 12, '0, 0, data[3], access, ack_cycle, ok);
+    access_raw(1'b0, ADDR_TOTAL + 16 * id + 4, '0, 0, data[1], access, ack_cycle, ok);
+    host.put(1);
+    check(model.check_total(id, window, window_ack, 1'b0, {data[1], data[0]}, {8'h00, data[3][23:0], data[2]},
+                            data[3][31:24], 1'b1));
+
+    // a word of another counter takes a new snapshot
+    host.get(1);
+    access_raw(1'b0, ADDR_TOTAL + 16 * other + 8, '0, 0, rdata, window, window_ack, ok);
+    snapshot_id = other;
+    access_raw(1'b0, ADDR_TOTAL + 16 * other + 12, '0, 0, data[3], access, ack_cycle, ok);
+    host.put(1);
+    // its word 0 was not read: bytes follow from its one event length
+    check(model.check_total(other, window, window_ack, 1'b0, rdata * model.event_length[other],
+                            {8'h00, data[3][23:0], rdata}, data[3][31:24], 1'b1));
+  endtask
+
+  task automatic test_registers();
+    int unmapped [$];
+    longint at;
+    longint pulses;
+    bit ok;
+    logic [31:0] data;
+    int hot;
+    int other;
+    start_up(0);
+
+    // the map at rest after reset
+    for (int a = 0; a < 4; a++)
+      reg_check(ADDR_ID + a);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_CONTROL);
+    reg_check(ADDR_EPOCHS);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(ADDR_PORT + 4 * p);
+      reg_check(ADDR_BIST + 4 * p);
+    end
+    unmapped = '{'h0010, 'h0014, 'h0018, 'h001C, 'h0060, 'h0064, 'h007C, 'h0080, 'h00FC, 'h0100, 'h0400, 'h1000,
+                 'h2000, 'h4000, 'h7FF0, 'h7FFC, 'h0012};
+    foreach (unmapped[k])
+      reg_check(unmapped[k]);
+    total_check(0);
+    total_check(2047);
+    total_check(1234);
+
+    // writes that must change nothing
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_EPOCHS, 32'hFFFF_FFFF);
+    reg_write(ADDR_PORT, 32'hFFFF_FFFF);
+    reg_write(ADDR_BIST + 4, 32'hFFFF_FFFF);
+    reg_write(ADDR_TOTAL + 16 * 5, 32'hFFFF_FFFF);
+    reg_write(ADDR_TOTAL + 16 * 5 + 8, 32'hFFFF_FFFF);
+    reg_write('h0100, 32'hFFFF_FFFF);
+    reg_write(ADDR_CONTROL, 32'h0);
+    pulses = pulse_count;
+    wait_cycles(400);
+    if (pulse_count != pulses)
+      fail("registers: an epoch closed after writes to read-only registers");
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCHS);
+    reg_check(ADDR_PORT);
+    reg_check(ADDR_BIST + 4);
+    total_check(5);
+
+    // epoch requests: one opens at rest, two while open make one more
+    pulses = pulse_count;
+    reg_write(ADDR_CONTROL, 32'h1);
+    settled = 1'b0;
+    reg_read(ADDR_STATUS, data, ok);
+    if (data[16] !== 1'b1)
+      fail($sformatf("registers: no epoch open after an epoch request (STATUS 0x%08x)", data));
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_read(ADDR_STATUS, data, ok);
+    if (data[16] !== 1'b1 || data[22] !== 1'b1)
+      fail($sformatf("registers: a request while open is not pending (STATUS 0x%08x)", data));
+    wait_pulse(2000, at, ok);
+    if (!ok)
+      fail("registers: a requested epoch did not close");
+    wait_pulse(2000, at, ok);
+    if (!ok)
+      fail("registers: the pending request did not open an epoch");
+    wait_rest(4000, "registers");
+    if (pulse_count - pulses != 2)
+      fail($sformatf("registers: %0d epochs from three requests, 2 expected", pulse_count - pulses));
+    reg_check(ADDR_EPOCHS);
+    reg_check(ADDR_STATUS);
+    for (int p = 0; p < PORTS; p++)
+      reg_check(ADDR_PORT + 4 * p);
+
+    // snapshots while deltas land on the counter
+    hot = 'h2A5;
+    other = 'h113;
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, hot % 8, hot / 8, 1, 16383, 1'b0);
+    schedule(0, cycle + 1000, other, 700);
+    gen_phase[0] = cycle + 1001;
+    traffic_resumes();
+    r3_on = 1'b1;
+    for (int k = 0; k < 10; k++)
+      snapshot_sequence(hot, other);
+    r3_on = 1'b0;
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "registers");
+    total_check(hot);
+    total_check(other);
+
+    // spacing errors and zero-length events
+    schedule(3, cycle + 20, 77, 5);
+    schedule(3, cycle + 21, 78, 6);
+    schedule(3, cycle + 24, 79, 7);
+    for (int k = 0; k < 6; k++)
+      schedule(6, cycle + 20 + 2 * k, 999, 0);
+    wait_cycles(40);
+    wait_rest(4000, "registers");
+    total_check(77);
+    total_check(78);
+    total_check(79);
+    total_check(999);
+    check_ports();
+    reg_check(ADDR_STATUS);
+
+    // the snapshot does not survive a core reset
+    total_check(hot);
+    between_edges();
+    core_reset(CORE_RESET_CYCLES * period_ns);
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    begin
+      int words [$];
+      words = '{2, 3, 1};
+      total_check_words(hot, words, 1'b0);
+    end
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCHS);
+    check_ports();
+  endtask
+
+  // R1: a hot counter and full-rate streams over one bank's rows
+  task automatic test_hot();
+    longint at;
+    bit ok;
+    int hot;
+    hot = 'h155;
+    start_up(0);
+    r3_on = 1'b1;
+    for (int p = 0; p < 4; p++)
+      gen_set(p, hot % 8, hot / 8, 1, 16383, 1'b0);
+    for (int p = 4; p < PORTS; p++)
+      gen_set(p, 2, 0, 64, -1, 1'b1);
+    traffic_resumes();
+    wait_pulse(EPOCH_STALL, at, ok);
+    if (!ok) begin
+      fail("hot: no epoch_done");
+      return;
+    end
+    measure_epochs = 1'b1;
+    epoch_limit = HOT_EPOCH_LIMIT;
+    for (int k = 0; k < 4; k++) begin
+      wait_pulse(EPOCH_STALL, at, ok);
+      if (!ok) begin
+        fail("hot: epochs stopped closing");
+        return;
+      end
+    end
+    measure_epochs = 1'b0;
+    note($sformatf("hot: longest epoch %0d cycles", epoch_max));
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "hot");
+    r3_on = 1'b0;
+    total_check(hot);
+    for (int row = 0; row < 64; row++)
+      total_check_quick(row * 8 + 2);
+    check_ports();
+  endtask
+
+  // R2: every port into one shard, so that every boundary stalls
+  task automatic test_shard();
+    longint at;
+    bit ok;
+    start_up(0);
+    r3_on = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, 6, 0, 64, -1, 1'b0);
+    traffic_resumes();
+    measure_epochs = 1'b1;
+    epoch_limit = EPOCH_STALL;
+    for (int k = 0; k < 4; k++) begin
+      wait_pulse(EPOCH_STALL, at, ok);
+      if (!ok) begin
+        fail("shard: epochs stopped closing");
+        return;
+      end
+    end
+    measure_epochs = 1'b0;
+    note($sformatf("shard: longest epoch %0d cycles", epoch_max));
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "shard");
+    r3_on = 1'b0;
+    for (int row = 0; row < 64; row++)
+      total_check(row * 8 + 6);
+    check_ports();
+  endtask
+
+  // R5: same-counter deltas one, two and three cycles apart, reads against the writes
+  task automatic test_merge();
+    int offsets [PORTS];
+    int first;
+    int second;
+    longint base;
+    int words [$];
+    first = 'h0B3;
+    second = 'h1B3;
+    offsets = '{0, 1, 3, 6, 0, 1, 10, 13};
+    words = '{0, 2, 3};
+    start_up(0);
+    r3_on = 1'b1;
+
+    // early takes of eight ports on one counter, at set offsets
+    base = cycle + 10;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_set(p, first % 8, first / 8, 1, 16383, 1'b0);
+      gen_phase[p] = base + offsets[p];
+    end
+    traffic_resumes();
+    while (cycle < base + 3000)
+      total_check_words(first, words, 1'b0);
+
+    // two counters of one shard, offsets of two and three
+    base = cycle + 10;
+    for (int p = 4; p < PORTS; p++) begin
+      gen_set(p, second % 8, second / 8, 1, 12000, 1'b0);
+      gen_phase[p] = base + 3 * (p - 4) + (p == 7 ? 1 : 0);
+    end
+    while (cycle < base + 3000) begin
+      total_check_words(first, words, 1'b0);
+      total_check_words(second, words, 1'b0);
+    end
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "merge");
+    r3_on = 1'b0;
+    total_check(first);
+    total_check(second);
+    check_ports();
+  endtask
+
+  // resets alone, together, mid-traffic and mid-access
+  task automatic traffic_on_all();
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, -1, 0, 255, -1, 1'b0);
+    traffic_resumes();
+  endtask
+
+  task automatic settle_and_check(input string where);
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, where);
+    check_uncertain_counters();
+    check_ports();
+    check_random_counters(12);
+    reg_check(ADDR_EPOCHS);
+  endtask
+
+  // reads PORT 0 and returns its drop count
+  task automatic port_zero(output int drops);
+    logic [31:0] data;
+    bit ok;
+    reg_read(ADDR_PORT, data, ok);
+    drops = data[15:0];
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    longint release_at;
+    bit ok;
+    int id;
+    int drops_before;
+    int reg_phase;
+    start_up(3 + $urandom % 40);
+    redirect_uncertain = 1'b1;
+    r3_on = 1'b1;
+
+    // core reset alone, minimum length, in mid-traffic
+    traffic_on_all();
+    wait_cycles(600 + $urandom % 200);
+    between_edges();
+    core_reset(CORE_RESET_CYCLES * period_ns);
+    wait_cycles(CLEAR_CYCLES + 600);
+    settle_and_check("core reset in traffic");
+
+    // register reset alone, minimum length, in the middle of a total read in traffic
+    traffic_on_all();
+    wait_cycles(400);
+    id = last_accepted_id;
+    reg_phase = 1 + $urandom % 3;
+    fork
+      total_check(id);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (reg_phase) @(posedge clk_reg);
+        #(REG_PERIOD_NS * ($urandom % 1000) / 1000.0);
+        reg_reset(REG_RESET_CYCLES * REG_PERIOD_NS);
+      end
+    join
+    reg_check(ADDR_ID);
+    reg_check(ADDR_PORT + 4);
+    total_check(id);
+    wait_cycles(300);
+    settle_and_check("register reset in traffic");
+
+    // core reset just after the acknowledge: acknowledge and data hold
+    schedule(0, cycle + 10, 5, 1);
+    schedule(0, cycle + 11, 6, 1);
+    wait_cycles(20);
+    wait_rest(4000, "core reset after acknowledge");
+    port_zero(drops_before);
+    host.get(1);
+    fork
+      access_raw(1'b0, ADDR_PORT, '0, 8, data, access, ack_cycle, ok);
+      begin
+        wait (reg_ack === 1'b1);
+        #(0.1);
+        core_reset(CORE_RESET_CYCLES * period_ns);
+      end
+    join
+    host.put(1);
+    if (!ok || data[15:0] != drops_before)
+      fail($sformatf("resets: read across a core reset after its acknowledge gave 0x%08x, %0d drops expected", data,
+                     drops_before));
+
+    // an access in the first clk_reg cycle after a core reset waits for the clear
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    between_edges();
+    core_reset(CORE_RESET_CYCLES * period_ns);
+    release_at = cycle;
+    host.get(1);
+    access_raw(1'b0, ADDR_ID, '0, 0, data, access, ack_cycle, ok);
+    host.put(1);
+    if (data != ID_VALUE)
+      fail($sformatf("resets: first access after a core reset read 0x%08x", data));
+    if (ack_cycle < release_at + CLEAR_CYCLES - 16)
+      fail($sformatf("resets: an access was served %0d cycles into the memory clear", ack_cycle - release_at));
+    total_check(id);
+    settled = 1'b1;
+    reg_check(ADDR_STATUS);
+
+    // both resets together, in mid-traffic and in the middle of a total read
+    traffic_on_all();
+    wait_cycles(500);
+    id = last_accepted_id;
+    fork
+      total_check(id);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (1 + $urandom % 30) @(negedge clk_core);
+        between_edges();
+        fork
+          core_reset(CORE_RESET_CYCLES * period_ns);
+          reg_reset(REG_RESET_CYCLES * REG_PERIOD_NS);
+        join
+      end
+    join
+    reg_check(ADDR_ID);
+    wait_cycles(CLEAR_CYCLES + 600);
+    settle_and_check("both resets");
+  endtask
+
+  // the position of each reset swept over the cycles of one access
+  task automatic test_sweep();
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    bit ok;
+    int now_drops;
+    int next_drops;
+    int core_positions;
+    int reg_positions;
+    int counter;
+    longint unsigned pkts;
+    longint unsigned bytes;
+    logic [7:0] epoch_field;
+    longint at;
+    longint release_at;
+    core_positions = 56;
+    reg_positions = 36;
+    counter = 'h3C1;
+    start_up(0);
+
+    // PORT 0 read, core reset k cycles after the request: the old or the new drop count
+    now_drops = 3;
+    between_edges();
+    core_reset(CORE_RESET_CYCLES * period_ns);
+    for (int i = 0; i < now_drops; i++)
+      schedule(0, cycle + 40 + 4 * i, 9, 1);
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    for (int k = 0; k < core_positions; k++) begin
+      next_drops = 1 + (now_drops % 4);
+      host.get(1);
+      fork
+        access_raw(1'b0, ADDR_PORT, '0, 0, data, access, ack_cycle, ok);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (k) @(negedge clk_core);
+          #(core_low_ns * ($urandom % 1000) / 1000.0);
+          core_reset(CORE_RESET_CYCLES * period_ns);
+          release_at = cycle;
+          for (int i = 0; i < next_drops; i++)
+            schedule(0, cycle + 40 + 4 * i, 9, 1);
+        end
+      join
+      host.put(1);
+      if (!ok)
+        fail($sformatf("sweep: PORT 0 read with a core reset %0d cycles in did not finish", k));
+      else if (data == (32'hFF00_0000 | now_drops)) begin
+        if (ack_cycle > release_at + 30 && ack_cycle < release_at + CLEAR_CYCLES)
+          fail($sformatf("sweep: old PORT 0 value acknowledged in the memory clear, core reset %0d cycles in", k));
+      end else if (data == (32'hFF00_0000 | next_drops)) begin
+        if (ack_cycle < release_at + CLEAR_CYCLES - 16)
+          fail($sformatf("sweep: PORT 0 read served in the memory clear, core reset %0d cycles in", k));
+      end else begin
+        fail($sformatf("sweep: PORT 0 read 0x%08x with a core reset %0d cycles in, 0x%08x or 0x%08x expected",
+                       data, k, 32'hFF00_0000 | now_drops, 32'hFF00_0000 | next_drops));
+      end
+      now_drops = next_drops;
+      wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    end
+
+    // total read, core reset k cycles after the request: the old total or 0
+    for (int k = 0; k < 96; k += 6) begin
+      int events;
+      events = 1 + (k / 6) % 3;
+      for (int i = 0; i < events; i++)
+        schedule(1, cycle + 10 + 2 * i, counter, 100);
+      wait_cycles(20);
+      wait_rest(4000, "sweep");
+      host.get(1);
+      fork
+        access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (k) @(negedge clk_core);
+          #(core_low_ns * ($urandom % 1000) / 1000.0);
+          core_reset(CORE_RESET_CYCLES * period_ns);
+          release_at = cycle;
+        end
+      join
+      host.put(1);
+      if (!ok)
+        fail($sformatf("sweep: total read with a core reset %0d cycles in did not finish", k));
+      else if (data == 0) begin
+        if (ack_cycle < release_at + CLEAR_CYCLES - 16)
+          fail($sformatf("sweep: total read served in the memory clear, core reset %0d cycles in", k));
+      end else if (data != 100 * events) begin
+        fail($sformatf("sweep: total read %0d bytes with a core reset %0d cycles in, %0d or 0 expected", data, k,
+                       100 * events));
+      end
+      wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    end
+
+    // total read, register reset k cycles after the request, then an access at once
+    schedule(1, cycle + 10, counter, 300);
+    wait_cycles(20);
+    wait_rest(4000, "sweep");
+    for (int k = 0; k < 3 * reg_positions; k += 3) begin
+      host.get(1);
+      fork
+        access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (k) @(negedge clk_core);
+          #(core_low_ns * ($urandom % 1000) / 1000.0);
+          reg_reset(REG_RESET_CYCLES * REG_PERIOD_NS);
+        end
+      join
+      access_raw(1'b0, k % 2 == 0 ? ADDR_ID : ADDR_EPOCHS, '0, 0, data, access, ack_cycle, ok);
+      host.put(1);
+      if (!ok)
+        fail($sformatf("sweep: first access after a register reset %0d cycles in did not finish", k));
+      else if (k % 2 == 0 && data != ID_VALUE)
+        fail($sformatf("sweep: ID read 0x%08x after a register reset %0d cycles into a total read", data, k));
+      else if (k % 2 == 1)
+        check(model.check_register(ADDR_EPOCHS, access, data, ack_cycle, 1'b1));
+      snapshot_id = -2;
+      total_value(counter, pkts, bytes, epoch_field, ack_cycle, ok);
+      if (pkts != 1 || bytes != 300)
+        fail($sformatf("sweep: total read %0d packets, %0d bytes after a register reset %0d cycles in", pkts, bytes,
+                       k));
+    end
+    check_ports();
+  endtask
+
+  // The model learns of the change before the events around it are driven,
+  // so that they go to the counters kept for uncertain events.
+  task automatic mbist_change(input bit value);
+    model.mbist_set(value, cycle + 4);
+    wait_cycles(2);
+    between_edges();
+    test_mbist = value;
+  endtask
+
+  // R8: a sleeping partition woken by an event, an epoch and a read, and test_mbist
+  task automatic test_wake();
+    longint at;
+    bit ok;
+    int ids [$];
+    int delays [$];
+    start_up(0);
+    wait_cycles(300);
+
+    // one event, then a burst, into sleeping partitions
+    schedule(5, cycle + 7, 'h2F2, 1000);
+    ids.push_back('h2F2);
+    wait_pulse(2000, at, ok);
+    if (!ok)
+      fail("wake: no epoch after one event into a sleeping partition");
+    wait_rest(4000, "wake");
+    for (int k = 0; k < 24; k++) begin
+      int id;
+      id = $urandom % UNCERTAIN_BASE;
+      schedule(3, cycle + 9 + 2 * k, id, random_length());
+      ids.push_back(id);
+    end
+    wait_cycles(60);
+    wait_rest(4000, "wake");
+    foreach (ids[k])
+      total_check(ids[k]);
+
+    // an epoch requested into sleeping partitions
+    wait_cycles(200);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_pulse(2000, at, ok);
+    if (!ok)
+      fail("wake: a requested epoch into sleeping partitions did not close");
+    wait_rest(4000, "wake");
+    check_ports();
+
+    // events at growing delays after an epoch_done, as the partitions fall asleep
+    delays = '{0, 1, 2, 3, 5, 8, 12, 17, 23, 30, 40};
+    ids.delete();
+    schedule(0, cycle + 5, 1, 1);
+    for (int k = 0; k < delays.size(); k++) begin
+      int id;
+      wait_pulse(2000, at, ok);
+      if (!ok) begin
+        fail("wake: an epoch did not close");
+        break;
+      end
+      id = $urandom % UNCERTAIN_BASE;
+      ids.push_back(id);
+      schedule(k % PORTS, at + 2 + delays[k], id, 1 + k);
+    end
+    wait_cycles(50);
+    wait_rest(4000, "wake");
+    foreach (ids[k])
+      total_check(ids[k]);
+
+    // test_mbist drops every event
+    redirect_uncertain = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, -1, 0, 255, -1, 1'b0);
+    traffic_resumes();
+    wait_cycles(60);
+    mbist_change(1'b1);
+    wait_cycles(80);
+    mbist_change(1'b0);
+    wait_cycles(80);
+    stop_traffic();
+    wait_rest(4000, "wake");
+    check_uncertain_counters();
+    check_ports();
+    check_random_counters(12);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // main
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    period_ns = 0.709;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    core_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    reg_offset_ns = ($urandom % 4000) / 1000.0;
+
+    // bench state
+    model = new();
+    cycle = 0;
+    clocks_on = 1'b0;
+    errors = 0;
+    first_error = "";
+    r3_checks = 0;
+    monitor_on = 1'b0;
+    reg_monitor_on = 1'b0;
+    measure_epochs = 1'b0;
+    epoch_max = 0;
+    epoch_intervals = 0;
+    epoch_limit = EPOCH_STALL;
+    last_pulse = -1;
+    pulse_count = 0;
+    bist_done_seen = 1'b0;
+    bist_done_cycle = 0;
+    bist_start_cycle = 0;
+    last_bist_done = 1'b0;
+    host_abort = 1'b0;
+    settled = 1'b0;
+    snapshot_id = -1;
+    host_timeout = 12000;
+    redirect_uncertain = 1'b0;
+    directed_share = 0;
+    last_event_cycle = 0;
+    last_accepted_id = -1;
+    accepted_before_pulse[0] = -1;
+    accepted_before_pulse[1] = -1;
+    events_sent = 0;
+    core_in_reset = 1'b0;
+    prev_req = 1'b0;
+    prev_ack = 1'b0;
+    prev_rdata = '0;
+    watchdog_cycles = 400000;
+    for (int i = 0; i < COUNTERS; i++)
+      is_directed[i] = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 1'b0;
+      gen_bank[p] = -1;
+      gen_row_base[p] = 0;
+      gen_rows[p] = 256;
+      gen_sequential[p] = 1'b0;
+      gen_row_next[p] = 0;
+      gen_length[p] = -1;
+      gen_gap[p] = 2;
+      gen_phase[p] = 0;
+      pending_valid[p] = 1'b0;
+      no_faults[p] = '0;
+      bist_plan[p] = '0;
+      evt_valid[p] = 1'b0;
+      evt_id[p] = '0;
+      evt_len[p] = '0;
+    end
+    firn_fault_pkg::ram_fault = -1;
+    firn_fault_pkg::regfile_fault = -1;
+
+    // ports
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    test_mode = 1'b0;
+    test_scan_en = 1'b0;
+    test_mbist = 1'b0;
+    test_bist_start = 1'b0;
+    test_scan_in = '0;
+
+    $display("NOTE [%s] seed %0d, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, seed, period_ns, REG_PERIOD_NS);
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "latency": test_latency();
+      "bist": test_bist();
+      "registers": test_registers();
+      "hot": test_hot();
+      "shard": test_shard();
+      "merge": test_merge();
+      "resets": test_resets();
+      "sweep": test_sweep();
+      "wake": test_wake();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("NOTE [%s] %0d cycles, %0d events, %0d epochs, %0d sampled totals at epoch_done", test_name, cycle,
+             events_sent, pulse_count, r3_checks);
+    finish_run();
+  end
+
+endmodule
