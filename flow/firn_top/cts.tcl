@@ -152,7 +152,37 @@ dict for {index inst} [partitions] {
 }
 detailed_placement
 
-# Branches that arrive early get buffers at their root end, one for every
+# The tree builder leaves the trunk, the gates and the branches as built,
+# with the nets that they drive, but for the spine's own root net.
+proc hand_built {gates} {
+  set cells [dict values $gates]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(trunk|root|part|pad|spine|enable)} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  set names [list [[[[ord::get_db_block] findBTerm clk_core] getNet] getName]]
+  foreach inst $cells {
+    lappend names [$inst getName]
+    if {![regexp {^clk_spine\d+$} [$inst getName]]} {
+      lappend names [[output_net $inst] getName]
+    }
+  }
+  return $names
+}
+
+# Port budgets allow registers on port paths 30 ps around the mean, so the
+# tree may not spend more skew than that on timing.
+set clock_max_skew 30
+set_dont_touch [hand_built $gates]
+clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
+unset_dont_touch [hand_built $gates]
+set_propagated_clock [all_clocks]
+detailed_placement
+set ::clock_tree_built 1
+
+# Once the spine's tree stands and every clock net is priced as built,
+# branches that arrive early get buffers at their root end, one for every
 # 30 ps that they lack, and then smaller buffers along the way for the rest,
 # until all sixteen arrive within 8 ps of the latest. That keeps the two
 # branches of a partition well within the 20 ps that the partition's
@@ -202,35 +232,6 @@ for {set round 0} {$round < 12} {incr round} {
   if {!$changed} break
   detailed_placement
 }
-
-# The tree builder leaves the trunk, the gates and the branches as built,
-# with the nets that they drive, but for the spine's own root net.
-proc hand_built {gates} {
-  set cells [dict values $gates]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(trunk|root|part|pad|spine|enable)} [$inst getName]]} {
-      lappend cells $inst
-    }
-  }
-  set names [list [[[[ord::get_db_block] findBTerm clk_core] getNet] getName]]
-  foreach inst $cells {
-    lappend names [$inst getName]
-    if {![regexp {^clk_spine\d+$} [$inst getName]]} {
-      lappend names [[output_net $inst] getName]
-    }
-  }
-  return $names
-}
-
-# Port budgets allow registers on port paths 30 ps around the mean, so the
-# tree may not spend more skew than that on timing.
-set clock_max_skew 30
-set_dont_touch [hand_built $gates]
-clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
-unset_dont_touch [hand_built $gates]
-set_propagated_clock [all_clocks]
-detailed_placement
-set ::clock_tree_built 1
 
 # The spine's registers are balanced to the partitions' gated leaves: the
 # gated branch's arrival at the partition pin and the partition's own tree
@@ -360,6 +361,14 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $level_dir/reports/3_cts.skew.rpt
+set file [open $level_dir/reports/3_cts.branches.txt w]
+dict for {index inst} [partitions] {
+  set gated [clock_arrival "[$inst getName]/clk_core_gated"]
+  set free [clock_arrival "[$inst getName]/clk_core"]
+  puts $file [format "partition %d gated %.1f free %.1f difference %.1f ps" $index $gated $free [expr {abs($gated - $free)}]]
+}
+puts $file [format "spine mean %.1f ps" [mean_clock_arrival clk_core SS]]
+close $file
 report_clock_latency -include_internal_latency -digits 1 > $level_dir/reports/3_cts.latency.rpt
 report_stage 3_cts
 save_stage 3_cts

@@ -34,10 +34,16 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
-set margin_x [snap $edge_margin $site_width]
-set margin_y [snap $edge_margin $row_height]
-set channel [snap $row_channel $row_height]
-set spine [snap $spine_width $site_width]
+# Partition origins stand on a grid of 1.728 um across and 2.16 um up, a
+# whole number of sites, rows and routing tracks, so the abstract's pins
+# fall on the top's tracks in both orientations. The margins, channels and
+# spine snap to it too.
+set grid_x 1.728
+set grid_y 2.16
+set margin_x [snap $edge_margin $grid_x]
+set margin_y [snap $edge_margin $grid_y]
+set channel [snap $row_channel $grid_y]
+set spine [snap $spine_width $grid_x]
 set die_width [expr {2 * $margin_x + 2 * $part_width + $spine}]
 set die_height [expr {2 * $margin_y + $part_rows * $part_height + ($part_rows - 1) * $channel}]
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]

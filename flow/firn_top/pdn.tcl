@@ -20,8 +20,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 2.0
 foreach layer {M8 M9} {
-  add_pdn_stripe -grid top -layer $layer -width $mesh_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $mesh_width}] -offset [expr {$bump_pitch / 2 - $mesh_width / 2}]
+  add_pdn_stripe -grid top -layer $layer -width $mesh_width -pitch $bump_pitch -starts_with POWER \
+    -spacing [expr {$bump_pitch / 2 - $mesh_width}] -offset [expr {$bump_pitch / 2}]
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
@@ -35,3 +35,29 @@ define_pdn_grid -name partitions -macro -cells $part_master -voltage_domains COR
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Bumps: each net's M8 and M9 straps cross once every 50 um both ways, and
+# every crossing takes a bump. The list gives the IR analysis its sources.
+file mkdir $level_dir/reports
+set file [open $level_dir/reports/bumps.txt w]
+foreach net_name {VDD VSS} {
+  set columns {}
+  set rows {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer eq "M9"} {
+        lappend columns [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      } elseif {$layer eq "M8"} {
+        lappend rows [microns [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+      }
+    }
+  }
+  foreach x [lsort -real -unique $columns] {
+    foreach y [lsort -real -unique $rows] {
+      puts $file [format "%s M9 %.3f %.3f" $net_name $x $y]
+    }
+  }
+}
+close $file
