@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed firn_top and its flow settings to the floorplan and scan targets.
-
-Checks: partitions in two mirrored columns (left MY, right R0) whose rows
-stand at the same heights, so that facing pins meet; plain channels of at most
-12 um; event ports on the die edge beside their partition and every other
-port on the spine's bottom edge; spine scan chains of at most 800 flops, one
-clock each; signal and clock routing no higher than M7. Exits 1 on a miss or
-on an input that cannot be read.
-"""
+"""Holds the placed firn_top and its flow settings to the floorplan and scan targets."""
 import argparse
 import re
 import sys

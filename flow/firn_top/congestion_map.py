@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Routing demand map of a global route, drawn as a PNG.
-
-Each gcell's colour is the larger of its horizontal and vertical demand over
-the tracks that cross it, from the route guides and the technology's
-pitches; partitions are outlined. Power straps are not taken off the tracks,
-so the map reads a little low where they run.
-"""
+"""Routing demand map of a global route, drawn as a PNG."""
 import argparse
 import re
 import struct
@@ -80,6 +74,8 @@ def main():
     columns = (die[2] - die[0] + gcell - 1) // gcell
     rows = (die[3] - die[1] + gcell - 1) // gcell
     demand = {"h": numpy.zeros((rows, columns)), "v": numpy.zeros((rows, columns))}
+    # Power straps are not taken off the tracks, so the map reads a little
+    # low where they run.
     tracks = {"h": 0.0, "v": 0.0}
     for layer, pitch in PITCH.items():
         tracks["v" if layer in VERTICAL else "h"] += gcell / units / pitch
