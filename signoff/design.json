@@ -69,7 +69,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=idle",
+   "+test=latency",
+   "+test=bist",
+   "+test=registers",
+   "+test=hot",
+   "+test=shard",
+   "+test=merge",
+   "+test=resets",
+   "+test=sweep",
+   "+test=wake"
   ]
  },
  "spec": "doc/interface.rst",

@@ -21,6 +21,39 @@ sdc = ["constraints/firn_top/shift.sdc"]
 name = "bist"
 sdc = ["constraints/firn_top/bist.sdc"]
 
+# drivers and loads of every port
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan shift: the tester's budgets, and the functional ones kept
+[[timing.port]]
+name = "test_scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "evt*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "epoch_done"
+modes = ["shift"]
+output_ns = [0.0, 0.39]
+
 # the hardened partition
 [[macro]]
 name = "firn_part"

@@ -67,7 +67,17 @@
   "inc": [],
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=idle",
+   "+test=latency",
+   "+test=bist",
+   "+test=registers",
+   "+test=hot",
+   "+test=shard",
+   "+test=merge",
+   "+test=resets",
+   "+test=sweep",
+   "+test=wake"
   ],
   "seconds": 40
  },
