@@ -29,7 +29,7 @@ package firn_model_pkg;
   localparam int BIST_CLEAR_LATE = 16;
   localparam int BIST_PIN_LATE = 12;
   localparam int BIST_WRITE_LATE = 6;
-  localparam int MBIST_MARGIN = 2;
+  localparam int MBIST_MARGIN = 8;
   localparam int STATUS_MARGIN = 10;
 
   // far in the future

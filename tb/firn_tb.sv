@@ -1,9 +1,9 @@
 // Firn-CAE self-checking top-level testbench
 module firn_tb;
-  import firn_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import firn_model_pkg::*;
 
   localparam int SCAN_CHAINS = 80;
   localparam real REG_PERIOD_NS = 4.0;
@@ -202,6 +202,7 @@ module firn_tb;
   int last_accepted_id;
   int accepted_before_pulse [2];
   int events_sent;
+  int trace_id;
 
   function void gen_stop_all();
     for (int p = 0; p < PORTS; p++)
@@ -305,6 +306,8 @@ module firn_tb;
       if (!pending_valid[p])
         continue;
       fate = model.fate(p, cycle);
+      if (pending_id[p] == trace_id)
+        note($sformatf("counter %0d: event on port %0d, %0d bytes, %s", trace_id, p, pending_length[p], fate.name()));
       model.add_event(p, pending_id[p], pending_length[p], cycle);
       events_sent++;
       last_event_cycle = cycle;
@@ -568,6 +571,12 @@ module firn_tb;
         return;
       end
       if (word == 0 || snapshot_id != id) begin
+        if (k > 0 && snapshot_id == -1) begin
+          // a reset or BIST start dropped the snapshot between the words
+          if (!locked)
+            host.put(1);
+          return;
+        end
         if (k > 0)
           fail("bench: total words read across two snapshots");
         snapshot_id = id;
@@ -893,7 +902,7 @@ module firn_tb;
     bit ok;
     longint pulses_at_stop;
     int steady_epochs;
-    steady_epochs = 6;
+    steady_epochs = 10;
     void'($value$plusargs("epochs=%d", steady_epochs));
 
     start_up(0);
@@ -935,7 +944,7 @@ module firn_tb;
                      pulse_count - pulses_at_stop));
     r3_on = 1'b0;
     check_directed_counters();
-    check_random_counters(40);
+    check_random_counters(64);
     check_ports();
     reg_check(ADDR_EPOCHS);
 
@@ -1448,6 +1457,29 @@ module firn_tb;
     drops = data[15:0];
   endtask
 
+  // a core reset of five cycles that ends just before the rising edge on which port 0 has an event
+  task automatic core_reset_with_events();
+    between_edges();
+    core_in_reset = 1'b1;
+    monitor_on = 1'b0;
+    rst_core_n = 1'b0;
+    model.reset_asserted(cycle);
+    snapshot_id = -1;
+    last_pulse = -1;
+    bist_done_seen = 1'b0;
+    last_bist_done = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+    for (int p = 0; p < PORTS; p++)
+      schedule(p, cycle + 2 + p, 100 + p, 1);
+    @(negedge clk_core);
+    #(core_low_ns / 4.0);
+    rst_core_n = 1'b1;
+    model.reset_released(cycle + 1);
+    core_in_reset = 1'b0;
+    repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
+    monitor_on = 1'b1;
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     access_t access;
@@ -1525,6 +1557,16 @@ module firn_tb;
     settled = 1'b1;
     reg_check(ADDR_STATUS);
 
+    // one event on port p in cycle p after a core reset ends: each dropped and counted
+    core_reset_with_events();
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(ADDR_PORT + 4 * p, data, ok);
+      if (ok && data[15:0] != 1)
+        fail($sformatf("resets: an event in cycle %0d after a core reset ended gave %0d drops on port %0d, 1 expected",
+                       p, data[15:0], p));
+    end
+
     // both resets together, in mid-traffic and in the middle of a total read
     traffic_on_all();
     wait_cycles(500);
@@ -1562,10 +1604,18 @@ module firn_tb;
     logic [7:0] epoch_field;
     longint at;
     longint release_at;
-    core_positions = 56;
-    reg_positions = 36;
     counter = 'h3C1;
     start_up(0);
+
+    // cover each access from the request to the fall of its acknowledge
+    host.get(1);
+    access_raw(1'b0, ADDR_PORT, '0, 0, data, access, ack_cycle, ok);
+    core_positions = cycle - access.cycle + 4;
+    access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
+    reg_positions = cycle - access.cycle + 4;
+    host.put(1);
+    note($sformatf("sweep: %0d core cycles for a register access, %0d for a total read", core_positions - 4,
+                   reg_positions - 4));
 
     // PORT 0 read, core reset k cycles after the request: the old or the new drop count
     now_drops = 3;
@@ -1607,9 +1657,9 @@ module firn_tb;
     end
 
     // total read, core reset k cycles after the request: the old total or 0
-    for (int k = 0; k < 96; k += 6) begin
+    for (int k = 0; k < reg_positions; k += 3) begin
       int events;
-      events = 1 + (k / 6) % 3;
+      events = 1 + (k / 3) % 3;
       for (int i = 0; i < events; i++)
         schedule(1, cycle + 10 + 2 * i, counter, 100);
       wait_cycles(20);
@@ -1642,7 +1692,7 @@ module firn_tb;
     schedule(1, cycle + 10, counter, 300);
     wait_cycles(20);
     wait_rest(4000, "sweep");
-    for (int k = 0; k < 3 * reg_positions; k += 3) begin
+    for (int k = 0; k < reg_positions; k++) begin
       host.get(1);
       fork
         access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
@@ -1673,8 +1723,9 @@ module firn_tb;
   // The model learns of the change before the events around it are driven,
   // so that they go to the counters kept for uncertain events.
   task automatic mbist_change(input bit value);
-    model.mbist_set(value, cycle + 4);
-    wait_cycles(2);
+    model.mbist_set(value, cycle + MBIST_MARGIN + 2);
+    note($sformatf("test_mbist goes to %0d, first sampled at cycle %0d", value, cycle + MBIST_MARGIN + 2));
+    wait_cycles(MBIST_MARGIN);
     between_edges();
     test_mbist = value;
   endtask
@@ -1735,8 +1786,26 @@ module firn_tb;
     foreach (ids[k])
       total_check(ids[k]);
 
-    // test_mbist drops every event
+    // test_mbist from rest drops every event, and counting resumes after it
     redirect_uncertain = 1'b1;
+    mbist_change(1'b1);
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, -1, 0, 255, -1, 1'b0);
+    traffic_resumes();
+    wait_cycles(60);
+    stop_traffic();
+    mbist_change(1'b0);
+    wait_cycles(10);
+    for (int p = 0; p < PORTS; p++)
+      gen_set(p, -1, 0, 255, -1, 1'b0);
+    wait_cycles(60);
+    stop_traffic();
+    wait_rest(4000, "wake");
+    check_uncertain_counters();
+    check_ports();
+    check_random_counters(12);
+
+    // test_mbist rising and falling in traffic, with partials and sweeps in flight
     for (int p = 0; p < PORTS; p++)
       gen_set(p, -1, 0, 255, -1, 1'b0);
     traffic_resumes();
@@ -1762,6 +1831,8 @@ module firn_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    trace_id = -1;
+    void'($value$plusargs("trace=%d", trace_id));
     void'($urandom(seed));
     core_high_ns = $floor(period_ns * 500.0) / 1000.0;
     core_low_ns = period_ns - core_high_ns;
@@ -1801,7 +1872,7 @@ module firn_tb;
     prev_req = 1'b0;
     prev_ack = 1'b0;
     prev_rdata = '0;
-    watchdog_cycles = 400000;
+    watchdog_cycles = 150000;
     for (int i = 0; i < COUNTERS; i++)
       is_directed[i] = 1'b0;
     for (int p = 0; p < PORTS; p++) begin

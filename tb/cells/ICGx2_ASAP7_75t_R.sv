@@ -1,0 +1,18 @@
+// Clock gate kit cell for our own simulations: enable latch open while the clock is low, then an AND
+module ICGx2_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
