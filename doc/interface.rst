@@ -88,9 +88,11 @@ value equals E + 1 (modulo 256), and otherwise becomes E. Deltas of two
 neighbouring epochs can meet in one total, because a partition that has
 finished its sweep stamps new deltas with the next epoch while other
 partitions still drain the current one. The rule keeps the field at the
-newer of the two, so after ``epoch_done`` of N the field reads N or N + 1,
-and N + 1 means that the total already holds some counts of epoch N + 1.
-The field reads 0 after a memory clear.
+newer of the two. After ``epoch_done`` of N, a total that received a delta
+of N reads N or N + 1 there, and N + 1 means that it already holds some
+counts of epoch N + 1. The field reads 0 after a memory clear, and a total
+that no delta reaches for 255 epochs keeps an old number, which the rule
+cannot tell from a newer one.
 
 Partials and early take
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,12 +152,15 @@ that epoch closes later by
 
     close delay = lane-to-write latency + 2
 
-cycles, counted between the event and ``epoch_done`` in each epoch. The
-offset of -2 is the time from the end of a sweep, through the partition's
-``swept_epoch``, the tracker and the ``epoch_done`` register, less the
-time from the last delta's write through ``apply_done``, the in-flight count,
-the tracker and that register. The bench reports the lane-to-write latency
-from this relation.
+cycles, counted between the event and ``epoch_done`` in each epoch. The 2
+cycles are the time from the last delta's write through ``apply_done``, the
+in-flight count and the tracker, less the time from the end of a sweep
+through ``swept_epoch`` and the tracker. Both epochs take the same path to
+``epoch_done`` after that. The relation holds whether or not the shard's
+gated clock was running when the delta of Y arrived. To keep the shard
+awake, a second port can send, in both epochs, an event whose delta reaches
+the same shard one slot earlier (row 254 of bank 7 in the second epoch). The
+bench reports the lane-to-write latency from this relation.
 
 Register port
 ~~~~~~~~~~~~~
@@ -266,6 +271,12 @@ A second start during a run is ignored.
 ``test_mbist`` high keeps the memories on their BIST side and drops all
 events. It is the ``bist`` mode of timing, and a run still needs a start.
 
+The three test signals (``test_mode``, ``test_scan_en`` and ``test_mbist``)
+are static. They change only while ``rst_core_n`` is low, and stay until the
+next core reset. A change at any other time leaves the partials, totals and
+epoch state undefined until the next core reset, because the memories and
+the counting path change hands in the middle of their work.
+
 Resets
 ~~~~~~
 
@@ -301,9 +312,13 @@ core reports that it is idle, which takes about four ``clk_reg`` cycles. A
 write whose request reached the core before the reset may have been done or
 not. Counting goes on undisturbed.
 
-The first access after either reset is served normally. An event in the
-first cycle after a core reset ends is dropped and counted, because the
-memory clear has begun.
+The first access after either reset is served normally. The core leaves
+reset four to six ``clk_core`` edges after ``rst_core_n`` rises (two
+synchronizer stages, two reset pipeline stages and the partition's own reset
+register, plus the phase of the release). An event sampled at one of the
+first six rising edges after the release is therefore either ignored, as in
+reset, or dropped and counted. From the seventh edge on, events are dropped
+and counted until the memory clear has ended.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
