@@ -2,10 +2,18 @@
 include = "signoff/firn_part.limits.toml"
 design = "signoff/designs/firn_part.json"
 
+# both clocks leave the top's one root: the free branch and the branch behind
+# the root clock gate, balanced to within 20 ps
+related_clocks = [["clk_core", "clk_core_gated"]]
+
+# a build folder of one's own: -D build=DIR
+[vars]
+build = "build"
+
 [files]
-synth = "build/firn_part/synth/firn_part.v"
-def = "build/firn_part/6_final.def"
-gds = "build/firn_part/6_final.gds"
+synth = "$build/firn_part/synth/firn_part.v"
+def = "$build/firn_part/6_final.def"
+gds = "$build/firn_part/6_final.gds"
 
 # modes
 [[mode]]
@@ -62,6 +70,13 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# the partition's clock gates sit at the spine root, so nothing inside reads
+# test_mode; it stays in the fixed port list for the partition's test access
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate of its own; its branches are gated at the spine root"
 
 [power]
 mode = "func"

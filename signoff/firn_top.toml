@@ -3,10 +3,14 @@ include = "signoff/firn_top.limits.toml"
 design = "signoff/design.json"
 patience = 3
 
+# a build folder of one's own: -D build=DIR
+[vars]
+build = "build"
+
 [files]
-synth = "build/firn_top/synth/firn_top.v"
-def = "build/firn_top/6_final.def"
-gds = "build/firn_top/6_final.gds"
+synth = "$build/firn_top/synth/firn_top.v"
+def = "$build/firn_top/6_final.def"
+gds = "$build/firn_top/6_final.gds"
 
 # modes
 [[mode]]
@@ -57,9 +61,9 @@ output_ns = [0.0, 0.39]
 # the hardened partition
 [[macro]]
 name = "firn_part"
-lef = "build/firn_part/views/firn_part.lef"
-gds = "build/firn_part/6_final.gds"
-lib = { slow = "build/firn_part/views/firn_part_SS.lib", typical = "build/firn_part/views/firn_part_TT.lib", fast = "build/firn_part/views/firn_part_FF.lib" }
+lef = "$build/firn_part/views/firn_part.lef"
+gds = "$build/firn_part/6_final.gds"
+lib = { slow = "$build/firn_part/views/firn_part_SS.lib", typical = "$build/firn_part/views/firn_part_TT.lib", fast = "$build/firn_part/views/firn_part_FF.lib" }
 
 # memories inside the partition, with our own behavioural models
 [[macro]]
