@@ -640,12 +640,20 @@ module firn_tb;
 
   initial begin
     int id;
+    int waited;
     r3_on = 1'b0;
     forever begin
       @(pulse_seen);
       if (!r3_on)
         continue;
-      if (!host.try_get(1))
+
+      // the test's own accesses come first; give up after a while
+      waited = 0;
+      while (!host.try_get(1) && waited < 200) begin
+        wait_cycles(10);
+        waited += 10;
+      end
+      if (waited >= 200)
         continue;
       host.put(1);
       id = accepted_before_pulse[0];
@@ -873,6 +881,7 @@ module firn_tb;
     reg_check(ADDR_ID);
     settled = 1'b1;
     reg_check(ADDR_STATUS);
+    r3_on = 1'b1;
   endtask
 
   task automatic print_figure(string name, longint value);
@@ -1022,6 +1031,9 @@ module firn_tb;
     longint latency_awake;
     port = 2;
     start_up(0);
+
+    // reads would wake shard 7
+    r3_on = 1'b0;
     wait_cycles(200);
 
     // shard 7 asleep: only the sweep wakes it
@@ -1094,6 +1106,7 @@ module firn_tb;
     wait_rest(4000, "bist");
     for (int p = 0; p < PORTS; p++)
       total_check(ids[p]);
+    r3_on = 1'b0;
 
     // clean run from the test pin; a second pulse and a total read in it
     bist_plan = no_faults;
@@ -1145,9 +1158,12 @@ module firn_tb;
                    fault_cycles));
     if (fault_cycles < clean_cycles - 64 || fault_cycles > clean_cycles + 64)
       fail("bist: a second start during the run changed its length");
-    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 600);
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 8);
+    r3_on = 1'b1;
+    wait_cycles(600);
     stop_traffic();
     wait_rest(4 * EPOCH_STALL, "bist");
+    r3_on = 1'b0;
     check_planted_faults();
     reg_check(ADDR_STATUS);
     check_uncertain_counters();
@@ -1178,14 +1194,12 @@ module firn_tb;
     host.get(1);
     access_raw(1'b0, ADDR_TOTAL + 16 * id, '0, 0, data[0], window, window_ack, ok);
     snapshot_id = id;
-    host.put(1);
-    reg_check(ADDR_STATUS);
-    reg_check(ADDR_ID);
-    host.get(1);
+    access_raw(1'b0, ADDR_STATUS, '0, 0, rdata, access, ack_cycle, ok);
+    check(model.check_register(ADDR_STATUS, access, rdata, ack_cycle, 1'b0));
+    access_raw(1'b0, ADDR_ID, '0, 0, rdata, access, ack_cycle, ok);
+    check(model.check_register(ADDR_ID, access, rdata, ack_cycle, 1'b0));
     access_raw(1'b0, ADDR_TOTAL + 16 * id + 8, '0, 0, data[2], access, ack_cycle, ok);
-    host.put(1);
     wait_cycles($urandom % 100);
-    host.get(1);
     access_raw(1'b0, ADDR_TOTAL + 16 * id + 12, '0, 0, data[3], access, ack_cycle, ok);
     access_raw(1'b0, ADDR_TOTAL + 16 * id + 4, '0, 0, data[1], access, ack_cycle, ok);
     host.put(1);
@@ -1501,6 +1515,9 @@ module firn_tb;
     wait_cycles(CLEAR_CYCLES + 600);
     settle_and_check("core reset in traffic");
 
+    // from here the reset positions are set against the bench's own accesses
+    r3_on = 1'b0;
+
     // register reset alone, minimum length, in the middle of a total read in traffic
     traffic_on_all();
     wait_cycles(400);
@@ -1606,6 +1623,7 @@ module firn_tb;
     longint release_at;
     counter = 'h3C1;
     start_up(0);
+    r3_on = 1'b0;
 
     // cover each access from the request to the fall of its acknowledge
     host.get(1);
@@ -1737,6 +1755,9 @@ module firn_tb;
     int ids [$];
     int delays [$];
     start_up(0);
+
+    // reads would wake the partitions
+    r3_on = 1'b0;
     wait_cycles(300);
 
     // one event, then a burst, into sleeping partitions
