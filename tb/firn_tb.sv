@@ -770,7 +770,7 @@ module firn_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // helpers
+  // waits and checks
 
   // Waits for rest: no epoch open, none pending, no partition dirty, seen
   // twice. Events must have stopped.
