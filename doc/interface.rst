@@ -59,8 +59,9 @@ An event is one cycle of ``evt<p>_valid`` with its ID and length. It adds one
 packet and ``evt<p>_len`` bytes to counter ``evt<p>_id`` of port p. A port
 sends at most one event every two cycles, so two events are at least two
 cycles apart. An event that arrives in the cycle right after another event of
-the same port breaks that rule. It is dropped, counted as dropped, and sets
-the port's sticky spacing flag.
+the same port, accepted or not, breaks that rule. It is dropped, counted as
+dropped, and sets the port's sticky spacing flag. Of three events in
+consecutive cycles, the first is counted and the other two are dropped.
 
 An event is also dropped and counted while its partition clears its memories
 (256 cycles after the end of a core reset, and after every BIST run) and from
