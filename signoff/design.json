@@ -79,8 +79,10 @@
    "+test=merge",
    "+test=resets",
    "+test=sweep",
-   "+test=wake"
-  ]
+   "+test=wake",
+   "+test=resets +seed=2"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/firn_model_pkg.sv",

@@ -80,3 +80,6 @@ reason = "the partition has no clock gate of its own; its branches are gated at 
 
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -105,3 +105,6 @@ reason = "register command and read data are held while the synchronized request
 
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

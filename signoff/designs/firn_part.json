@@ -77,9 +77,11 @@
    "+test=merge",
    "+test=resets",
    "+test=sweep",
-   "+test=wake"
+   "+test=wake",
+   "+test=resets +seed=2"
   ],
-  "seconds": 40
+  "seconds": 40,
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/firn_model_pkg.sv",
