@@ -26,6 +26,7 @@ endef
 LEVELS :=
 CLEAN_DIRS :=
 include $(sort $(wildcard flow/*/*.mk))
+include signoff/signoff.mk
 
 all: $(LEVELS)
 
