@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that decided something. Setup is worst slack at SS and
+hold at FF, both in ps; "extracted" figures come after detailed routing and
+extraction, the others from the flow's own estimate at that stage. Area is
+the die. Each run's record has the paths and the cause.
+
+====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
+run   level       stage reached               setup WNS     setup TNS    hold WNS  overflow    DRC    area (um)           record
+====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
+r01   both        synthesis                   --            --           --        --          --     --                  `r01_cell_count`
+r02   firn_part   final, extracted            +20.7         0            -128      0           0      79.5 x 125.3        `r02_part_first_layout`
+r03   firn_top    final, extracted            -79.4         -11,284      +5.3      6 edges     0      224.6 x 522.7       `r03_top_first_layout`
+r04   firn_part   final, extracted            +45.5         0            -6.6      0           0      79.5 x 125.3        `r04_event_register`
+r04   firn_top    final, extracted            +6.4          0            -0.8      0           0      224.6 x 522.7       `r04_event_register`
+r05   firn_part   whole sign-off              PASS (slack)  --           --        --          0      --                  `r05_part_first_signoff`
+====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
