@@ -209,8 +209,16 @@ taps, one every 25 um of row                    about 2,700 taps      80
 
 The cell area is an estimate, and the first synthesis replaces it. At 62%
 the range gives a core of 11,900 to 14,200 um2, that is 86 x 138 um to
-94 x 151 um at 1:1.6. We plan 92 x 147 um (13,524 um2), which holds
+94 x 151 um at 1:1.6. We planned 92 x 147 um (13,524 um2), which holds
 13,524 x 0.62 - 3,933 = 4,450 um2 of cells, close to the top of the range.
+
+The first synthesis gave 10,953 cells and 2,347 flops, about 5,400 um2 of
+standard cells with scan (runs r01 and r02). At 62% that would give a core
+121.3 um tall, less than the 122.1 um that the memory column needs (two
+rows of banks and the total macros, a keep-out apart). The floorplan script
+therefore grows the outline to the memory column. The partition is 79.5 x
+125.3 um, aspect 1:1.58, at 60% at the floorplan and 61% after placement,
+and the die is 224.6 x 522.7 um.
 
 Inside the partition the eight banks sit in two rows of four along the two
 short edges, lane 0's banks at the bottom and lane 1's at the top. Each row
@@ -293,7 +301,10 @@ spine's own tree and sixteen balanced branches, two for each partition. The
 gated branch of partition p passes through its clock gate (``ICGx2`` behind
 the wrapper ``firn_clock_gate`` in ``clk_root``) and drives the partition's
 ``clk_core_gated``. The free branch drives ``clk_core``, which reaches only
-the event input stage and the wake logic, well under a hundred flops.
+the event input stage and the wake logic, 152 flops: the port register,
+the four-entry queue of 25-bit events, its pointers and the drop counter.
+The plan's figure of under a hundred did not count the queue's storage,
+which must run on the free clock to take events while the gated clock is off.
 
 The enable of partition p's gate is the OR of the partition's ``clk_req``,
 any valid that the spine sends into it (apply, register read, BIST start,
@@ -380,7 +391,7 @@ inner-edge data and valid, both ways     gated      40%, 284 ps     60%, 425 ps
 ``drain_ready`` (in)                     gated      25%, 177 ps     75%, 532 ps
 ``apply_ready`` (out)                    gated      75%, 532 ps     25%, 177 ps
 ``clk_req`` (out)                        free       60%, 425 ps     40%, 284 ps
-``evt_*`` (in)                           free       -150 to 250 ps  the rest
+``evt_*`` (in)                           free       -20 to 250 ps   the rest
 =======================================  =========  ==============  ==============
 
 Inner-edge data and valid signals run from a register on one side of the
@@ -394,11 +405,13 @@ straight into the sender's logic, so the sender gets the larger share. For
 half away, so the spine keeps 60%.
 
 The event inputs carry the top's clock arrival. The top budgets them from
-its mean, but they are captured at the end of the longest clock path, up to
-150 ps after that mean by the design review's estimate. The partition
-therefore closes hold against a minimum input delay of -150 ps and keeps
-the full 250 ps for setup. The 150 ps are set again from the first clock
-tree of the top.
+its mean, and its tree balances both branches of every partition to that
+mean within 20 ps. The partition therefore closes hold against a minimum
+input delay of -20 ps and keeps the full 250 ps for setup. The design
+review's 150 ps was the case of an unbalanced tree. A first layout that
+closed against -150 ps could not pad the event paths within the setup
+budget (run r02), so the event port now goes into a capture register before
+any logic, and flat timing at the top checks the -20 ps.
 
 Both partition clocks carry 21 ps of setup and 8 ps of hold uncertainty.
 Paths between ``clk_core`` and ``clk_core_gated`` carry the 20 ps between
