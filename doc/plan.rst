@@ -301,7 +301,7 @@ spine's own tree and sixteen balanced branches, two for each partition. The
 gated branch of partition p passes through its clock gate (``ICGx2`` behind
 the wrapper ``firn_clock_gate`` in ``clk_root``) and drives the partition's
 ``clk_core_gated``. The free branch drives ``clk_core``, which reaches only
-the event input stage and the wake logic, 152 flops: the port register,
+the event input stage and the wake logic, 149 flops: the port register,
 the four-entry queue of 25-bit events, its pointers and the drop counter.
 The plan's figure of under a hundred did not count the queue's storage,
 which must run on the free clock to take events while the gated clock is off.
