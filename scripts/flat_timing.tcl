@@ -162,19 +162,19 @@ if {$mode eq "func" && $corner eq "SS"} {
 report_checks -path_delay max -group_path_count 10 -digits 1 -fields {fanout cap slew} > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $prefix.hold.rpt
 
-# figures in ps, and negative slack fails
+# figures in ps; negative slack fails, and memory paths need 35 ps
 set negative {}
 set file [open $prefix.figures w]
 dict for {name value} $figures {
   set ps [format %.1f $value]
   puts $file "FIGURE flat_${mode}_${corner}_${name}_ps $ps"
   puts "FIGURE flat_${mode}_${corner}_${name}_ps $ps"
-  if {$ps < 0} {
+  if {$ps < 0 || ($name eq "sram_setup_wns" && $ps < 35)} {
     lappend negative $name
   }
 }
 close $file
 if {[llength $negative]} {
-  fail "$mode $corner negative slack: [join $negative {, }]"
+  fail "$mode $corner short of slack: [join $negative {, }]"
 }
 puts "flat_timing: PASS $mode $corner"
