@@ -1,0 +1,56 @@
+# Simulator runs of the own checks (poppy, four states)
+# The rules use CHECKS, CHECK_PART and CHECK_TOP from scripts/checks.mk.
+
+CHECK_SIM = $(SIM) --seed 1 --threads $(THREADS)
+
+.PHONY: xcheck scan_shift power_windows
+
+# RTL from an unknown start, both resets at their minimum length
+XCHECK_SOURCES = model/firn_fault_pkg.sv $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv)) rtl/firn_part.sv \
+  $(sort $(wildcard rtl/spine/*.sv)) rtl/firn_top.sv $(sort $(wildcard rtl/macros/*.sv)) \
+  tb/cells/ICGx2_ASAP7_75t_R.sv tests/xcheck/xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	printf '%s\n' $(XCHECK_SOURCES) > $(CHECKS)/xcheck/files.f
+	$(CHECK_SIM) -f $(CHECKS)/xcheck/files.f --top xcheck_tb > $(CHECKS)/xcheck/xcheck.log 2>&1 \
+	  || { tail -20 $(CHECKS)/xcheck/xcheck.log; exit 1; }
+	@grep -h -e '^xcheck:' -e '^XCHECK' $(CHECKS)/xcheck/xcheck.log
+
+# Both routed levels in shift mode, with cell models made from the kit's
+# Liberty. Both runs go ahead before the result is judged.
+SCAN_MODELS = model/firn_fault_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) $(CHECK_MODELS)
+
+scan_shift: $(CHECK_MODELS)
+	@mkdir -p $(CHECKS)/scan
+	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v tests/scan/scan_tb.sv > $(CHECKS)/scan/part.f
+	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v tests/scan/scan_tb.sv > $(CHECKS)/scan/top.f
+	-$(CHECK_SIM) -nospecify -f $(CHECKS)/scan/part.f --top scan_tb > $(CHECKS)/scan/part.log 2>&1
+	-$(CHECK_SIM) -nospecify -D SCAN_TOP -f $(CHECKS)/scan/top.f --top scan_tb > $(CHECKS)/scan/top.log 2>&1
+	@grep -h -e 'Error' -e 'error:' -e 'SCAN' $(CHECKS)/scan/part.log $(CHECKS)/scan/top.log | head -40 || true
+	python3 scripts/scan_check.py --part-log $(CHECKS)/scan/part.log --top-log $(CHECKS)/scan/top.log \
+	  --part-chains $(CHECK_PART)/reports/scan_chains.txt --top-chains $(CHECK_TOP)/reports/scan_chains.txt \
+	  --netlist $(CHECK_PART)/6_final.v --netlist $(CHECK_TOP)/6_final.v
+
+# Activity for power: the bench's idle and workload runs on the RTL give the
+# windows, and the same runs on both routed netlists dump each window.
+POWER_BENCH = model/firn_fault_pkg.sv model/firn_model_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) $(CHECK_MODELS) \
+  $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v tb/firn_tb.sv tests/power/power_tb.sv
+
+# $(call power_window,RUN,WINDOW): dump WINDOW (idle or load) of the bench run RUN
+define power_window
+	$(CHECK_SIM) -f tb/files.f --top firn_tb +test=$(1) +period_ns=$(POWER_PERIOD_NS) > $(CHECKS)/power/rtl_$(1).log 2>&1
+	from=$$(sed -n 's/^FIGURE $(2)_start_ns //p' $(CHECKS)/power/rtl_$(1).log); \
+	to=$$(sed -n 's/^FIGURE $(2)_end_ns //p' $(CHECKS)/power/rtl_$(1).log); \
+	test -n "$$from" -a -n "$$to" || { echo "power: no $(2) window in the $(1) run"; exit 1; }; \
+	$(CHECK_SIM) -nospecify -f $(CHECKS)/power/netlist.f --top power_tb +test=$(1) +period_ns=$(POWER_PERIOD_NS) \
+	  +dump_from_ns=$$from +dump_to_ns=$$to +dump_file=$(CHECKS)/power/$(2).vcd > $(CHECKS)/power/netlist_$(1).log 2>&1; \
+	grep -q "^FIGURE $(2)_start_ns $$from$$" $(CHECKS)/power/netlist_$(1).log \
+	  || { echo "power: the netlist's $(2) window differs from the RTL's"; exit 1; }
+endef
+
+power_windows: $(CHECK_MODELS)
+	@mkdir -p $(CHECKS)/power
+	printf '%s\n' $(POWER_BENCH) > $(CHECKS)/power/netlist.f
+	$(call power_window,idle,idle)
+	$(call power_window,workload,load)
