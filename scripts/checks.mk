@@ -22,10 +22,11 @@ $(CHECK_MODELS): scripts/cell_models.py
 
 # Every check runs, and the target fails after the last if any failed.
 OWN_CHECKS := flat_timing xcheck scan_shift slvt_share sram_slack idle_power
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 own_checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
