@@ -18,6 +18,8 @@ $(CHECK_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $@
 
+scan_shift power_windows: $(CHECK_MODELS)
+
 .PHONY: own_checks flat_timing xcheck scan_shift slvt_share sram_slack idle_power
 
 # Every check runs, and the target fails after the last if any failed.
