@@ -1,5 +1,6 @@
 # Simulator runs of the own checks (poppy, four states)
-# The rules use CHECKS, CHECK_PART and CHECK_TOP from scripts/checks.mk.
+# The rules use CHECKS, CHECK_PART, CHECK_TOP and CHECK_MODELS from scripts/checks.mk,
+# which also makes the cell models ahead of the netlist runs.
 
 CHECK_SIM = $(SIM) --seed 1 --threads $(THREADS)
 
@@ -21,7 +22,7 @@ xcheck:
 # Liberty. Both runs go ahead before the result is judged.
 SCAN_MODELS = model/firn_fault_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) $(CHECK_MODELS)
 
-scan_shift: $(CHECK_MODELS)
+scan_shift:
 	@mkdir -p $(CHECKS)/scan
 	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v tests/scan/scan_tb.sv > $(CHECKS)/scan/part.f
 	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v tests/scan/scan_tb.sv > $(CHECKS)/scan/top.f
@@ -49,7 +50,7 @@ define power_window
 	  || { echo "power: the netlist's $(2) window differs from the RTL's"; exit 1; }
 endef
 
-power_windows: $(CHECK_MODELS)
+power_windows:
 	@mkdir -p $(CHECKS)/power
 	printf '%s\n' $(POWER_BENCH) > $(CHECKS)/power/netlist.f
 	$(call power_window,idle,idle)
