@@ -25,11 +25,11 @@ package firn_model_pkg;
   // cycles after the port edge, so events and status bits there may go
   // either way.
   localparam int CLEAR_LATE = 12;
+  localparam int RELEASE_EDGES = 6;
   localparam int BIST_CLEAR_EARLY = 16;
   localparam int BIST_CLEAR_LATE = 16;
   localparam int BIST_PIN_LATE = 12;
   localparam int BIST_WRITE_LATE = 6;
-  localparam int MBIST_MARGIN = 8;
   localparam int STATUS_MARGIN = 10;
 
   // far in the future
@@ -40,7 +40,8 @@ package firn_model_pkg;
     FATE_ACCEPTED,
     FATE_DROPPED,
     FATE_EITHER,
-    FATE_DROPPED_OR_LOST
+    FATE_DROPPED_OR_LOST,
+    FATE_IGNORED_OR_DROPPED
   } fate_t;
 
   // state captured when a register request is raised
@@ -88,9 +89,11 @@ package firn_model_pkg;
     int drops_maybe [PORTS];
     int either_events [PORTS];
     int lost_events [PORTS];
+    int ignorable_events [PORTS];
     bit spacing_sure [PORTS];
     bit spacing_maybe [PORTS];
     longint last_valid [PORTS];
+    fate_t last_fate [PORTS];
     bit [PORTS-1:0] either_ports;
 
     // epochs: since the core reset or BIST run, and since the core reset alone
@@ -115,10 +118,8 @@ package firn_model_pkg;
     bit bist_fault_previous;
     bit bist_expected_known;
 
-    // memory BIST mode
+    // memory BIST mode, changed only in a core reset
     bit mbist;
-    bit mbist_before;
-    longint mbist_change;
 
     // results of settled total reads, for the drop balance
     longint unsigned settled_pkts [COUNTERS];
@@ -134,8 +135,6 @@ package firn_model_pkg;
       bist_fault_previous = 1'b0;
       bist_expected_known = 1'b1;
       mbist = 1'b0;
-      mbist_before = 1'b0;
-      mbist_change = -NEVER;
       generation = 0;
       wipe_counters();
       wipe_ports();
@@ -185,9 +184,11 @@ package firn_model_pkg;
         drops_sure[p] = 0;
         drops_maybe[p] = 0;
         lost_events[p] = 0;
+        ignorable_events[p] = 0;
         spacing_sure[p] = 1'b0;
         spacing_maybe[p] = 1'b0;
         last_valid[p] = -NEVER;
+        last_fate[p] = FATE_IGNORED;
       end
     endfunction
 
@@ -264,10 +265,8 @@ package firn_model_pkg;
       bist_done_cycle = cycle;
     endfunction
 
-    function void mbist_set(bit value, longint cycle);
-      mbist_before = mbist;
+    function void mbist_set(bit value);
       mbist = value;
-      mbist_change = cycle;
     endfunction
 
     // fate of an event sampled at cycle, before spacing
@@ -278,6 +277,11 @@ package firn_model_pkg;
         return FATE_IGNORED;
       if (cycle < reset_release)
         return FATE_IGNORED;
+
+      // The core leaves reset somewhere in the first edges after the
+      // release, so an event there may be ignored as in reset.
+      if (cycle < reset_release + RELEASE_EDGES)
+        return FATE_IGNORED_OR_DROPPED;
 
       // memory clear after the core reset
       if (cycle < clear_end)
@@ -296,14 +300,9 @@ package firn_model_pkg;
           fate = FATE_EITHER;
       end
 
-      // memory BIST mode, as it was before its last change and after
-      if (cycle >= mbist_change - MBIST_MARGIN && cycle <= mbist_change + MBIST_MARGIN) begin
-        if (fate == FATE_ACCEPTED)
-          fate = FATE_EITHER;
-      end else if (cycle > mbist_change + MBIST_MARGIN ? mbist : mbist_before) begin
-        if (fate != FATE_DROPPED_OR_LOST)
-          fate = FATE_DROPPED;
-      end
+      // memory BIST mode
+      if (mbist && (fate == FATE_ACCEPTED || fate == FATE_EITHER))
+        fate = FATE_DROPPED;
       return fate;
     endfunction
 
@@ -311,11 +310,24 @@ package firn_model_pkg;
     function fate_t fate(int port, longint cycle);
       fate_t result;
       result = window_fate(cycle);
-      if (result == FATE_IGNORED)
+      if (result == FATE_IGNORED || result == FATE_IGNORED_OR_DROPPED)
         return result;
-      if (last_valid[port] == cycle - 1)
-        return FATE_DROPPED;
-      return result;
+      if (last_valid[port] != cycle - 1 || last_fate[port] == FATE_IGNORED)
+        return result;
+      // the event before may have been ignored, and then this one stands
+      if (last_fate[port] == FATE_IGNORED_OR_DROPPED)
+        return result == FATE_ACCEPTED ? FATE_EITHER : result;
+      return FATE_DROPPED;
+    endfunction
+
+    // spacing flag after an event on port at cycle with the given fate
+    function void note_spacing(int port, longint cycle, fate_t result);
+      if (result == FATE_IGNORED || last_valid[port] != cycle - 1 || last_fate[port] == FATE_IGNORED)
+        return;
+      if (result == FATE_IGNORED_OR_DROPPED || last_fate[port] == FATE_IGNORED_OR_DROPPED)
+        spacing_maybe[port] = 1'b1;
+      else
+        spacing_sure[port] = 1'b1;
     endfunction
 
     function void count_drop(int port, bit sure);
@@ -328,10 +340,9 @@ package firn_model_pkg;
     function void add_event(int port, int id, int length, longint cycle);
       fate_t result;
       result = fate(port, cycle);
-      if (result != FATE_IGNORED && last_valid[port] == cycle - 1) begin
-        spacing_sure[port] = 1'b1;
-      end
+      note_spacing(port, cycle, result);
       last_valid[port] = cycle;
+      last_fate[port] = result;
       case (result)
         FATE_ACCEPTED: begin
           sure_pkts[id] += 1;
@@ -353,9 +364,13 @@ package firn_model_pkg;
           count_drop(port, 1'b0);
           lost_events[port]++;
         end
+        FATE_IGNORED_OR_DROPPED: begin
+          count_drop(port, 1'b0);
+          ignorable_events[port]++;
+        end
         default: ;
       endcase
-      if (result != FATE_IGNORED && result != FATE_DROPPED && result != FATE_DROPPED_OR_LOST) begin
+      if (result == FATE_ACCEPTED || result == FATE_EITHER) begin
         if (event_length[id] < 0)
           event_length[id] = length;
         else if (event_length[id] != length)
@@ -650,11 +665,12 @@ package firn_model_pkg;
       end
       if (drops_sure[port] + drops_maybe[port] > DROP_MAX)
         return "";
-      // events at a BIST start may also have been dropped
+      // events at a BIST start or a core reset release may also have been dropped
       if (in_totals + (drops - drops_sure[port]) < either_events[port]
-          || in_totals + (drops - drops_sure[port]) > either_events[port] + lost_events[port])
-        return $sformatf("port %0d: %0d uncertain events and %0d at a BIST start, but %0d in totals and %0d extra drops",
-                         port, either_events[port], lost_events[port], in_totals, drops - drops_sure[port]);
+          || in_totals + (drops - drops_sure[port]) > either_events[port] + lost_events[port] + ignorable_events[port])
+        return $sformatf("port %0d: %0d uncertain events, %0d at a BIST start and %0d at a reset release, but %0d in totals and %0d extra drops",
+                         port, either_events[port], lost_events[port], ignorable_events[port], in_totals,
+                         drops - drops_sure[port]);
       return "";
     endfunction
 

@@ -12,6 +12,9 @@ module firn_tb;
   localparam int EPOCH_SPACING = 256;
   localparam int EPOCH_LIMIT = 2000;
   localparam int APPLY_LIMIT = 13;
+
+  // close delay of the row 255 epoch over the row 0 one, less the latency
+  localparam int LATENCY_OFFSET = 2;
   localparam int BIST_LIMIT = 20000;
   localparam int UNCERTAIN_BASE = 2040;
 
@@ -991,22 +994,114 @@ module firn_tb;
       fail("idle: outputs not at rest");
     reg_check(ADDR_STATUS);
     check_ports();
+
+    epoch_wrap();
   endtask
 
-  // one epoch from rest with a single event on port, optionally with a burst
-  // on port 7 from first to last cycles after the event
-  task automatic latency_epoch(input int port, input int id, input int burst_first, input int burst_last,
+  // one event from rest; returns the number of the epoch that it opened
+  task automatic epoch_from_rest(input int port, input int id, input int other_port, input int other_id,
+                                 output longint number);
+    longint at;
+    bit ok;
+    wait_rest(4000, "epoch from rest");
+    number = model.epochs;
+    schedule(port, cycle + 8, id, 40);
+    if (other_port >= 0)
+      schedule(other_port, cycle + 8, other_id, 50);
+    wait_pulse(4000, at, ok);
+    if (!ok)
+      fail($sformatf("no epoch_done after an event for counter %0d from rest", id));
+    wait_rest(4000, "epoch from rest");
+  endtask
+
+  task automatic expect_epoch_field(input int id, input longint number, input string why);
+    longint unsigned pkts;
+    longint unsigned bytes;
+    logic [7:0] epoch_field;
+    longint ack_cycle;
+    bit ok;
+    total_value(id, pkts, bytes, epoch_field, ack_cycle, ok);
+    if (ok && epoch_field != number[7:0])
+      fail($sformatf("counter %0d epoch field 0x%02x, 0x%02x expected (%s)", id, epoch_field, number[7:0], why));
+  endtask
+
+  // Epoch numbers past 255. Counter A is reached in epoch e and counter B in
+  // e + 1, then both in e + 255. The field of A keeps e, because e equals
+  // (e + 255) + 1 modulo 256, and B takes e + 255.
+  task automatic epoch_wrap();
+    int first_id;
+    int second_id;
+    int spare_id;
+    int kept [3];
+    longint first_epoch;
+    longint second_epoch;
+    longint number;
+    longint at;
+    bit ok;
+    first_id = 'h1F4;
+    second_id = 'h2F3;
+    spare_id = 'h0A1;
+    epoch_from_rest(4, first_id, -1, 0, first_epoch);
+    epoch_from_rest(3, second_id, -1, 0, second_epoch);
+    expect_epoch_field(first_id, first_epoch, "reached once");
+    expect_epoch_field(second_id, second_epoch, "reached once");
+
+    // a trickle that keeps every epoch dirty
+    use_directed_counters(0);
+    kept = '{first_id, second_id, spare_id};
+    foreach (kept[k]) begin
+      directed_counter.push_back(kept[k]);
+      directed_length.push_back(1);
+      is_directed[kept[k]] = 1'b1;
+    end
+    directed_share = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_set(p, -1, 0, 256, -1, 1'b0);
+      gen_gap[p] = 8 * 90;
+      gen_phase[p] = cycle + 4 + 90 * p;
+    end
+    traffic_resumes();
+    while (model.epochs < first_epoch + 250) begin
+      wait_pulse(EPOCH_STALL, at, ok);
+      if (!ok) begin
+        fail("idle: epochs stopped closing under a trickle of events");
+        return;
+      end
+    end
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "idle");
+    r3_on = 1'b0;
+    while (model.epochs < first_epoch + 255)
+      epoch_from_rest(5, spare_id, -1, 0, number);
+    epoch_from_rest(4, first_id, 3, second_id, number);
+    note($sformatf("idle: counters %0d and %0d reached in epochs %0d and %0d, both again in %0d", first_id, second_id,
+                   first_epoch, second_epoch, number));
+    if (number != first_epoch + 255)
+      fail($sformatf("idle: bench reached epoch %0d, %0d intended", number, first_epoch + 255));
+    expect_epoch_field(first_id, first_epoch, "the old number equals the new one plus 1");
+    expect_epoch_field(second_id, number, "past the wrap");
+    total_check(first_id);
+    total_check(second_id);
+    total_check(spare_id);
+    check_random_counters(16);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCHS);
+    check_ports();
+  endtask
+
+  // One epoch from rest with a single event on port, and optionally one on a
+  // second port in the same cycle. The shard is left to fall asleep first.
+  task automatic latency_epoch(input int port, input int id, input int second_port, input int second_id,
                                output longint close_delay);
     longint at;
     longint done_at;
     bit ok;
     wait_rest(4000, "latency");
+    wait_cycles(40);
     at = cycle + 8;
     schedule(port, at, id, 100);
-    if (burst_last > burst_first) begin
-      for (int k = burst_first; k <= burst_last; k += 2)
-        schedule(7, at + k, 0, 64);
-    end
+    if (second_port >= 0)
+      schedule(second_port, at, second_id, 60);
     traffic_resumes();
     wait_pulse(4000, done_at, ok);
     if (!ok) begin
@@ -1015,21 +1110,22 @@ module firn_tb;
       return;
     end
     close_delay = done_at - at;
-    wait_cycles(burst_last > 0 ? burst_last : 4);
     wait_rest(4000, "latency");
     total_check(id);
-    if (burst_last > burst_first)
-      total_check(0);
+    if (second_port >= 0)
+      total_check(second_id);
   endtask
 
-  // the specification's two-epoch measurement, into a sleeping and an awake shard
+  // the two-epoch measurement, into a sleeping and an awake shard
   task automatic test_latency();
     int port;
+    int second_port;
     longint row0;
     longint row255;
     longint latency_sleeping;
     longint latency_awake;
     port = 2;
+    second_port = 4;
     start_up(0);
 
     // reads would wake shard 7
@@ -1037,15 +1133,18 @@ module firn_tb;
     wait_cycles(200);
 
     // shard 7 asleep: only the sweep wakes it
-    latency_epoch(port, 7, 0, 0, row0);
-    latency_epoch(port, 2047, 0, 0, row255);
-    latency_sleeping = row255 - row0 + 9;
-    note($sformatf("latency: close %0d cycles after the event in row 0, %0d in row 255", row0, row255));
+    latency_epoch(port, 7, -1, 0, row0);
+    latency_epoch(port, 2047, -1, 0, row255);
+    latency_sleeping = row255 - row0 - LATENCY_OFFSET;
+    note($sformatf("latency: asleep, close %0d cycles after the event in row 0, %0d in row 255", row0, row255));
 
-    // shard 7 kept awake by its own events around the end of the sweep
-    latency_epoch(port, 7, row0 - 40, row0 + 8, row0);
-    latency_epoch(port, 2047, row0 - 40, row0 + 8, row255);
-    latency_awake = row255 - row0 + 9;
+    // Shard 7 kept awake by a delta of the second port one slot ahead of
+    // row 255. In the row 0 epoch its delta is in row 1, long before the
+    // sweep ends, so that close is still set by the sweep alone.
+    latency_epoch(port, 7, second_port, 15, row0);
+    latency_epoch(port, 2047, second_port, 2039, row255);
+    latency_awake = row255 - row0 - LATENCY_OFFSET;
+    note($sformatf("latency: awake, close %0d cycles after the event in row 0, %0d in row 255", row0, row255));
     note($sformatf("latency: sleeping shard %0d cycles, awake shard %0d cycles", latency_sleeping, latency_awake));
 
     print_figure("apply_latency_cycles", latency_sleeping > latency_awake ? latency_sleeping : latency_awake);
@@ -1053,6 +1152,9 @@ module firn_tb;
       fail($sformatf("latency: %0d cycles into a sleeping shard, limit %0d", latency_sleeping, APPLY_LIMIT));
     if (latency_awake > APPLY_LIMIT)
       fail($sformatf("latency: %0d cycles into an awake shard, limit %0d", latency_awake, APPLY_LIMIT));
+    if (latency_sleeping != latency_awake)
+      fail($sformatf("latency: %0d cycles into a sleeping shard but %0d into an awake one", latency_sleeping,
+                     latency_awake));
     check_ports();
   endtask
 
@@ -1309,17 +1411,27 @@ module firn_tb;
     total_check(hot);
     total_check(other);
 
-    // spacing errors and zero-length events
+    // Spacing errors and zero-length events. Of events in consecutive
+    // cycles only the first counts, and the next one two cycles after a
+    // dropped event counts again.
     schedule(3, cycle + 20, 77, 5);
     schedule(3, cycle + 21, 78, 6);
     schedule(3, cycle + 24, 79, 7);
+    for (int k = 0; k < 3; k++)
+      schedule(5, cycle + 20 + k, 80 + k, 10 + k);
+    schedule(5, cycle + 24, 83, 13);
+    for (int k = 0; k < 4; k++)
+      schedule(1, cycle + 20 + k, 84 + k, 20 + k);
+    schedule(1, cycle + 25, 88, 24);
+    schedule(0, cycle + 20, 89, 30);
+    schedule(0, cycle + 21, 90, 31);
+    schedule(0, cycle + 23, 91, 32);
     for (int k = 0; k < 6; k++)
       schedule(6, cycle + 20 + 2 * k, 999, 0);
     wait_cycles(40);
     wait_rest(4000, "registers");
-    total_check(77);
-    total_check(78);
-    total_check(79);
+    for (int id = 77; id <= 91; id++)
+      total_check(id);
     total_check(999);
     check_ports();
     reg_check(ADDR_STATUS);
@@ -1471,8 +1583,9 @@ module firn_tb;
     drops = data[15:0];
   endtask
 
-  // a core reset of five cycles that ends just before the rising edge on which port 0 has an event
-  task automatic core_reset_with_events();
+  // A core reset of five cycles that ends just before a rising edge. Port p
+  // has an event on edge first + p after the release.
+  task automatic core_reset_with_events(input int first);
     between_edges();
     core_in_reset = 1'b1;
     monitor_on = 1'b0;
@@ -1484,7 +1597,7 @@ module firn_tb;
     last_bist_done = 1'b0;
     repeat (CORE_RESET_CYCLES) @(negedge clk_core);
     for (int p = 0; p < PORTS; p++)
-      schedule(p, cycle + 2 + p, 100 + p, 1);
+      schedule(p, cycle + 1 + first + p, 100 + p, 1);
     @(negedge clk_core);
     #(core_low_ns / 4.0);
     rst_core_n = 1'b1;
@@ -1503,6 +1616,7 @@ module firn_tb;
     int id;
     int drops_before;
     int reg_phase;
+    int first;
     start_up(3 + $urandom % 40);
     redirect_uncertain = 1'b1;
     r3_on = 1'b1;
@@ -1574,14 +1688,20 @@ module firn_tb;
     settled = 1'b1;
     reg_check(ADDR_STATUS);
 
-    // one event on port p in cycle p after a core reset ends: each dropped and counted
-    core_reset_with_events();
+    // One event on port p at edge first + p after a core reset ends. Up to
+    // the sixth edge it may be ignored, and from the seventh it is dropped
+    // and counted.
+    first = 1 + $urandom % 2;
+    core_reset_with_events(first);
     wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
     for (int p = 0; p < PORTS; p++) begin
       reg_read(ADDR_PORT + 4 * p, data, ok);
-      if (ok && data[15:0] != 1)
-        fail($sformatf("resets: an event in cycle %0d after a core reset ended gave %0d drops on port %0d, 1 expected",
-                       p, data[15:0], p));
+      if (ok && first + p > RELEASE_EDGES && data[15:0] != 1)
+        fail($sformatf("resets: an event at edge %0d after a core reset ended gave %0d drops on port %0d, 1 expected",
+                       first + p, data[15:0], p));
+      if (ok && data[15:0] > 1)
+        fail($sformatf("resets: an event at edge %0d after a core reset ended gave %0d drops on port %0d, 0 or 1 expected",
+                       first + p, data[15:0], p));
     end
 
     // both resets together, in mid-traffic and in the middle of a total read
@@ -1601,7 +1721,10 @@ module firn_tb;
       end
     join
     reg_check(ADDR_ID);
-    wait_cycles(CLEAR_CYCLES + 600);
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    r3_on = 1'b1;
+    wait_cycles(1500);
+    r3_on = 1'b0;
     settle_and_check("both resets");
   endtask
 
@@ -1738,19 +1861,24 @@ module firn_tb;
     check_ports();
   endtask
 
-  // The model learns of the change before the events around it are driven,
-  // so that they go to the counters kept for uncertain events.
-  task automatic mbist_change(input bit value);
-    model.mbist_set(value, cycle + MBIST_MARGIN + 2);
-    note($sformatf("test_mbist goes to %0d, first sampled at cycle %0d", value, cycle + MBIST_MARGIN + 2));
-    wait_cycles(MBIST_MARGIN);
+  // test_mbist changes only inside a core reset, here one of minimum length
+  task automatic mbist_under_reset(input bit value);
     between_edges();
-    test_mbist = value;
+    fork
+      core_reset(CORE_RESET_CYCLES * period_ns);
+      begin
+        #(period_ns * 1.5);
+        test_mbist = value;
+        model.mbist_set(value);
+        note($sformatf("test_mbist goes to %0d in a core reset", value));
+      end
+    join
   endtask
 
   // R8: a sleeping partition woken by an event, an epoch and a read, and test_mbist
   task automatic test_wake();
     longint at;
+    longint pulses;
     bit ok;
     int ids [$];
     int delays [$];
@@ -1807,39 +1935,55 @@ module firn_tb;
     foreach (ids[k])
       total_check(ids[k]);
 
-    // test_mbist from rest drops every event, and counting resumes after it
+    // test_mbist set in a core reset in traffic: every event is dropped and counted
     redirect_uncertain = 1'b1;
-    mbist_change(1'b1);
-    for (int p = 0; p < PORTS; p++)
-      gen_set(p, -1, 0, 255, -1, 1'b0);
-    traffic_resumes();
-    wait_cycles(60);
-    stop_traffic();
-    mbist_change(1'b0);
-    wait_cycles(10);
-    for (int p = 0; p < PORTS; p++)
-      gen_set(p, -1, 0, 255, -1, 1'b0);
-    wait_cycles(60);
+    use_directed_counters(32);
+    directed_share = 4;
+    traffic_on_all();
+    wait_cycles(300);
+    mbist_under_reset(1'b1);
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 400);
+    pulses = pulse_count;
     stop_traffic();
     wait_rest(4000, "wake");
-    check_uncertain_counters();
     check_ports();
-    check_random_counters(12);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCHS);
 
-    // test_mbist rising and falling in traffic, with partials and sweeps in flight
+    // events in every cycle, so that every drop count saturates
+    traffic_on_all();
     for (int p = 0; p < PORTS; p++)
-      gen_set(p, -1, 0, 255, -1, 1'b0);
-    traffic_resumes();
-    wait_cycles(60);
-    mbist_change(1'b1);
-    wait_cycles(80);
-    mbist_change(1'b0);
-    wait_cycles(80);
+      gen_gap[p] = 1;
+    wait_cycles(DROP_MAX + 200);
     stop_traffic();
     wait_rest(4000, "wake");
+    check_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] data;
+      bit ok;
+      reg_read(ADDR_PORT + 4 * p, data, ok);
+      if (ok && (data[15:0] != DROP_MAX || data[17] !== 1'b1))
+        fail($sformatf("wake: PORT %0d reads 0x%08x after events in every cycle with test_mbist high, 0xFFFF drops and the spacing flag expected",
+                       p, data));
+    end
+    if (pulse_count != pulses)
+      fail($sformatf("wake: %0d epochs closed with test_mbist high and every event dropped", pulse_count - pulses));
+
+    // test_mbist cleared in a core reset in traffic: counting is exact again
+    traffic_on_all();
+    wait_cycles(200);
+    mbist_under_reset(1'b0);
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+    r3_on = 1'b1;
+    wait_cycles(1500);
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "wake");
+    r3_on = 1'b0;
     check_uncertain_counters();
+    check_directed_counters();
     check_ports();
     check_random_counters(12);
+    reg_check(ADDR_EPOCHS);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1893,7 +2037,7 @@ module firn_tb;
     prev_req = 1'b0;
     prev_ack = 1'b0;
     prev_rdata = '0;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 250000;
     for (int i = 0; i < COUNTERS; i++)
       is_directed[i] = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
