@@ -27,6 +27,8 @@ LEVELS :=
 CLEAN_DIRS :=
 include $(sort $(wildcard flow/*/*.mk))
 include signoff/signoff.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 all: $(LEVELS)
 
