@@ -38,3 +38,4 @@ signoff_top: top signoff_part
 	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/firn_top
 
 signoff: signoff_top
+	$(MAKE) own_checks
