@@ -228,6 +228,7 @@ module firn_top
       lane_in u_lane (
         .clk (clk_core),
         .rst (rst_pipe),
+        .test_en (test_scan_en),
         .clocked (clocked[p]),
         .drain_valid (drain_valid[p][l]),
         .drain_ready (drain_ready[p][l]),
@@ -263,6 +264,7 @@ module firn_top
     apply_out u_apply (
       .clk (clk_core),
       .rst (rst_pipe),
+      .test_en (test_scan_en),
       .merged_valid (merged_valid[s]),
       .merged_index (merged_index[s]),
       .merged_pkts (merged_pkts[s]),

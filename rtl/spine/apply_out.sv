@@ -5,12 +5,16 @@
 // buffers carry them to the shard (S6 on the way, S7 beside the partition).
 // A small queue keeps the epoch parity of every apply that the partition has
 // taken, so that each apply_done, which comes back in order, retires the
-// right in-flight count.
+// right in-flight count. S7 and the parity queue are loaded by the
+// partition's late ready, too late for a clock gate of their own, so they sit
+// behind one gate that opens while the partition is clocked or a beat is in
+// S6 or S7.
 module apply_out
   import firn_pkg::*;
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
 
   // from the merge
   input  logic merged_valid,
@@ -56,6 +60,7 @@ module apply_out
   logic output_ready;
   logic [APPLY_W-1:0] output_data;
   logic apply_taken;
+  logic output_clk;
 
   // parities of applies not yet done
   logic [PARITY_DEPTH-1:0] parity;
@@ -104,8 +109,15 @@ module apply_out
   );
 
   // S7 beside the shard
-  spine_skid #(.WIDTH(APPLY_W)) u_output (
+  firn_clock_gate u_output_gate (
     .clk (clk),
+    .enable (clocked | transport_valid | apply_valid),
+    .test_en (test_en),
+    .gated_clk (output_clk)
+  );
+
+  spine_skid #(.WIDTH(APPLY_W)) u_output (
+    .clk (output_clk),
     .rst (rst),
     .in_valid (transport_valid),
     .in_ready (output_ready),
@@ -122,21 +134,23 @@ module apply_out
   // epoch parity of every apply in the partition
   assign taken = apply_valid & apply_taken;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (rst) begin
       parity_write <= '0;
-      parity_read <= '0;
-    end else begin
-      if (taken) begin
-        parity_write <= parity_write + 1'b1;
-      end
-      if (apply_done) begin
-        parity_read <= parity_read + 1'b1;
-      end
+    end else if (taken) begin
+      parity_write <= parity_write + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      parity_read <= '0;
+    end else if (apply_done) begin
+      parity_read <= parity_read + 1'b1;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
     if (taken) begin
       parity[parity_write] <= apply_epoch[0];
     end

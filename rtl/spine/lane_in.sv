@@ -1,9 +1,15 @@
 // One drain lane from its partition toward the spine centre (S1 and S2)
+//
+// S1 takes its data straight from the partition's late valid, which is too
+// late for a clock gate of its own, so the whole S1 buffer sits behind one
+// gate that opens while the partition is clocked or S1 holds a beat. Without
+// it S1 would be clocked through every idle cycle.
 module lane_in
   import firn_pkg::*;
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
 
   // from the partition's lane register, valid only when it is clocked
   input  logic clocked,
@@ -22,6 +28,7 @@ module lane_in
 );
 
   logic offered;
+  logic input_clk;
   logic transport_valid;
   logic transport_ready;
   logic [DELTA_W-1:0] transport_data;
@@ -30,8 +37,15 @@ module lane_in
   assign offered = drain_valid & clocked;
 
   // S1 beside the partition
-  spine_skid #(.WIDTH(DELTA_W)) u_input (
+  firn_clock_gate u_input_gate (
     .clk (clk),
+    .enable (clocked | transport_valid),
+    .test_en (test_en),
+    .gated_clk (input_clk)
+  );
+
+  spine_skid #(.WIDTH(DELTA_W)) u_input (
+    .clk (input_clk),
     .rst (rst),
     .in_valid (offered),
     .in_ready (drain_ready),
