@@ -1,28 +1,6 @@
 # firn_top scan wiring that does not depend on placement: the partitions'
 # chains between their top pins, and the test enable of inferred clock gates
 
-# A net that nothing reads goes, with the buffers and ties that only fed it.
-proc drop_unread {net} {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} return
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} return
-    }
-    set driver [net_driver $net]
-    set next "NULL"
-    if {$driver ne ""} {
-      if {![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} return
-      set input [$driver findITerm A]
-      if {$input ne "NULL"} {
-        set next [$input getNet]
-      }
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
 proc tied {net} {
   set driver [net_driver $net]
   expr {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]}

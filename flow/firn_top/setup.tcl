@@ -40,16 +40,6 @@ proc partitions {} {
   return [lsort -integer -stride 2 -index 0 $found]
 }
 
-# the instance that drives a net, or an empty string
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }

@@ -177,38 +177,70 @@ proc order_chains {flops count} {
   return $chains
 }
 
+# the instance that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A net that nothing reads goes, with the buffers and ties that only fed it.
+proc drop_unread {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+    }
+    set driver [net_driver $net]
+    set next "NULL"
+    if {$driver ne ""} {
+      if {![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} return
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Join one chain: scan input port, SI of each flop from QN of the one
-# before, last QN to the scan output port. ASAP7's scan flop has QN only,
-# so the chain inverts at every stage.
+# before, then a buffer from the last QN to the scan output port. ASAP7's
+# scan flop has QN only, so the chain inverts at every stage. The RTL ties
+# the scan outputs low, and that tie goes with the buffers behind it, so the
+# port has one driver and the last flop's functional net gains only a
+# buffer input.
 proc connect_chain {scan_in scan_out flops} {
   set previous [port_net $scan_in]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [pin_net $inst QN]
   }
-  set bterm [[ord::get_db_block] findBTerm $scan_out]
-  set old [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $previous
-  if {$old ne "NULL"} {
-    remove_lone_ties $old
-  }
-}
 
-# a tie cell whose net now drives nothing goes with its net
-proc remove_lone_ties {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $scan_out]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    drop_unread $old
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
-    return
+  set name [string map {[ _ ] {}} $scan_out]
+  set net_name $scan_out
+  if {[$block findNet $net_name] ne "NULL"} {
+    set net_name ${name}_port
   }
-  set tie [[lindex $iterms 0] getInst]
-  if {[string match TIE* [[$tie getMaster] getName]]} {
-    odb::dbNet_destroy $net
-    odb::dbInst_destroy $tie
-  }
+  set out_net [odb::dbNet_create $block $net_name]
+  $bterm connect $out_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_buffer]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[[lindex $flops end] getLocation]
+  $buffer setPlacementStatus PLACED
 }
 
 # Ports are handed out to the chains of each clock in order of height, so
