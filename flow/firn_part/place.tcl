@@ -7,6 +7,12 @@ open_stage 1_floorplan 0
 set place_density 0.68
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# port buffers
+# Outputs are buffered ahead of the scan chains, which bring their own
+# buffers to the scan outputs. Inputs are buffered after them, once the scan
+# inputs have loads.
+buffer_ports -outputs
+
 # scan chains
 # Chains are cut by location from a quick placement, at most 800 flops
 # each, one clock to a chain.
@@ -15,6 +21,10 @@ global_placement -density $place_density -skip_io
 set scan_in [lsort -dictionary [lmap port [get_ports test_scan_in*] { get_name $port }]]
 set scan_out [lsort -dictionary [lmap port [get_ports test_scan_out*] { get_name $port }]]
 stitch_scan_chains $scan_in $scan_out $scan_chain_length $level_dir/reports/scan_chains.txt
+
+buffer_ports -inputs
+buffer_bare_inputs BUFx4_ASAP7_75t_R
+global_connect
 
 # placement
 global_placement -density $place_density -skip_io -incremental -timing_driven -routability_driven

@@ -7,7 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # port buffers
-buffer_ports
+# Outputs are buffered ahead of the spine's scan chains, which bring their
+# own buffers to the scan outputs. Inputs are buffered after them, once the
+# scan inputs have loads.
+buffer_ports -outputs
 
 # The register that launches epoch_done is placed beside its pin, because
 # the output budget leaves only 298 ps for the register and the wire.
@@ -53,6 +56,10 @@ for {set bit 64} {$bit < 80} {incr bit} {
 }
 file mkdir $level_dir/reports
 stitch_scan_chains $scan_in $scan_out $scan_chain_length $level_dir/reports/scan_chains.txt
+
+buffer_ports -inputs
+buffer_bare_inputs BUFx4_ASAP7_75t_R
+global_connect
 
 # placement
 global_placement -density $place_density -incremental -timing_driven -routability_driven
