@@ -48,10 +48,14 @@ proc read_kit_settings {} {
 }
 
 # The constraints are read again once the tree is built, so that the port
-# budgets follow the registers' mean clock arrival.
+# budgets follow the registers' mean clock arrival. Warnings of names that
+# match nothing are counted for the stage report.
 proc read_constraints {sdc tree_built} {
   set ::clock_tree_built $tree_built
+  utl::teeStringBegin
   read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set ::sdc_unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing)} $messages]
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
