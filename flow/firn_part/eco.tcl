@@ -1,19 +1,24 @@
 # firn_part engineering change on the final database
 # Edits for a change stand in eco/firn_part/*.tcl and are applied in name
-# order; the round then repairs timing, legalizes and routes what changed.
+# order; the round then repairs timing on extracted wires, legalizes and
+# routes what changed.
 
 source flow/firn_part/setup.tcl
+source flow/lib/reroute.tcl
 open_stage 6_final 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 remove_fillers
+extract_parasitics -for_timing -ext_model_file $rules
+set before [connection_snapshot]
 global_route -start_incremental
 foreach edit [lsort [glob -nocomplain eco/firn_part/*.tcl]] {
   source $edit
 }
-estimate_parasitics -global_routing
 repair_timing -setup_margin 5 -hold_margin 10
 detailed_placement
+unroute_changed_nets $before
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
   -output_drc $level_dir/reports/7_eco.drc.rpt
@@ -27,5 +32,5 @@ global_connect
 
 save_stage 7_eco
 write_def $level_dir/7_eco.def
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_stage 7_eco
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage 7_eco $level_dir/reports/7_eco.drc.rpt

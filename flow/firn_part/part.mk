@@ -6,13 +6,15 @@ PART_SOURCES ?= $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv)) rtl/firn_part.sv
 PART_MACROS := fakeram7_256x32 fakeregfile_128x64
 PART_SDC := constraints/firn_part/part.sdc
 PART_MODE_SDC := constraints/firn_part/func.sdc constraints/firn_part/shift.sdc constraints/firn_part/bist.sdc
-PART_LIBRARY := flow/firn_part/setup.tcl flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl
+PART_LIBRARY := flow/firn_part/setup.tcl flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl \
+  flow/lib/reroute.tcl
 PART_ENV := LEVEL_DIR=$(PART) NETLIST=$(PART)/synth/firn_part.v PLATFORM_DIR=$(PLATFORM_DIR)
 
 LEVELS += part
 CLEAN_DIRS += $(PART)
 
-.PHONY: part part_synth part_floorplan part_place part_cts part_grt part_route part_final part_views part_eco part_check
+.PHONY: part part_synth part_floorplan part_place part_cts part_grt part_route part_closure part_final part_views part_eco \
+  part_check
 
 part: part_final part_views
 part_synth: $(PART)/synth/firn_part.v
@@ -21,6 +23,7 @@ part_place: $(PART)/2_place.odb
 part_cts: $(PART)/3_cts.odb
 part_grt: $(PART)/4_grt.odb
 part_route: $(PART)/5_route.odb
+part_closure: $(PART)/5_1_closure.odb
 part_final: $(PART)/6_final.gds $(PART)/6_final.png
 part_views: $(PART)/views/firn_part.lef
 part_eco: $(PART)/7_eco.odb
@@ -77,8 +80,15 @@ $(PART)/5_route.sum: $(PART)/4_grt.odb FORCE
 $(PART)/5_route.odb: $(PART)/5_route.sum
 	$(call part_layout,route)
 
+# timing repair on extracted wires, and the changed nets routed again
+$(PART)/5_1_closure.sum: $(PART)/5_route.odb FORCE
+	$(call stamp,$< flow/firn_part/closure.tcl $(PART_LIBRARY) $(PART_SDC),)
+
+$(PART)/5_1_closure.odb: $(PART)/5_1_closure.sum
+	$(call part_layout,closure)
+
 # fill, netlist, DEF
-$(PART)/6_final.sum: $(PART)/5_route.odb FORCE
+$(PART)/6_final.sum: $(PART)/5_1_closure.odb FORCE
 	$(call stamp,$< flow/firn_part/final.tcl $(PART_LIBRARY) $(PART_SDC),)
 
 $(PART)/6_final.def: $(PART)/6_final.sum
@@ -106,7 +116,7 @@ $(PART)/views/firn_part.lef: $(PART)/views.sum
 	done
 
 # an engineering change on the final database
-$(PART)/7_eco.odb: $(PART)/6_final.def flow/firn_part/eco.tcl
+$(PART)/7_eco.odb: $(PART)/6_final.def flow/firn_part/eco.tcl $(PART_LIBRARY)
 	$(call part_layout,eco)
 
 # floorplan and scan targets on the placed partition

@@ -16,6 +16,6 @@ if {$corner eq "none"} {
   read_kit_settings
   set no_driving_cell 1
   read_constraints $flow_sdc 1
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_timing_model -corner $corner -library_name firn_part_$corner $level_dir/views/firn_part_$corner.lib
 }

@@ -1,7 +1,7 @@
 # firn_top fill and the final database, netlist and DEF
 
 source flow/firn_top/setup.tcl
-open_stage 5_route 1
+open_stage 5_1_closure 1
 
 set fill_cells {}
 foreach vt $kit_vts {
@@ -18,4 +18,5 @@ write_def $level_dir/6_final.def
 write_verilog $level_dir/6_final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $level_dir/6_final.spef
+read_spef $level_dir/6_final.spef
 report_stage 6_final

@@ -9,5 +9,5 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 check_antennas
 
 save_stage 5_route
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_stage 5_route
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage 5_route $level_dir/reports/5_route.drc.rpt

@@ -20,7 +20,8 @@ TOP_ENV := LEVEL_DIR=$(TOP) NETLIST=$(TOP)/synth/firn_top.v PLATFORM_DIR=$(PLATF
 LEVELS += top
 CLEAN_DIRS += $(TOP)
 
-.PHONY: top top_synth top_floorplan top_place top_cts top_grt top_route top_final top_eco top_check top_congestion top_modes
+.PHONY: top top_synth top_floorplan top_place top_cts top_grt top_route top_closure top_final top_eco top_check top_congestion \
+  top_modes
 
 top: top_final
 top_synth: $(TOP)/synth/firn_top.v
@@ -30,6 +31,7 @@ top_cts: $(TOP)/3_cts.odb
 top_grt: $(TOP)/4_grt.odb
 top_congestion: $(TOP)/4_grt.congestion.png
 top_route: $(TOP)/5_route.odb
+top_closure: $(TOP)/5_1_closure.odb
 top_final: $(TOP)/6_final.gds $(TOP)/6_final.png
 top_eco: $(TOP)/7_eco.odb
 
@@ -92,8 +94,15 @@ $(TOP)/5_route.sum: $(TOP)/4_grt.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call top_layout,route)
 
+# timing repair on extracted wires, and the changed nets routed again
+$(TOP)/5_1_closure.sum: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< flow/firn_top/closure.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL),)
+
+$(TOP)/5_1_closure.odb: $(TOP)/5_1_closure.sum
+	$(call top_layout,closure)
+
 # fill, netlist, DEF
-$(TOP)/6_final.sum: $(TOP)/5_route.odb FORCE
+$(TOP)/6_final.sum: $(TOP)/5_1_closure.odb FORCE
 	$(call stamp,$< flow/firn_top/final.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL),)
 
 $(TOP)/6_final.def: $(TOP)/6_final.sum
@@ -112,7 +121,7 @@ $(TOP)/6_final.png: $(TOP)/6_final.def flow/firn_top/picture.tcl
 	  > $(TOP)/logs/picture.log 2>&1
 
 # an engineering change on the final database
-$(TOP)/7_eco.odb: $(TOP)/6_final.def flow/firn_top/eco.tcl
+$(TOP)/7_eco.odb: $(TOP)/6_final.def flow/firn_top/eco.tcl $(TOP_LIBRARY)
 	$(call top_layout,eco)
 
 # every mode's timing of a saved stage (TOP_STAGE, default the global route)

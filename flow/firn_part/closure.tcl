@@ -1,0 +1,33 @@
+# firn_part timing closure on the routed database: setup and hold repaired
+# against extracted wires, then the changed nets routed again
+
+source flow/firn_part/setup.tcl
+source flow/lib/reroute.tcl
+open_stage 5_route 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# repair
+# Setup keeps the 40 ps of the earlier stages for the memories' functional
+# paths. Hold repair on extracted wires mends the scan inputs and the
+# collars' test paths into the memory pins, which the global routes read
+# up to 35 ps too short.
+set setup_margin 40
+set hold_margin 10
+extract_parasitics -for_timing -ext_model_file $rules
+set before [connection_snapshot]
+global_route -start_incremental
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+
+# reroute
+unroute_changed_nets $before
+global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_closure.congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $level_dir/reports/5_1_closure.drc.rpt -verbose 1
+
+save_stage 5_1_closure
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage 5_1_closure $level_dir/reports/5_1_closure.drc.rpt
