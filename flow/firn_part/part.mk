@@ -14,7 +14,7 @@ LEVELS += part
 CLEAN_DIRS += $(PART)
 
 .PHONY: part part_synth part_floorplan part_place part_cts part_grt part_route part_closure part_final part_views part_eco \
-  part_check
+  part_check part_flowcheck
 
 part: part_final part_views
 part_synth: $(PART)/synth/firn_part.v
@@ -122,3 +122,13 @@ $(PART)/7_eco.odb: $(PART)/6_final.def flow/firn_part/eco.tcl $(PART_LIBRARY)
 # floorplan and scan targets on the placed partition
 part_check: $(PART)/2_place.odb
 	python3 scripts/check_floorplan.py --level firn_part --def $(PART)/2_place.def
+
+# CI checks of the routed partition, with the constraint gaps of each mode
+part_flowcheck: $(PART)/5_1_closure.odb
+	for sdc in $(PART_MODE_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(PART_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl STAGE=5_1_closure MODE=$$mode MODE_SDC=$$sdc \
+	    $(PNR) flow/lib/gaps.tcl > $(PART)/logs/gaps_$$mode.log 2>&1; \
+	done
+	python3 scripts/check_flow.py --level firn_part --figures $(PART)/reports/5_1_closure.figures \
+	  $(patsubst constraints/firn_part/%.sdc,--gaps $(PART)/reports/5_1_closure.%.gaps,$(PART_MODE_SDC)) --pending signoff/pending

@@ -4,7 +4,8 @@
 TOP := $(BUILD)/firn_top
 TOP_SOURCES ?= $(RTL_COMMON) $(sort $(wildcard rtl/spine/*.sv)) rtl/firn_part.sv rtl/firn_top.sv
 TOP_SDC := constraints/firn_top/func.sdc
-TOP_SDC_ALL := $(TOP_SDC) constraints/firn_top/shift.sdc constraints/firn_top/bist.sdc constraints/firn_top/top.sdc
+TOP_MODE_SDC := $(TOP_SDC) constraints/firn_top/shift.sdc constraints/firn_top/bist.sdc
+TOP_SDC_ALL := $(TOP_MODE_SDC) constraints/firn_top/top.sdc
 TOP_LIBRARY := flow/firn_top/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 
 # The partition's views come from its own flow. TOP_PART_VIEWS may point at
@@ -21,7 +22,7 @@ LEVELS += top
 CLEAN_DIRS += $(TOP)
 
 .PHONY: top top_synth top_floorplan top_place top_cts top_grt top_route top_closure top_final top_eco top_check top_congestion \
-  top_modes
+  top_modes top_flowcheck
 
 top: top_final
 top_synth: $(TOP)/synth/firn_top.v
@@ -135,3 +136,13 @@ top_check: $(TOP)/2_place.def
 	  --chains $(TOP)/reports/scan_chains.txt --setup flow/firn_top/setup.tcl
 
 $(TOP)/2_place.def: $(TOP)/2_place.odb
+
+# CI checks of the routed top, with the constraint gaps of each mode
+top_flowcheck: $(TOP)/5_1_closure.odb
+	for sdc in $(TOP_MODE_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(TOP_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl STAGE=5_1_closure MODE=$$mode MODE_SDC=$$sdc \
+	    $(PNR) flow/lib/gaps.tcl > $(TOP)/logs/gaps_$$mode.log 2>&1; \
+	done
+	python3 scripts/check_flow.py --level firn_top --figures $(TOP)/reports/5_1_closure.figures \
+	  $(patsubst constraints/firn_top/%.sdc,--gaps $(TOP)/reports/5_1_closure.%.gaps,$(TOP_MODE_SDC)) --pending signoff/pending
