@@ -58,7 +58,6 @@ file mkdir $level_dir/reports
 stitch_scan_chains $scan_in $scan_out $scan_chain_length $level_dir/reports/scan_chains.txt
 
 buffer_ports -inputs
-buffer_bare_inputs BUFx4_ASAP7_75t_R
 global_connect
 
 # placement

@@ -26,7 +26,6 @@ set clock_layers M4-M7
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
-source flow/lib/pins.tcl
 
 # partition instances by index, from the trailing number of their names
 proc partitions {} {

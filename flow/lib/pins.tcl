@@ -65,24 +65,3 @@ proc keep_pin_edges_clear {instances layer_name reach} {
     }
   }
 }
-
-# Inputs that buffer_ports leaves out, such as those held by case analysis,
-# get a buffer of their own where they meet anything but a buffer. Clocks
-# keep their trees.
-proc buffer_bare_inputs {cell} {
-  set block [ord::get_db_block]
-  foreach port [all_inputs -no_clocks] {
-    set net [[$block findBTerm [get_name $port]] getNet]
-    if {$net eq "NULL"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
-    }
-    if {$bare} {
-      set name [string map {[ _ ] {}} [get_name $port]]
-      insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${name}_input -net_name ${name}_input
-    }
-  }
-}
