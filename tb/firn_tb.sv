@@ -18,6 +18,9 @@ module firn_tb;
   localparam int BIST_LIMIT = 20000;
   localparam int UNCERTAIN_BASE = 2040;
 
+  // core cycles after a register request over which a BIST start is swept
+  localparam int BIST_READ_POSITIONS = 16;
+
   // Sweep bound of a bank under full-rate events, plus the close: the
   // sweep's end through swept_epoch, the tracker, the last apply and the
   // epoch_done register, and the next open.
@@ -1216,6 +1219,7 @@ module firn_tb;
     wait_cycles(100);
     settled = 1'b0;
     reg_check(ADDR_STATUS);
+    reg_check(ADDR_PORT + 4 * 3);
     bist_pin_start();
     total_value(ids[0], pkts, bytes, epoch_field, ack_cycle, ok);
     if (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
@@ -1280,6 +1284,66 @@ module firn_tb;
     settled = 1'b1;
     for (int p = 0; p < PORTS; p++)
       reg_check(ADDR_BIST + 4 * p);
+    reg_check(ADDR_STATUS);
+    check_ports();
+
+    bist_against_reads();
+  endtask
+
+  // A BIST start from the pin at each position of a total read and of a PORT
+  // read. The total is the one from before the run or 0 after its clear, and
+  // the PORT word keeps its drop count.
+  task automatic bist_against_reads();
+    int counter;
+    int port;
+    int address;
+    logic [31:0] earlier;
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    longint cycles;
+    bit ok;
+    bit total;
+    int delay;
+    counter = 'h2C6;
+    port = 2;
+    for (int k = 0; k < BIST_READ_POSITIONS + BIST_READ_POSITIONS / 4; k++) begin
+      total = k < BIST_READ_POSITIONS;
+      delay = total ? k : 4 * (k - BIST_READ_POSITIONS);
+      address = total ? ADDR_TOTAL + 16 * counter : ADDR_PORT + 4 * port;
+      if (total) begin
+        schedule(5, cycle + 10, counter, 500);
+        wait_cycles(20);
+        wait_rest(4000, "bist");
+      end else begin
+        reg_read(ADDR_PORT + 4 * port, earlier, ok);
+      end
+      settled = 1'b0;
+      host.get(1);
+      fork
+        access_raw(1'b0, address, '0, 0, data, access, ack_cycle, ok);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (delay) @(negedge clk_core);
+          bist_pin_start();
+        end
+      join
+      host.put(1);
+      if (!ok)
+        fail($sformatf("bist: read of 0x%04x with a BIST start %0d cycles in did not finish", address, delay));
+      else if (total && data == 0) begin
+        if (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
+          fail($sformatf("bist: total read of 0 acknowledged in the run or its clear (request at cycle %0d, BIST pin at %0d, acknowledge at %0d)",
+                         access.cycle, bist_start_cycle - 1, ack_cycle));
+      end else if (total && data != 500)
+        fail($sformatf("bist: total read 0x%08x with a BIST start %0d cycles in, 500 bytes or 0 expected", data, delay));
+      else if (!total && (data[23:0] != earlier[23:0] || (data[31:24] != earlier[31:24] && data[31:24] != 8'hFF)))
+        fail($sformatf("bist: PORT %0d read 0x%08x with a BIST start %0d cycles in, 0x%08x before", port, data, delay,
+                       earlier));
+      wait_bist_done(cycles);
+      wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 8);
+    end
+    settled = 1'b1;
     reg_check(ADDR_STATUS);
     check_ports();
   endtask
@@ -1451,11 +1515,32 @@ module firn_tb;
     check_ports();
   endtask
 
-  // R1: a hot counter and full-rate streams over one bank's rows
-  task automatic test_hot();
+  // full-rate phase: waits for its epochs and checks their length
+  task automatic hot_epochs(input int count, input string where);
     longint at;
     bit ok;
+    wait_pulse(EPOCH_STALL, at, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no epoch_done", where));
+      return;
+    end
+    measure_epochs = 1'b1;
+    epoch_limit = HOT_EPOCH_LIMIT;
+    for (int k = 0; k < count; k++) begin
+      wait_pulse(EPOCH_STALL, at, ok);
+      if (!ok) begin
+        fail($sformatf("%s: epochs stopped closing", where));
+        break;
+      end
+    end
+    measure_epochs = 1'b0;
+  endtask
+
+  // R1: a hot counter and full-rate streams over one bank's rows
+  task automatic test_hot();
     int hot;
+    int bank;
+    int hot_ids [$];
     hot = 'h155;
     start_up(0);
     r3_on = 1'b1;
@@ -1464,28 +1549,36 @@ module firn_tb;
     for (int p = 4; p < PORTS; p++)
       gen_set(p, 2, 0, 64, -1, 1'b1);
     traffic_resumes();
-    wait_pulse(EPOCH_STALL, at, ok);
-    if (!ok) begin
-      fail("hot: no epoch_done");
-      return;
-    end
-    measure_epochs = 1'b1;
-    epoch_limit = HOT_EPOCH_LIMIT;
-    for (int k = 0; k < 4; k++) begin
-      wait_pulse(EPOCH_STALL, at, ok);
-      if (!ok) begin
-        fail("hot: epochs stopped closing");
-        return;
-      end
-    end
-    measure_epochs = 1'b0;
+    hot_epochs(4, "hot");
     note($sformatf("hot: longest epoch %0d cycles", epoch_max));
+
+    // Every port meets every bank once, as a hot counter or a stream, and
+    // each bank has one port at full rate.
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bank = (p + k) % 8;
+        if ((p < 4) == (k % 2 == 0)) begin
+          hot_ids.push_back((128 + 4 * k + p % 4) * 8 + bank);
+          gen_set(p, bank, 128 + 4 * k + p % 4, 1, 16383 - 64 * p, 1'b0);
+        end else begin
+          gen_set(p, bank, 0, 64, -1, 1'b1);
+        end
+      end
+      hot_epochs(2, $sformatf("hot phase %0d", k));
+    end
+    note($sformatf("hot: longest epoch %0d cycles over the rotated phases", epoch_max));
     stop_traffic();
     wait_rest(4 * EPOCH_STALL, "hot");
     r3_on = 1'b0;
     total_check(hot);
     for (int row = 0; row < 64; row++)
       total_check_quick(row * 8 + 2);
+    foreach (hot_ids[k])
+      total_check_quick(hot_ids[k]);
+    for (int b = 0; b < 8; b++) begin
+      for (int row = b; row < 64; row += 9)
+        total_check_quick(row * 8 + b);
+    end
     check_ports();
   endtask
 
@@ -1517,45 +1610,53 @@ module firn_tb;
     check_ports();
   endtask
 
-  // R5: same-counter deltas one, two and three cycles apart, reads against the writes
+  // R5: same-counter deltas one, two and three cycles apart, reads against
+  // the writes, in every shard
   task automatic test_merge();
     int offsets [PORTS];
     int first;
     int second;
+    int shard;
+    int checked [$];
     longint base;
     int words [$];
-    first = 'h0B3;
-    second = 'h1B3;
     offsets = '{0, 1, 3, 6, 0, 1, 10, 13};
     words = '{0, 2, 3};
     start_up(0);
     r3_on = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      shard = (3 + k) % 8;
+      first = 22 * 8 + shard;
+      second = 54 * 8 + shard;
+      checked.push_back(first);
+      checked.push_back(second);
 
-    // early takes of eight ports on one counter, at set offsets
-    base = cycle + 10;
-    for (int p = 0; p < PORTS; p++) begin
-      gen_set(p, first % 8, first / 8, 1, 16383, 1'b0);
-      gen_phase[p] = base + offsets[p];
-    end
-    traffic_resumes();
-    while (cycle < base + 3000)
-      total_check_words(first, words, 1'b0);
+      // early takes of eight ports on one counter, at set offsets
+      base = cycle + 10;
+      for (int p = 0; p < PORTS; p++) begin
+        gen_set(p, shard, first / 8, 1, 16383, 1'b0);
+        gen_phase[p] = base + offsets[p];
+      end
+      traffic_resumes();
+      while (cycle < base + (k == 0 ? 3000 : 1200))
+        total_check_words(first, words, 1'b0);
 
-    // two counters of one shard, offsets of two and three
-    base = cycle + 10;
-    for (int p = 4; p < PORTS; p++) begin
-      gen_set(p, second % 8, second / 8, 1, 12000, 1'b0);
-      gen_phase[p] = base + 3 * (p - 4) + (p == 7 ? 1 : 0);
-    end
-    while (cycle < base + 3000) begin
-      total_check_words(first, words, 1'b0);
-      total_check_words(second, words, 1'b0);
+      // two counters of one shard, offsets of two and three
+      base = cycle + 10;
+      for (int p = 4; p < PORTS; p++) begin
+        gen_set(p, shard, second / 8, 1, 12000, 1'b0);
+        gen_phase[p] = base + 3 * (p - 4) + (p == 7 ? 1 : 0);
+      end
+      while (cycle < base + (k == 0 ? 3000 : 1200)) begin
+        total_check_words(first, words, 1'b0);
+        total_check_words(second, words, 1'b0);
+      end
     end
     stop_traffic();
     wait_rest(4 * EPOCH_STALL, "merge");
     r3_on = 1'b0;
-    total_check(first);
-    total_check(second);
+    foreach (checked[k])
+      total_check(checked[k]);
     check_ports();
   endtask
 
@@ -1858,6 +1959,32 @@ module firn_tb;
         fail($sformatf("sweep: total read %0d packets, %0d bytes after a register reset %0d cycles in", pkts, bytes,
                        k));
     end
+
+    // The same with the request held through the register reset. The
+    // register side takes it as a new request once the core is idle.
+    for (int k = 0; k < reg_positions; k++) begin
+      host.get(1);
+      fork
+        access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (k) @(negedge clk_core);
+          #(core_low_ns * ($urandom % 1000) / 1000.0);
+          rst_reg_n = 1'b0;
+          #(REG_RESET_CYCLES * REG_PERIOD_NS);
+          if (reg_ack !== 1'b0)
+            fail("reg_ack high at the end of a register reset");
+          rst_reg_n = 1'b1;
+        end
+      join
+      host.put(1);
+      snapshot_id = -2;
+      if (!ok)
+        fail($sformatf("sweep: total read held through a register reset %0d cycles in did not finish", k));
+      else if (data != 300)
+        fail($sformatf("sweep: total read held through a register reset %0d cycles in gave 0x%08x, 300 expected", k,
+                       data));
+    end
     check_ports();
   endtask
 
@@ -1903,6 +2030,21 @@ module firn_tb;
     end
     wait_cycles(60);
     wait_rest(4000, "wake");
+    foreach (ids[k])
+      total_check(ids[k]);
+
+    // one event alone into each bank of each sleeping partition
+    ids.delete();
+    for (int k = 0; k < PORTS * 8; k++) begin
+      int id;
+      int port;
+      longint number;
+      port = k % PORTS;
+      id = (160 + k / 8) * 8 + (port + k / 8) % 8;
+      wait_cycles(40);
+      epoch_from_rest(port, id, -1, 0, number);
+      ids.push_back(id);
+    end
     foreach (ids[k])
       total_check(ids[k]);
 
@@ -2037,7 +2179,7 @@ module firn_tb;
     prev_req = 1'b0;
     prev_ack = 1'b0;
     prev_rdata = '0;
-    watchdog_cycles = 250000;
+    watchdog_cycles = test_name == "bist" ? 500000 : 250000;
     for (int i = 0; i < COUNTERS; i++)
       is_directed[i] = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
