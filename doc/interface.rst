@@ -182,17 +182,17 @@ comes later, and nothing is lost.
 Registers
 ~~~~~~~~~
 
-================  ======  ====  ================================================================
-address           name    acc   contents
-================  ======  ====  ================================================================
-0x0000            ID      R     0x4649524E
-0x0004            STATUS  R     see below
-0x0008            CONTROL W     bit 0 requests an epoch, bit 1 starts a BIST run; reads 0
-0x000C            EPOCHS  R     number of closed epochs since the core reset, modulo 2^32
-0x0020 + 4p       PORT p  R     status of port p, see below
-0x0040 + 4p       BIST p  R     bits 11:0: fault found in macro m of partition p in the last run
-0x8000 + 16i + 4w TOTAL   R     word w of the total of counter i, see below
-================  ======  ====  ================================================================
+===================  =======  ====  ================================================================
+address              name     acc   contents
+===================  =======  ====  ================================================================
+0x0000               ID       R     0x4649524E
+0x0004               STATUS   R     see below
+0x0008               CONTROL  W     bit 0 requests an epoch, bit 1 starts a BIST run; reads 0
+0x000C               EPOCHS   R     number of closed epochs since the core reset, modulo 2^32
+0x0020 + 4p          PORT p   R     status of port p, see below
+0x0040 + 4p          BIST p   R     bits 11:0: fault found in macro m of partition p in the last run
+0x8000 + 16i + 4w    TOTAL    R     word w of the total of counter i, see below
+===================  =======  ====  ================================================================
 
 A read of any other address returns 0, and a write to any address but
 CONTROL is ignored. Both are acknowledged as usual.
@@ -284,12 +284,12 @@ Resets
 Both resets are asserted asynchronously and released in their own domain
 through a two-stage synchronizer.
 
-==============  ===================  =====================================================
-reset           minimum length       clears
-==============  ===================  =====================================================
-``rst_core_n``  4 ``clk_core`` cycles every core register, partition and pipeline, then a memory clear of 256 cycles
-``rst_reg_n``   2 ``clk_reg`` cycles the register side of the register port
-==============  ===================  =====================================================
+==============  =======================  ================================================================================
+reset           minimum length           clears
+==============  =======================  ================================================================================
+``rst_core_n``  4 ``clk_core`` cycles    every core register, partition and pipeline, then a memory clear of 256 cycles
+``rst_reg_n``   2 ``clk_reg`` cycles     the register side of the register port
+==============  =======================  ================================================================================
 
 The minimum lengths follow from the synchronizers. A reset asserts its
 synchronizer at once, and the synchronizer's output stays low for two edges
@@ -336,6 +336,8 @@ same-counter deltas at the apply stage              each is added; deltas one, t
 a total read while an apply writes it               the read returns the total before or after that apply, never a mix
 two register requests                               impossible: the handshake allows one access at a time
 BIST start during traffic                           events are dropped and counted until the clear ends; totals read 0
+BIST start during a total read                      the read is acknowledged, during or after the run, with the total
+                                                    as it was before the run or with 0
 core reset during a register access                 as described under Resets
 register reset during a register access             as described under Resets
 epoch request while an epoch is open                remembered once, served after the close
