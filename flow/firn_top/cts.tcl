@@ -325,7 +325,7 @@ dict for {index gate} $gates {
 set enable_flops [lsort -unique $enable_flops]
 set root_location [[$block findInst [get_name $root]] getLocation]
 set tap [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clk_enable_tap]
-set tap_net [odb::dbNet_create $block clk_enable_tap]
+set tap_net [odb::dbNet_create $block clk_enable_branch]
 [$tap findITerm A] connect $root_net
 [$tap findITerm Y] connect $tap_net
 $tap setLocation {*}$root_location
