@@ -14,8 +14,10 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 # the late arrival of clk_core at a pin, at the slow corner
-proc clock_arrival {pin} {
-  estimate_parasitics -placement
+proc clock_arrival {pin {estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   with_output_to_variable text { report_arrival -scene SS -digits 3 [get_pins $pin] }
   if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
     error "no clk_core arrival at $pin"
@@ -233,11 +235,14 @@ for {set round 0} {$round < 12} {incr round} {
   detailed_placement
 }
 
-# The spine's registers are balanced to the partitions' gated leaves: the
-# gated branch's arrival at the partition pin and the partition's own tree
-# behind it, as its slow view gives it for a 20 ps clock edge. Buffers
-# between the root and the spine's tree make up a spine that is early, and
-# buffers at the root end of all sixteen branches one that is late.
+# The spine's boundary registers are balanced to the partitions' gated
+# leaves: the gated branch's arrival at the partition pin and the
+# partition's own tree behind it, as its slow view gives it for a 20 ps
+# clock edge. Both sides are compared late, so the partition's tree gets the
+# late derate that flat timing gives it. Buffers between the root and the
+# spine's tree make up a spine that is early, and buffers at the root end of
+# all sixteen branches one that is late. The last of these buffers is then
+# sized to bring the two within a few ps.
 proc part_insertion {pin slew} {
   set file [open [string map {CORNER SS} $::env(PART_LIB)]]
   set text [regsub -all {\s+\(} [string map {\" {}} [read $file]] (]
@@ -264,31 +269,102 @@ proc part_insertion {pin slew} {
 }
 set gated_insertion [part_insertion clk_core_gated 20.0]
 puts "clock: partition's own tree behind clk_core_gated [format %.1f $gated_insertion] ps"
+set late_derate 1.05
 
-set spine_tolerance [expr {$pad_delay / 2 + 1}]
-for {set round 0} {$round < 16} {incr round} {
-  set leaves 0.0
-  dict for {index inst} [partitions] {
-    set leaves [expr {$leaves + [clock_arrival "[$inst getName]/clk_core_gated"] + $gated_insertion}]
+# Boundary registers take data from a partition pin or drive one: S1 with
+# its acceptance flags, S7 with its parity queue, the edge registers and the
+# last stage of the reset pipeline. Clock gates among them are left out.
+proc boundary_clock_pins {} {
+  set blocks [get_cells -filter "ref_name == $::part_master" *]
+  set outputs {}
+  set inputs {}
+  foreach pin [get_pins -of_objects $blocks] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    } elseif {![regexp {^(clk_|test_|evt_)} $name]} {
+      lappend inputs $pin
+    }
   }
-  set leaves [expr {$leaves / [dict size [partitions]]}]
-  set spine_mean [mean_clock_arrival clk_core SS]
-  puts "clock: round $round, spine mean [format %.1f $spine_mean] ps, partition leaves [format %.1f $leaves] ps"
-  if {abs($spine_mean - $leaves) <= $spine_tolerance} break
-  set count [expr {max(1, int(abs($leaves - $spine_mean) / $pad_delay))}]
-  if {$spine_mean < $leaves} {
+  set pins {}
+  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+      [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq $::part_master || [string match ICG* $master] || [$inst findITerm CLK] eq "NULL"} continue
+    dict set pins "[$inst getName]/CLK" 1
+  }
+  return [dict keys $pins]
+}
+
+proc mean_arrival {pins} {
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin 0]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc partition_leaves {} {
+  set pins {}
+  dict for {index inst} [partitions] {
+    lappend pins "[$inst getName]/clk_core_gated"
+  }
+  expr {[mean_arrival $pins] + $::late_derate * $::gated_insertion}
+}
+
+set boundary_pins [boundary_clock_pins]
+puts "clock: [llength $boundary_pins] boundary registers of the spine"
+
+set spine_tolerance 2.0
+set trimmed {}
+for {set round 0} {$round < 8} {incr round} {
+  set leaves [partition_leaves]
+  set boundary [mean_arrival $boundary_pins]
+  set lack [expr {$leaves - $boundary}]
+  puts "clock: round $round, boundary registers [format %.1f $boundary] ps, partition leaves [format %.1f $leaves] ps"
+  if {abs($lack) < 0.7 * $pad_delay} break
+  set count [expr {max(1, int(abs($lack) / $pad_delay))}]
+  if {$lack > 0} {
     set location [$spine_root getLocation]
     set point [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
     set pads [buffer_chain "[$spine_root getName]/A" $pad_cell [lrepeat $count $point] clk_spine_delay]
     set spine_root [lindex $pads end]
+    set trimmed [list $spine_root]
   } else {
+    set trimmed {}
     dict for {pin chain} $branch_buffers {
-      dict set branch_buffers $pin [pad_branch $chain $count]
+      set chain [pad_branch $chain $count]
+      dict set branch_buffers $pin $chain
+      lappend trimmed [lindex $chain end]
     }
   }
-
   detailed_placement
 }
+
+# The last buffers added take the size that comes nearest.
+set pad_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
+set best_size [regsub {_ASAP7_75t_R$} $pad_cell {}]
+set best_error [expr {abs([partition_leaves] - [mean_arrival $boundary_pins])}]
+if {[llength $trimmed] && $best_error > $spine_tolerance} {
+  foreach size $pad_sizes {
+    foreach buffer $trimmed {
+      replace_cell [$buffer getName] ${size}_ASAP7_75t_R
+    }
+    set error [expr {abs([partition_leaves] - [mean_arrival $boundary_pins])}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_size $size
+    }
+  }
+  foreach buffer $trimmed {
+    replace_cell [$buffer getName] ${best_size}_ASAP7_75t_R
+  }
+  detailed_placement
+}
+puts "clock: boundary registers [format %.1f [mean_arrival $boundary_pins]] ps, partition leaves [format %.1f [partition_leaves]] ps"
 
 # gate enables
 # Each root gate samples its enable at the root, while the enable register's
@@ -368,6 +444,7 @@ dict for {index inst} [partitions] {
   puts $file [format "partition %d gated %.1f free %.1f difference %.1f ps" $index $gated $free [expr {abs($gated - $free)}]]
 }
 puts $file [format "spine mean %.1f ps" [mean_clock_arrival clk_core SS]]
+puts $file [format "boundary registers %.1f ps, partition leaves %.1f ps" [mean_arrival $boundary_pins] [partition_leaves]]
 close $file
 report_clock_latency -include_internal_latency -digits 1 > $level_dir/reports/3_cts.latency.rpt
 report_stage 3_cts
