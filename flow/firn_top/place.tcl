@@ -57,6 +57,12 @@ for {set bit 64} {$bit < 80} {incr bit} {
 file mkdir $level_dir/reports
 stitch_scan_chains $scan_in $scan_out $scan_chain_length $level_dir/reports/scan_chains.txt
 
+# The static test pins (test_mode, test_scan_en, test_mbist) are held by
+# case analysis in every mode, and both port buffers and repair leave held
+# nets alone. Their case analysis is lifted until the repair below, so that
+# each gets a port buffer and a buffer tree, and the constraints are then
+# read again.
+unset_case_analysis [get_ports {test_mode test_scan_en test_mbist}]
 buffer_ports -inputs
 global_connect
 
@@ -64,9 +70,9 @@ global_connect
 global_placement -density $place_density -incremental -timing_driven -routability_driven
 
 # repair
-# The scan enable reaches every flop and gets its buffer tree here.
 estimate_parasitics -placement
 repair_design
+read_constraints $flow_sdc 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
