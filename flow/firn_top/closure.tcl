@@ -1,9 +1,10 @@
 # firn_top timing closure on the routed database: setup and hold repaired
-# against extracted wires, then the changed nets routed again
+# against extracted wires in the functional mode, after the shift mode's
+# hold repair, then the changed nets routed again
 
 source flow/firn_top/setup.tcl
 source flow/lib/reroute.tcl
-open_stage 5_route 1
+open_stage 5_1_closure_shift 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 

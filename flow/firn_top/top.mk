@@ -95,12 +95,16 @@ $(TOP)/5_route.sum: $(TOP)/4_grt.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call top_layout,route)
 
-# timing repair on extracted wires, and the changed nets routed again
+# timing repair on extracted wires, and the changed nets routed again: hold
+# in shift mode, then setup and hold in the functional mode, each mode in a
+# session of its own
 $(TOP)/5_1_closure.sum: $(TOP)/5_route.odb FORCE
-	$(call stamp,$< flow/firn_top/closure.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL),)
+	$(call stamp,$< flow/firn_top/closure_shift.tcl flow/firn_top/closure.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL),)
 
 $(TOP)/5_1_closure.odb: $(TOP)/5_1_closure.sum
+	$(call top_layout,closure_shift)
 	$(call top_layout,closure)
+
 
 # fill, netlist, DEF
 $(TOP)/6_final.sum: $(TOP)/5_1_closure.odb FORCE
