@@ -105,7 +105,6 @@ $(TOP)/5_1_closure.odb: $(TOP)/5_1_closure.sum
 	$(call top_layout,closure_shift)
 	$(call top_layout,closure)
 
-
 # fill, netlist, DEF
 $(TOP)/6_final.sum: $(TOP)/5_1_closure.odb FORCE
 	$(call stamp,$< flow/firn_top/final.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL),)
@@ -129,10 +128,15 @@ $(TOP)/6_final.png: $(TOP)/6_final.def flow/firn_top/picture.tcl
 $(TOP)/7_eco.odb: $(TOP)/6_final.def flow/firn_top/eco.tcl $(TOP_LIBRARY)
 	$(call top_layout,eco)
 
-# every mode's timing of a saved stage (TOP_STAGE, default the global route)
+# every mode's timing of a saved stage (TOP_STAGE, default the global
+# route), one session for each mode
 TOP_STAGE ?= 4_grt
 top_modes: $(TOP)/$(TOP_STAGE).odb
-	$(TOP_ENV) STAGE=$(TOP_STAGE) $(PNR) flow/firn_top/modes.tcl > $(TOP)/logs/modes_$(TOP_STAGE).log 2>&1
+	for sdc in $(TOP_MODE_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(TOP_ENV) STAGE=$(TOP_STAGE) MODE=$$mode MODE_SDC=$$sdc \
+	    $(PNR) flow/firn_top/modes.tcl > $(TOP)/logs/modes_$(TOP_STAGE)_$$mode.log 2>&1; \
+	done
 
 # floorplan and scan targets on the placed top
 top_check: $(TOP)/2_place.def
