@@ -16,7 +16,9 @@ proc pins_on_side {side patterns} {
 }
 
 # A blockage on one layer along the pin edge of each macro, halfway in and
-# halfway out, broken where supply straps cross it.
+# halfway out, broken where supply straps cross it. Only straps that run
+# beside the macro count: a strap cut short at another macro's keep-out
+# would otherwise lift the blockage along the whole edge.
 proc keep_pin_edges_clear {instances layer_name reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -30,7 +32,7 @@ proc keep_pin_edges_clear {instances layer_name reach} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] eq $layer} {
-          lappend straps [list [$box xMin] [$box xMax]]
+          lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         }
       }
     }
@@ -42,7 +44,10 @@ proc keep_pin_edges_clear {instances layer_name reach} {
     set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     set pieces [list [list [expr {$edge - $reach}] [expr {$edge + $reach}]]]
     foreach strap $straps {
-      lassign $strap strap_x0 strap_x1
+      lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
+      if {$strap_y1 <= [$box yMin] || $strap_y0 >= [$box yMax]} {
+        continue
+      }
       set kept {}
       foreach piece $pieces {
         lassign $piece x0 x1
