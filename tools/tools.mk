@@ -30,7 +30,9 @@ SIM_TOOL := poppy
 SIM = $(SIM_TOOL) sim
 SIM_VERSION = $(SIM_TOOL) --version
 
-# equivalence
+# equivalence: a job file takes the threads, since --config stands alone
 EQUIV_TOOL := eqcheck
-EQUIV = $(EQUIV_TOOL) --threads $(THREADS)
+EQUIV = $(EQUIV_TOOL)
 EQUIV_VERSION = $(EQUIV_TOOL) --version
+
+include tools/equiv.mk
