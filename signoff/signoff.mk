@@ -18,10 +18,12 @@ ci_function: tools_check
 	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
 	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
 
-# flow at full size through detailed routing, with the flow's own checks
+# flow at full size through detailed routing, with the flow's own checks,
+# then the last netlist of each level proved equal to the RTL
 ci_flow: tools_check
-	$(MAKE) part_route part_final part_views part_check part_flowcheck
-	$(MAKE) top_route top_check top_flowcheck
+	$(MAKE) part_final part_views part_check part_flowcheck
+	$(MAKE) top_final top_check top_flowcheck
+	$(MAKE) part_equiv top_equiv
 
 # constraints and taps of each placed level
 ci_early: ci_flow
