@@ -15,4 +15,5 @@ r03   firn_top    final, extracted            -79.4         -11,284      +5.3   
 r04   firn_part   final, extracted            +45.5         0            -6.6      0           0      79.5 x 125.3        `r04_event_register`
 r04   firn_top    final, extracted            +6.4          0            -0.8      0           0      224.6 x 522.7       `r04_event_register`
 r05   firn_part   whole sign-off              PASS (slack)  --           --        --          0      --                  `r05_part_first_signoff`
+r06   firn_top    final, extracted            +16.3         0            +12.5     7 edges     0      224.6 x 522.7       `r06_top_timing_closure`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
