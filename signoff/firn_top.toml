@@ -103,6 +103,20 @@ scheme = "qualified"
 from = ["u_reg_if.command_*", "u_reg_core.rdata*"]
 reason = "register command and read data are held while the synchronized request or acknowledge qualifies them"
 
+# registers are 32-bit aligned, and CONTROL uses two data bits only
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "accesses are 32 bits wide, so address bits 1:0 are ignored, and the only writable register, CONTROL, has two bits"
+
+# the partitions' scan inputs pass through the spine to their chains
+[[crossing]]
+scheme = "other"
+from = ["test_scan_in"]
+to = ["u_part*.test_scan_in"]
+modes = ["func", "bist"]
+reason = "scan inputs of the partitions' chains, taken only while test_scan_en is 1, which these modes hold at 0"
+
 [power]
 mode = "func"
 workload = "test=workload"
