@@ -117,6 +117,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_PART_GDS) flow/lib/merge_gds.py
 	$(GDS_MERGE) -r flow/lib/merge_gds.py -rd def_file=$< -rd out=$@ \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_PART_LEF)" \
 	  -rd gds="$(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PART_GDS)" \
+	  -rd blocks=firn_part \
 	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP)/logs/gds.log 2>&1
 
 $(TOP)/6_final.png: $(TOP)/6_final.def flow/firn_top/picture.tcl

@@ -27,6 +27,22 @@ missing = [cell.name for cell in layout.each_cell()
 if missing:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(missing)[:20]))
 
+# KLayout's DEF reader puts a mirrored or turned hard block with its origin
+# on the DEF's placement point, where DEF means the lower left corner of the
+# placed outline. Each instance of a block named in -rd blocks is moved so
+# that its outline's corner sits on that point again.
+block_names = globals().get("blocks", "").split()
+for name in block_names:
+    block = layout.cell(name)
+    if block is None:
+        raise RuntimeError("block not in the layout: " + name)
+    for instance in top.each_inst():
+        if instance.cell_index != block.cell_index():
+            continue
+        placed = instance.bbox()
+        shift = pya.Vector(instance.trans.disp.x - placed.left, instance.trans.disp.y - placed.bottom)
+        instance.transform(pya.Trans(shift))
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top.name).copy_tree(top)
