@@ -1291,8 +1291,9 @@ module firn_tb;
   endtask
 
   // A BIST start from the pin at each position of a total read and of a PORT
-  // read. The total is the one from before the run or 0 after its clear, and
-  // the PORT word keeps its drop count.
+  // read. The total read returns the total from before the run, or 0 during
+  // the run or after its clear, and the PORT word keeps its drop count. A
+  // total read raised once the start has been seen waits for the clear.
   task automatic bist_against_reads();
     int counter;
     int port;
@@ -1304,16 +1305,17 @@ module firn_tb;
     longint cycles;
     bit ok;
     bit total;
+    bit kept;
     int delay;
     counter = 'h2C6;
     port = 2;
+    schedule(5, cycle + 10, counter, 500);
+    wait_cycles(20);
     for (int k = 0; k < BIST_READ_POSITIONS + BIST_READ_POSITIONS / 4; k++) begin
       total = k < BIST_READ_POSITIONS;
       delay = total ? k : 4 * (k - BIST_READ_POSITIONS);
       address = total ? ADDR_TOTAL + 16 * counter : ADDR_PORT + 4 * port;
       if (total) begin
-        schedule(5, cycle + 10, counter, 500);
-        wait_cycles(20);
         wait_rest(4000, "bist");
       end else begin
         reg_read(ADDR_PORT + 4 * port, earlier, ok);
@@ -1332,8 +1334,8 @@ module firn_tb;
       if (!ok)
         fail($sformatf("bist: read of 0x%04x with a BIST start %0d cycles in did not finish", address, delay));
       else if (total && data == 0) begin
-        if (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
-          fail($sformatf("bist: total read of 0 acknowledged in the run or its clear (request at cycle %0d, BIST pin at %0d, acknowledge at %0d)",
+        if (ack_cycle < bist_start_cycle)
+          fail($sformatf("bist: total read of 0 acknowledged before the BIST pin rose (request at cycle %0d, BIST pin at %0d, acknowledge at %0d)",
                          access.cycle, bist_start_cycle - 1, ack_cycle));
       end else if (total && data != 500)
         fail($sformatf("bist: total read 0x%08x with a BIST start %0d cycles in, 500 bytes or 0 expected", data, delay));
@@ -1342,7 +1344,40 @@ module firn_tb;
                        earlier));
       wait_bist_done(cycles);
       wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 8);
+
+      // The run drops a snapshot taken before it or during it, and one taken
+      // after its clear stays. One new event then tells them apart in word 2.
+      if (total) begin
+        kept = ok && data == 0 && ack_cycle >= bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY;
+        schedule(5, cycle + 10, counter, 500);
+        wait_cycles(20);
+        wait_rest(4000, "bist");
+        host.get(1);
+        access_raw(1'b0, ADDR_TOTAL + 16 * counter + 8, '0, 0, data, access, ack_cycle, ok);
+        host.put(1);
+        snapshot_id = counter;
+        if (ok && data != (kept ? 0 : 1))
+          fail($sformatf("bist: packets word read %0d after a BIST start %0d cycles into a word 0 read, %0d expected (snapshot %s)",
+                         data, delay, kept ? 0 : 1, kept ? "taken after the clear" : "dropped by the run"));
+      end
     end
+
+    // total read raised after the start has been seen
+    wait_rest(4000, "bist");
+    settled = 1'b0;
+    bist_pin_start();
+    while (cycle <= model.bist_last)
+      @(negedge clk_core);
+    host.get(1);
+    access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
+    host.put(1);
+    if (ok && (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY))
+      fail($sformatf("bist: total read raised %0d cycles after the BIST pin was acknowledged in the run or its clear",
+                     access.cycle - bist_start_cycle + 1));
+    if (ok && data != 0)
+      fail($sformatf("bist: total read raised after the BIST start gave 0x%08x, 0 expected", data));
+    wait_bist_done(cycles);
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 8);
     settled = 1'b1;
     reg_check(ADDR_STATUS);
     check_ports();
