@@ -409,6 +409,7 @@ module firn_tb;
 
   semaphore host = new(1);
   bit host_abort;
+  bit tight_host;
   bit settled;
   int snapshot_id;
   access_t snapshot_access;
@@ -420,6 +421,7 @@ module firn_tb;
   logic prev_ack;
   logic [31:0] prev_rdata;
   bit reg_monitor_on;
+  bit read_access;
 
   always @(negedge clk_reg) begin
     if (reg_monitor_on && rst_reg_n === 1'b1) begin
@@ -431,7 +433,14 @@ module firn_tb;
         fail("reg_ack fell while the request was still high");
       if (reg_ack === 1'b1 && prev_ack === 1'b1 && prev_req === 1'b1 && reg_rdata !== prev_rdata)
         fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x while acknowledged", prev_rdata, reg_rdata));
+
+      // read data stays valid until the acknowledge falls, after the request
+      if (reg_ack === 1'b1 && prev_ack === 1'b1 && prev_req !== 1'b1 && read_access && reg_rdata !== prev_rdata)
+        fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x after the request fell, with reg_ack still high",
+                       prev_rdata, reg_rdata));
     end
+    if (reg_req === 1'b1 && prev_req !== 1'b1)
+      read_access = !reg_we;
     prev_req = reg_req;
     prev_ack = reg_ack;
     prev_rdata = reg_rdata;
@@ -447,7 +456,8 @@ module firn_tb;
     ok = 1'b0;
     rdata = '0;
     ack_cycle = cycle;
-    @(negedge clk_reg);
+    if (!tight_host)
+      @(negedge clk_reg);
     while (reg_ack !== 1'b0 || rst_reg_n !== 1'b1) begin
       @(negedge clk_reg);
       waited++;
@@ -647,6 +657,7 @@ module firn_tb;
   initial begin
     int id;
     int waited;
+    bit got;
     r3_on = 1'b0;
     forever begin
       @(pulse_seen);
@@ -655,11 +666,13 @@ module firn_tb;
 
       // the test's own accesses come first; give up after a while
       waited = 0;
-      while (!host.try_get(1) && waited < 200) begin
+      got = host.try_get(1);
+      while (!got && waited < 200) begin
         wait_cycles(10);
         waited += 10;
+        got = host.try_get(1);
       end
-      if (waited >= 200)
+      if (!got)
         continue;
       host.put(1);
       id = accepted_before_pulse[0];
@@ -1446,6 +1459,17 @@ module firn_tb;
     total_check(2047);
     total_check(1234);
 
+    // back to back: each request raised as soon as the last acknowledge is seen low
+    tight_host = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      reg_check(ADDR_ID);
+      reg_check(ADDR_PORT + 4 * k);
+      total_check(k * 293 % COUNTERS);
+      reg_check(ADDR_STATUS);
+      reg_check('h0060);
+    end
+    tight_host = 1'b0;
+
     // writes that must change nothing
     reg_write(ADDR_ID, 32'hFFFF_FFFF);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -2200,6 +2224,7 @@ module firn_tb;
     bist_start_cycle = 0;
     last_bist_done = 1'b0;
     host_abort = 1'b0;
+    tight_host = 1'b0;
     settled = 1'b0;
     snapshot_id = -1;
     host_timeout = 12000;
