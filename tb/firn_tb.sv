@@ -1641,22 +1641,27 @@ module firn_tb;
     check_ports();
   endtask
 
-  // R2: every port into one shard, so that every boundary stalls
+  // R2: every port into one shard, so that every boundary stalls, taken
+  // over each shard in turn
   task automatic test_shard();
     longint at;
     bit ok;
+    int shard;
     start_up(0);
     r3_on = 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      gen_set(p, 6, 0, 64, -1, 1'b0);
-    traffic_resumes();
     measure_epochs = 1'b1;
     epoch_limit = EPOCH_STALL;
-    for (int k = 0; k < 4; k++) begin
-      wait_pulse(EPOCH_STALL, at, ok);
-      if (!ok) begin
-        fail("shard: epochs stopped closing");
-        return;
+    for (int k = 0; k < 8; k++) begin
+      shard = (6 + k) % 8;
+      for (int p = 0; p < PORTS; p++)
+        gen_set(p, shard, 0, 64, -1, 1'b0);
+      traffic_resumes();
+      for (int e = 0; e < (k == 0 ? 4 : 2); e++) begin
+        wait_pulse(EPOCH_STALL, at, ok);
+        if (!ok) begin
+          fail($sformatf("shard: epochs stopped closing with every port into shard %0d", shard));
+          return;
+        end
       end
     end
     measure_epochs = 1'b0;
@@ -1666,6 +1671,12 @@ module firn_tb;
     r3_on = 1'b0;
     for (int row = 0; row < 64; row++)
       total_check(row * 8 + 6);
+    for (int b = 0; b < 8; b++) begin
+      if (b == 6)
+        continue;
+      for (int row = b % 3; row < 64; row += 3)
+        total_check_quick(row * 8 + b);
+    end
     check_ports();
   endtask
 
