@@ -1,5 +1,5 @@
 # Firn-CAE top: the spine around eight placed partitions
-include = "signoff/firn_top.limits.toml"
+include = ["signoff/firn_top.limits.toml", "signoff/firn_top.bumps.toml"]
 design = "signoff/design.json"
 patience = 3
 
