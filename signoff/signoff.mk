@@ -13,10 +13,11 @@ tools_check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# function: lock, design and bench at both levels, mutants at the top
+# function: lock and design at both levels; bench, mutants and coverage at
+# the top, whose bench tests every partition where it stands
 ci_function: tools_check
 	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
-	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
 
 # flow at full size through detailed routing, with the flow's own checks,
 # then the last netlist of each level proved equal to the RTL
