@@ -8,6 +8,8 @@ the first plan, and S1 to S5 from the review of the plan with those fixes.
 
 Every case is covered by a testbench run, named by its plusarg, or by a
 layout run recorded in runs/. The status column says what has been seen.
+"Bench" means that the run passed in the sign-off command's bench check on
+the release commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ layout run recorded in runs/. The status column says what has been seen.
        A bank's sweep is bounded at 2,048 cycles.
      - ``test=hot``: a hot counter and a full-rate stream into one bank,
        checking that epochs keep closing in bound and every total is exact
-     - not yet run
+     - passes (bench)
    * - R2
      - With ready registered on both sides of a boundary, L0 acts on a ready
        two cycles old. With S1 holding one entry and S2 stalled, L0 sends two
@@ -40,7 +42,7 @@ layout run recorded in runs/. The status column says what has been seen.
        sender's logic, and receivers are two-entry skid buffers.
      - ``test=shard``: every port at one shard, so every boundary stalls,
        with every total checked
-     - not yet run
+     - passes (bench)
    * - R3
      - When N + 1 opens, every ``sweep_done`` still reads 1 from N and the
        in-flight count is 0, so N + 1 closes before anything is swept.
@@ -53,7 +55,7 @@ layout run recorded in runs/. The status column says what has been seen.
        runs in ``test=hot``, ``test=shard`` and ``test=merge``: each total
        holds every event accepted before the epoch opened, and no epoch
        closes sooner than one sweep after it opened
-     - not yet run
+     - passes (bench)
    * - R4
      - A core reset clears a raised acknowledge within a cycle or two, and
        the register side misses it or reads 0. A short register reset in the
@@ -69,7 +71,7 @@ layout run recorded in runs/. The status column says what has been seen.
        length, in mid-traffic, from a random start state, and an access in
        the first cycle after each reset. ``test=sweep``: each reset in each
        cycle of a register transfer
-     - not yet run
+     - passes (bench)
    * - R5
      - Delta X for total 100 writes on the edge on which X' for the same
        total, two cycles behind, reads. The macro returns the old word and no
@@ -81,7 +83,7 @@ layout run recorded in runs/. The status column says what has been seen.
        cycle, so a missed case shows.
      - ``test=merge``: deltas of one total one, two and three cycles apart,
        with register reads placed against the writes
-     - not yet run
+     - passes (bench)
    * - R6
      - The spine's wire count left out register read, epoch, wake, BIST,
        test, scan, reset and clocks, about 80 wires a partition. About 980
@@ -91,7 +93,7 @@ layout run recorded in runs/. The status column says what has been seen.
        width is set again from the first top placement.
      - runs/: the first top placement and global route, with its congestion
        map
-     - not yet run
+     - done: 814 nets cross above the centre, spine kept at 55.3 um (run r03)
    * - R7
      - With every inner-edge signal registered and every flop on scan,
        ``test_scan_en`` and ``test_mode`` pass through scan flops and toggle
@@ -101,7 +103,7 @@ layout run recorded in runs/. The status column says what has been seen.
        from boundary registers. ``test_scan_en`` has a buffer tree.
      - scan shift simulation through every chain of the routed netlists, in
        the first full pass of the layout
-     - not yet run
+     - passes: every chain of both routed levels shifts (own scan shift check, run r06)
    * - R8
      - A sleeping shard gets one gated edge from ``apply_valid`` and none
        until its own ``clk_req`` reaches the root, so the write completes at
@@ -112,7 +114,7 @@ layout run recorded in runs/. The status column says what has been seen.
        valid that the spine sends toward p.
      - ``test=latency`` into a sleeping shard, and ``test=wake`` with an
        epoch opened into sleeping partitions
-     - not yet run
+     - passes: 11 cycles into a sleeping and an awake shard (bench)
    * - R9
      - The root gate clocks the partition late, so spine-to-partition paths
        (S7 to A1) lose about 25 ps of hold at the fast corner. The first plan
@@ -123,7 +125,7 @@ layout run recorded in runs/. The status column says what has been seen.
        take the rest.
      - flat hold across both levels at the fast corner, in the first full
        pass of the layout
-     - not yet run
+     - passes: flat hold at FF +12.5 ps, boundary registers balanced to the leaves (run r06)
    * - R10
      - The event capture flops sit at the end of the longest clock path.
        With a minimum input delay of 0, each of the 26 event bits needs about
@@ -133,7 +135,7 @@ layout run recorded in runs/. The status column says what has been seen.
        registers relative to the top's mean.
      - flat hold on ``evt*`` at the fast corner, in the first full pass of
        the layout
-     - not yet run
+     - passes: flat hold on evt* at FF +24 ps (own flat timing)
    * - R11
      - Launched at the spine centre, ``epoch_done`` crosses about 300 um to
        its pin and misses the 298 ps left after the 390 ps output delay and
@@ -142,7 +144,7 @@ layout run recorded in runs/. The status column says what has been seen.
      - ``epoch_done`` is launched from a register beside its pin, clocked at
        the spine's mean arrival and fed by the tracker a cycle earlier.
      - runs/: placed timing of ``epoch_done`` at the top in func and bist
-     - not yet run
+     - passes: +146 ps setup in func, +141 ps in bist at global route (run r03)
    * - S1
      - A forwarded partial survives the sweep's clear of its word. The next
        event adds to the old value, so the swept counts are counted twice.
@@ -151,7 +153,7 @@ layout run recorded in runs/. The status column says what has been seen.
        memory clear writes that word. After an early take the 0 that was
        written is forwarded.
      - ``test=hot``, with a hot counter across sweeps, and ``test=bist``
-     - not yet run
+     - passes (bench)
    * - S2
      - An event that meets the sweep window is lost when its lane queue is
        full.
@@ -160,7 +162,7 @@ layout run recorded in runs/. The status column says what has been seen.
        space reserved for the swept partial and every event the window can
        displace.
      - ``test=shard``, with the lanes stalled during sweeps, and ``test=hot``
-     - not yet run
+     - passes (bench)
    * - S3
      - A 128-bit total read through the 32-bit register port is torn when a
        delta is applied between the reads of its words.
@@ -168,7 +170,7 @@ layout run recorded in runs/. The status column says what has been seen.
      - A read of word 0 takes a snapshot of all 128 bits in the spine, and
        words 1 to 3 are read from it.
      - ``test=registers``, with totals read while deltas are applied
-     - not yet run
+     - passes (bench)
    * - S4
      - A BIST run leaves old deltas in the pipelines and a sweep half done.
        They land in the cleared totals or close an epoch after the run.
@@ -177,7 +179,7 @@ layout run recorded in runs/. The status column says what has been seen.
        the spine pipeline, the apply stage, the in-flight counts and the
        epoch state are held in reset.
      - ``test=bist``, started in mid-traffic
-     - not yet run
+     - passes (bench)
    * - S5
      - The epoch stored with a total can step back when deltas of two
        neighbouring epochs meet in it, and what the field means was not
@@ -188,4 +190,4 @@ layout run recorded in runs/. The status column says what has been seen.
        field tells the host.
      - ``test=workload`` and ``test=registers``, checking the field of every
        total read
-     - not yet run
+     - passes (bench)

@@ -531,3 +531,13 @@ hold from spine to partition across the gate        The top balances the spine's
 hold on the event inputs                            The partition closes it against the top's clock arrival.
 ``epoch_done`` at 390 ps                            Launched from a register beside its pin.
 ==================================================  ==========================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4c1cfb6, the last change that the first full
+pass of both levels called for (the S1 and S7 skid buffers behind clock
+gates of their own, for idle power). Every layout, sign-off run and figure
+in runs/ from run r06 on is made from this RTL. A later change to the RTL
+needs a reason from a report, a review or a failing test, written in its
+commit message, and goes through the same review as the plan.
