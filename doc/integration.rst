@@ -1,15 +1,15 @@
 Firn-CAE integration notes
 ==========================
 
-Firn-CAE is delivered as one hard block, ``firn_top``, about 250 x 610 um on
+Firn-CAE is delivered as one hard block, ``firn_top``, 224.6 x 522.7 um on
 ASAP7, which contains eight placements of the hardened partition
 ``firn_part`` around the merge spine. Its ports and registers are specified
 in *Firn-CAE interface*, and its structure, floorplan and budgets in
 *Firn-CAE plan*. These notes collect what the chip needs to place, clock,
 time and test it.
 
-No hand-off view has been built yet. Every view and file below is planned,
-and the block is not signed off.
+The block is not signed off (see the README). The status column below says
+which views the Makefile builds today; the others are planned.
 
 Deliverables
 ------------
@@ -17,20 +17,22 @@ Deliverables
 ===================================  ==================================  ==================================  ========
 view                                 ``firn_top``                        ``firn_part``                       status
 ===================================  ==================================  ==================================  ========
-GDS                                  the block, partitions merged in     inside the top's GDS                planned
-LEF abstract                         for placement in the chip           for the top's own flow              planned
-Liberty timing model                 slow, typical and fast corners      slow, typical and fast corners      planned
-gate netlist                         with scan chains stitched           with scan chains stitched           planned
-SPEF                                 extracted parasitics                extracted parasitics                planned
-SDC                                  one file each for func, shift,      one file each for func, shift,      planned
+GDS                                  the block, partitions merged in     inside the top's GDS                built
+LEF abstract                         for placement in the chip           for the top's own flow              part
+Liberty timing model                 slow, typical and fast corners      slow, typical and fast corners      part
+gate netlist                         with scan chains stitched           with scan chains stitched           built
+SPEF                                 extracted parasitics                extracted parasitics                built
+SDC                                  one file each for func, shift,      one file each for func, shift,      built
                                      bist                                bist
 pin order                            every pin with edge, layer and      every pin with edge, layer and      planned
                                      position                            position
-budgets                              the port budgets below              derived from the top's              planned
+budgets                              the port budgets below              derived from the top's              built
 ===================================  ==================================  ==================================  ========
 
-The partition views matter to the chip only if it wants to time inside the
-block. The top's timing model covers the block as a whole.
+"Part" means built for the partition only (``make part_views`` writes its
+LEF and a Liberty view for each corner); the top's abstract and timing model
+and the pin order file are planned. The partition views matter to the chip
+only if it wants to time inside the block. The top's timing model covers the block as a whole.
 
 Placement and power
 -------------------
@@ -128,8 +130,10 @@ index           chain                                flops at most
 
 A chain stays inside its partition or the spine and never mixes
 ``clk_core`` and ``clk_reg`` flops. The chains are stitched by location
-after placement, so their lengths and order come with the netlist
-(planned). In shift mode the current constraints give the tester 4 ns of
+after placement, so their order comes with the netlist. In the current
+layout each partition has seven chains of 314 flops on ``clk_core_gated``
+and one of 149 on ``clk_core``, and the spine has fifteen chains of about
+690 flops on ``clk_core`` and chain 0 of 53 flops on ``clk_reg``. In shift mode the current constraints give the tester 4 ns of
 the 10 ns cycle on the scan inputs and outputs.
 
 Every flop is on a chain except the stages of the synchronizers, which
