@@ -9,6 +9,10 @@ package firn_fault_pkg;
   int ram_fault = -1;
   int regfile_fault = -1;
 
+  // further faulty instances, one bit for each enrolment number
+  bit [127:0] ram_faults = '0;
+  bit [127:0] regfile_faults = '0;
+
   // the data bit that is stuck at 0 on every write while a fault is armed
   int fault_bit = 0;
 
@@ -20,6 +24,14 @@ package firn_fault_pkg;
   function automatic int enrol_regfile();
     enrol_regfile = regfile_count;
     regfile_count++;
+  endfunction
+
+  function automatic bit ram_armed(int index);
+    ram_armed = ram_fault == index || (index >= 0 && index < 128 && ram_faults[index]);
+  endfunction
+
+  function automatic bit regfile_armed(int index);
+    regfile_armed = regfile_fault == index || (index >= 0 && index < 128 && regfile_faults[index]);
   endfunction
 
 endpackage

@@ -1203,6 +1203,109 @@ module firn_tb;
     model.bist_expect(found);
   endtask
 
+  // One BIST run from the register with the armed faults, then its results.
+  // With known set the model expects the plan, otherwise it takes what
+  // the registers report.
+  task automatic bist_armed_run(input bit known, output logic [MACROS-1:0] found [PORTS]);
+    logic [31:0] data;
+    longint cycles;
+    bit ok;
+    reg_write(ADDR_CONTROL, 32'h2);
+    if (!known)
+      model.bist_unknown();
+    wait_bist_done(cycles);
+    firn_fault_pkg::ram_faults = '0;
+    firn_fault_pkg::regfile_faults = '0;
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 16);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(ADDR_BIST + 4 * p, data, ok);
+      found[p] = data[MACROS-1:0];
+    end
+    if (!known)
+      model.bist_expect(found);
+    reg_check(ADDR_STATUS);
+  endtask
+
+  // Faults in every macro position of some partition. The macro models
+  // enrol in the simulator's own order, which the specification leaves
+  // open, so six runs first learn the enrolment number of each macro: in
+  // run k every instance whose number has bit k set is faulty.
+  task automatic bist_every_macro();
+    logic [MACROS-1:0] found [PORTS];
+    int code [PORTS][MACROS];
+    int ram_owner [64];
+    int regfile_owner [32];
+    int owner;
+
+    // learn the enrolment numbers
+    for (int p = 0; p < PORTS; p++)
+      for (int m = 0; m < MACROS; m++)
+        code[p][m] = 0;
+    for (int k = 0; k < 6; k++) begin
+      for (int index = 0; index < 64; index++) begin
+        firn_fault_pkg::ram_faults[index] = index[k];
+        if (index < 32)
+          firn_fault_pkg::regfile_faults[index] = index[k];
+      end
+      firn_fault_pkg::fault_bit = (seed * 13 + 7 * k) % 64;
+      bist_plan = no_faults;
+      bist_armed_run(1'b0, found);
+      for (int p = 0; p < PORTS; p++)
+        for (int m = 0; m < MACROS; m++)
+          if (found[p][m])
+            code[p][m] += 1 << k;
+    end
+
+    // every number must belong to exactly one macro of its kind
+    for (int index = 0; index < 64; index++)
+      ram_owner[index] = -1;
+    for (int index = 0; index < 32; index++)
+      regfile_owner[index] = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        owner = MACROS * p + m;
+        if (m < 8 && ram_owner[code[p][m]] != -1)
+          fail($sformatf("bist: partition %0d macro %0d and place %0d share 256x32 number %0d", p, m,
+                         ram_owner[code[p][m]], code[p][m]));
+        else if (m < 8)
+          ram_owner[code[p][m]] = owner;
+        else if (code[p][m] >= 32 || regfile_owner[code[p][m]] != -1)
+          fail($sformatf("bist: partition %0d macro %0d reads 128x64 number %0d, taken or out of range", p, m,
+                         code[p][m]));
+        else
+          regfile_owner[code[p][m]] = owner;
+      end
+    end
+    if (errors != 0)
+      return;
+
+    // partition p faulty in bank p
+    for (int p = 0; p < PORTS; p++) begin
+      firn_fault_pkg::ram_faults[code[p][p]] = 1'b1;
+      bist_plan[p] = '0;
+      bist_plan[p][p] = 1'b1;
+    end
+    firn_fault_pkg::fault_bit = (seed * 3 + 17) % 32;
+    bist_armed_run(1'b1, found);
+    for (int p = 0; p < PORTS; p++)
+      if (found[p] != bist_plan[p])
+        fail($sformatf("bist: partition %0d reports 0x%03x, bank %0d planted", p, found[p], p));
+
+    // partition p faulty in total macro 8 + p mod 4
+    for (int p = 0; p < PORTS; p++) begin
+      firn_fault_pkg::regfile_faults[code[p][8 + p % 4]] = 1'b1;
+      bist_plan[p] = '0;
+      bist_plan[p][8 + p % 4] = 1'b1;
+    end
+    firn_fault_pkg::fault_bit = (seed * 29 + 40) % 64;
+    bist_armed_run(1'b1, found);
+    for (int p = 0; p < PORTS; p++)
+      if (found[p] != bist_plan[p])
+        fail($sformatf("bist: partition %0d reports 0x%03x, macro %0d planted", p, found[p], 8 + p % 4));
+    if (test_bist_fail !== 1'b1)
+      fail("bist: test_bist_fail low after a run with planted faults");
+  endtask
+
   task automatic test_bist();
     longint clean_cycles;
     longint fault_cycles;
@@ -1288,6 +1391,7 @@ module firn_tb;
     check_uncertain_counters();
     check_random_counters(24);
     check_ports();
+    bist_every_macro();
 
     // a clean run from the register clears the fault bits
     bist_plan = no_faults;

@@ -20,7 +20,7 @@ module fakeram7_256x32 (
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
-        if (firn_fault_pkg::ram_fault == fault_index)
+        if (firn_fault_pkg::ram_armed(fault_index))
           mem[addr_in] <= wd_in & ~(32'd1 << (firn_fault_pkg::fault_bit % 32));
         else
           mem[addr_in] <= wd_in;

@@ -32,7 +32,7 @@ module fakeregfile_128x64 (
     if (wen_in) begin
       for (int bit_index = 0; bit_index < 64; bit_index++) begin
         if (wmask_in[bit_index]) begin
-          if (firn_fault_pkg::regfile_fault == fault_index && firn_fault_pkg::fault_bit % 64 == bit_index)
+          if (firn_fault_pkg::regfile_armed(fault_index) && firn_fault_pkg::fault_bit % 64 == bit_index)
             mem[waddr_in][bit_index] <= 1'b0;
           else
             mem[waddr_in][bit_index] <= wdata_in[bit_index];
