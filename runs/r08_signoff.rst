@@ -21,7 +21,7 @@ power of the workload               87.2 mW             --
 utilization after placement         61.6%               74.9%
 router and DRC violations           0                   0
 coverage, lines and branches        98.9%, 98.4%        same bench
-mutants, all and control            25 of 30, 19 of 20  TOPMUT
+mutants, all and control            25 of 30, 19 of 20  26 of 30, 16 of 20
 ==================================  ==================  ==================
 
 The partition passed 26 checks and failed one, mutants, by one mutant. The
@@ -30,12 +30,20 @@ reset, a status address that the spine never sends, and the fail flags of
 two memory collars. The last two show only when a fault lies in bank 1 or
 in total macro 11, and the bench planted faults in one bank and one total
 macro. The bench now faults every macro position in some partition (commit
-a5f792d); MUTRERUN
+a5f792d); with it a mutants run (``--only mutants``) caught 27 of 30 and 19 of 20, and a second whole run of the partition on that bench ended SIGNOFF PASS.
 
-The top passed TOPPASS checks, including every timing mode and corner, gate
+The top passed 27 checks, including every timing mode and corner, gate
 simulation of both netlists, equivalence with the synthesized netlist and
 with the RTL, LVS after the GDS merge placed the mirrored partitions by their
-outlines (commit 679b3d1), and IR drop with the bump sources. TOPREST
+outlines (commit 679b3d1), and IR drop with the bump sources. It failed two:
+
+* drc: 40,838 markers of V6.S.1-2-3 (via spacing) in the M6-to-M7 via arrays
+  of the new top grid, which need a wider cut pitch, and 2,397 of M4.W.3
+  (M4 width an even multiple of its minimum) over the right-column
+  partitions, not yet traced. The partition's own GDS passes the deck.
+* levels: the top's run started before the partition's passing run, so no
+  partition run had judged the GDS it read. Run alone afterwards
+  (``--only levels``), the check passes.
 
 Our own checks on the same build:
 

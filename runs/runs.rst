@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Setup is worst slack at SS and
 hold at FF, both in ps; "extracted" figures come after detailed routing and
 extraction, the others from the flow's own estimate at that stage. Area is
-the die. Each run's record has the paths and the cause.
+the die. DRC is the router's count; the sign-off deck's markers are in each
+run's record (r08: 43,235 at the top, in its power grid). Each run's record
+has the paths and the cause.
 
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
 run   level       stage reached               setup WNS     setup TNS    hold WNS  overflow    DRC    area (um)           record
@@ -16,4 +18,7 @@ r04   firn_part   final, extracted            +45.5         0            -6.6   
 r04   firn_top    final, extracted            +6.4          0            -0.8      0           0      224.6 x 522.7       `r04_event_register`
 r05   firn_part   whole sign-off              PASS (slack)  --           --        --          0      --                  `r05_part_first_signoff`
 r06   firn_top    final, extracted            +16.3         0            +12.5     7 edges     0      224.6 x 522.7       `r06_top_timing_closure`
+r07   firn_part   whole sign-off              +58.9         0            +14.4     0           0      79.5 x 125.3        `r07_part_signoff`
+r08   firn_part   whole sign-off, PASS        +41.1         0            +13.0     0           0      79.5 x 125.3        `r08_signoff`
+r08   firn_top    whole sign-off              +25.7         0            +12.1     0           0      224.6 x 522.7       `r08_signoff`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
