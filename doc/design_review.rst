@@ -8,8 +8,8 @@ the first plan, and S1 to S5 from the review of the plan with those fixes.
 
 Every case is covered by a testbench run, named by its plusarg, or by a
 layout run recorded in runs/. The status column says what has been seen.
-"Bench" means that the run passed in the sign-off command's bench check on
-the release commit that the README names.
+"Bench" means that the run passed in the sign-off command's bench check in
+the whole runs of run r08 and in the mutants run that followed them.
 
 .. list-table::
    :header-rows: 1
