@@ -14,19 +14,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # up to 35 ps too short.
 set setup_margin 40
 set hold_margin 10
-extract_parasitics -for_timing -ext_model_file $rules
-set before [connection_snapshot]
-global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-detailed_placement
-global_connect
-check_placement
-
-# reroute
-unroute_changed_nets $before
-global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_closure.congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-  -output_drc $level_dir/reports/5_1_closure.drc.rpt -verbose 1
+repair_and_reroute 5_1_closure M6 -setup_margin $setup_margin -hold_margin $hold_margin
 
 save_stage 5_1_closure
 extract_parasitics -for_timing -ext_model_file $rules

@@ -13,19 +13,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # first and last flops are timed only here. This session reads shift mode
 # alone, because a second mode read into one session adds to the first.
 set hold_margin 10
-extract_parasitics -for_timing -ext_model_file $rules
-set before [connection_snapshot]
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_connect
-check_placement
-
-# reroute
-unroute_changed_nets $before
-global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_closure_shift.congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $level_dir/reports/5_1_closure_shift.drc.rpt -verbose 1
+repair_and_reroute 5_1_closure_shift M7 -hold -hold_margin $hold_margin
 
 save_stage 5_1_closure_shift
 extract_parasitics -for_timing -ext_model_file $rules

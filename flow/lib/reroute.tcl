@@ -38,3 +38,22 @@ proc unroute_changed_nets {before} {
   puts "reroute: wires of $count changed nets removed"
   return $count
 }
+
+# One closure round on a routed database: repair on extracted wires with the
+# given repair_timing options, legalize, and route again what changed. The
+# congestion and router reports go to reports/STAGE.*.
+proc repair_and_reroute {stage top_layer args} {
+  global level_dir
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set before [connection_snapshot]
+  global_route -start_incremental
+  repair_timing {*}$args
+  detailed_placement
+  global_connect
+  check_placement
+
+  unroute_changed_nets $before
+  global_route -end_incremental -congestion_report_file $level_dir/reports/$stage.congestion.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+    -output_drc $level_dir/reports/$stage.drc.rpt -verbose 1
+}
