@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_256x32 = 1.2
 macro_mw.fakeregfile_128x64 = 1.6
+
+# outline at RTL freeze: 79.5 x 125.3 um at 62% utilization, long edge on the spine
+[[goal]]
+figure = "die_area_um2"
+max = 10000

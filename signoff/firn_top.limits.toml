@@ -68,3 +68,8 @@ max = 13
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# outline at RTL freeze: two columns of four partitions, the spine between them
+[[goal]]
+figure = "die_area_um2"
+max = 118000
