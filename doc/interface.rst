@@ -447,10 +447,11 @@ Register reads
 fields come from one cycle, and a delta being applied is either in all of
 them or in none. Eight beats follow on consecutive cycles, the 128-bit word
 ``{epoch[7:0], packets[55:0], bytes[63:0]}`` least significant beat first.
-``rd_req`` with ``rd_addr[8] = 1`` and ``rd_addr[7:0] = 0`` reads the port
-status word in bits 17:0 of the same eight beats (PORT p bits 17:0); other
-status addresses read 0. The spine sends no new request until the eighth
-beat of the last one has arrived.
+``rd_req`` with ``rd_addr[8] = 1`` reads the port status word in bits 17:0
+of the same eight beats (PORT p bits 17:0). The spine sends
+``rd_addr[7:0] = 0`` with it, and the partition ignores those bits, so no
+logic decodes a status address that the spine never sends. The spine sends
+no new request until the eighth beat of the last one has arrived.
 
 BIST
 ~~~~

@@ -80,9 +80,7 @@ module reg_read
       load = 1'b1;
     end else if (request_q && status_read) begin
       load = 1'b1;
-      if (addr_q[INDEX_W-1:0] == '0) begin
-        load_word[17:0] = port_status;
-      end
+      load_word[17:0] = port_status;
     end else if (request_q && memory_busy) begin
       load = 1'b1;
     end

@@ -52,6 +52,7 @@ module apply_out
   logic [1:0] read_slot;
   logic [1:0] count;
   logic queue_pop;
+  logic [APPLY_W-1:0] queue_head;
 
   // S6 and S7
   logic transport_ready;
@@ -96,13 +97,24 @@ module apply_out
     end
   end
 
+  // The slot index never reaches 3, but a plain queue[read_slot] would read x
+  // there, so the last entry stands for it and the read is defined for
+  // every index.
+  always_comb begin
+    case (read_slot)
+      2'd0: queue_head = queue[0];
+      2'd1: queue_head = queue[1];
+      default: queue_head = queue[2];
+    endcase
+  end
+
   // S6 on the way to the shard
   spine_skid #(.WIDTH(APPLY_W)) u_transport (
     .clk (clk),
     .rst (rst),
     .in_valid (count != 2'd0),
     .in_ready (transport_ready),
-    .in_data (queue[read_slot]),
+    .in_data (queue_head),
     .out_valid (transport_valid),
     .out_ready (output_ready),
     .out_data (transport_data)
