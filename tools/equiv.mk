@@ -85,8 +85,7 @@ equiv: part_equiv top_equiv
 part_equiv:
 	$(call equiv_run,firn_part,$(EQUIV_PART),$(foreach macro,$(PART_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib),$(PART_MACROS),clk_core clk_core_gated,free,$(PART_SOURCES))
 
-# The partition is a box of its slow timing view. The spine's reference holds
-# x where the read index of the apply queue can pass its three entries, so an
-# x of the reference may take any value there.
+# The partition is a box of its slow timing view, and every x of the
+# reference has to be matched, as in the partition's proof.
 top_equiv:
-	$(call equiv_run,firn_top,$(EQUIV_TOP),$(EQUIV_PART_VIEW),firn_part,clk_core clk_reg,dont_care,$(TOP_SOURCES))
+	$(call equiv_run,firn_top,$(EQUIV_TOP),$(EQUIV_PART_VIEW),firn_part,clk_core clk_reg,free,$(TOP_SOURCES))
