@@ -25,8 +25,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # drop), so each memory gets straps of its own, clear of its pin edge.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram7_256x32 fakeregfile_128x64} -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.7
-add_pdn_connect -grid memories -layers {M4 M5}
+# The memory pins on M4 are 96 nm tall, and the memories have no layout,
+# so each via's M4 pad stands alone in the GDS. A 216 nm strap takes the
+# kit's wide power via, whose pad grows to the pin's 96 nm, an even
+# multiple of the minimum width that the M4 width rule forbids. On 120 nm
+# straps the plain via array keeps one row and a 24 nm pad.
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.7
+add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen

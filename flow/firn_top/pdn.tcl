@@ -28,7 +28,9 @@ foreach layer {M8 M9} {
     -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset [expr {fmod($bump_pitch / 2, $mesh_pitch)}]
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 cuts of these stacks stand 34 nm apart, and the V6
+# spacing rule asks for 45.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via array between M8 and M9 breaks the cut spacing rule.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
