@@ -33,15 +33,23 @@ ci_early: ci_flow
 
 ci: ci_function ci_early
 
-# whole sign-off, partition first
+# whole sign-off: both levels are built first, and the partition's run
+# reaches its verdict before the top's starts, so the top reads a partition
+# GDS that a run of its own has judged. Every run goes ahead, and the target
+# fails after the last if any failed.
 signoff_part: part
 	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/firn_part
 
-signoff_top: top signoff_part
+signoff_top: top
 	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/firn_top
 
-signoff: signoff_top
-	$(MAKE) own_checks
+signoff: part top
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff_part || failed="$$failed firn_part"; \
+	$(MAKE) --no-print-directory signoff_top || failed="$$failed firn_top"; \
+	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed at both levels, with the own checks"
 
 # the top's IR sources: every strap crossing under each 16 um bump pad,
 # written from the top floorplan's bump report
