@@ -4,7 +4,7 @@
 
 CHECK_SIM = $(SIM) --seed 1 --threads $(THREADS)
 
-.PHONY: xcheck scan_shift power_windows
+.PHONY: xcheck scan_shift power_windows bist_netlist
 
 # RTL from an unknown start, both resets at their minimum length
 XCHECK_SOURCES = model/firn_fault_pkg.sv $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv)) rtl/firn_part.sv \
@@ -55,3 +55,64 @@ power_windows:
 	printf '%s\n' $(POWER_BENCH) > $(CHECKS)/power/netlist.f
 	$(call power_window,idle,idle)
 	$(call power_window,workload,load)
+
+# The bench's bist run, which plants faults in every macro position, on the
+# RTL, on the partition's netlist under the RTL top, and on the top's netlist
+# with the partition's. Zero delay with the cell models from the kit's
+# Liberty. Every level runs before the results are judged, and a level
+# passes only with both verdicts and a cycle count within the limit.
+BIST_LIMIT ?= 20000
+BIST_LEVELS ?= rtl part top
+BIST_TIMEOUT ?= 3600
+BIST_PLUSARGS ?=
+BIST_SIM = $(CHECK_SIM) --build-threads $(THREADS) -nospecify
+BIST_BENCH = model/firn_fault_pkg.sv model/firn_model_pkg.sv
+BIST_TB = tb/firn_tb.sv tests/bist/bist_tb.sv
+BIST_MACROS = $(sort $(wildcard rtl/macros/*.sv))
+BIST_SPINE = $(RTL_COMMON) $(sort $(wildcard rtl/spine/*.sv)) rtl/firn_top.sv
+BIST_PART = $(sort $(wildcard rtl/part/*.sv)) rtl/firn_part.sv
+
+bist_netlist:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_MODELS)
+	@mkdir -p $(CHECKS)/bist
+	printf '%s\n' $(BIST_BENCH) $(BIST_SPINE) $(BIST_PART) $(BIST_MACROS) tb/cells/ICGx2_ASAP7_75t_R.sv $(BIST_TB) \
+	  > $(CHECKS)/bist/rtl.f
+	printf '%s\n' $(BIST_BENCH) $(BIST_SPINE) $(BIST_MACROS) $(CHECK_MODELS) $(CHECK_PART)/6_final.v $(BIST_TB) \
+	  > $(CHECKS)/bist/part.f
+	printf '%s\n' $(BIST_BENCH) $(BIST_MACROS) $(CHECK_MODELS) $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v $(BIST_TB) \
+	  > $(CHECKS)/bist/top.f
+	@for level in $(BIST_LEVELS); do \
+	  echo "bist_netlist: $$level run"; \
+	  status=0; \
+	  timeout $(BIST_TIMEOUT) $(BIST_SIM) -f $(CHECKS)/bist/$$level.f --top bist_tb +test=bist $(BIST_PLUSARGS) \
+	    > $(CHECKS)/bist/$$level.log 2>&1 || status=$$?; \
+	  echo $$status > $(CHECKS)/bist/$$level.status; \
+	done
+	@failed=""; \
+	for level in $(BIST_LEVELS); do \
+	  log=$(CHECKS)/bist/$$level.log; \
+	  status=$$(cat $(CHECKS)/bist/$$level.status); \
+	  cycles=$$(sed -n 's/^FIGURE bist_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  longest=$$(sed -n 's/^FIGURE bist_cycles_max \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  runs=$$(sed -n 's/^FIGURE bist_runs \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  macros=$$(sed -n 's/^FIGURE bist_macros_reported \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  why=""; \
+	  if [ "$$status" = 124 ]; then why="no end after $(BIST_TIMEOUT) s"; \
+	  elif [ "$$status" != 0 ]; then why="the simulator ended with $$status"; \
+	  elif ! grep -q '^BENCH PASS$$' $$log; then why=$$(grep -m1 '^BENCH FAIL' $$log || echo "no bench verdict"); \
+	  elif ! grep -q '^bist_tb: PASS$$' $$log; then why=$$(grep -m1 '^bist_tb: FAIL' $$log || echo "no record of the runs"); \
+	  elif [ -z "$$cycles" ] || [ -z "$$longest" ]; then why="no cycle count"; \
+	  elif [ "$$cycles" -gt $(BIST_LIMIT) ] || [ "$$longest" -gt $(BIST_LIMIT) ]; then \
+	    why="runs of $$cycles and at most $$longest cycles, limit $(BIST_LIMIT)"; \
+	  fi; \
+	  if [ -n "$$why" ]; then \
+	    grep -h -m5 -e '^ERROR' -e 'rror:' -e '^bist_tb: run [0-9]*, BIST' $$log || true; \
+	    echo "bist_netlist: $$level FAIL, $$why, see $$log"; \
+	    failed="$$failed $$level"; \
+	  else \
+	    echo "FIGURE bist_cycles_$$level $$cycles"; \
+	    echo "bist_netlist: $$level PASS, $$cycles cycles from the pin, at most $$longest in $$runs runs," \
+	      "$$macros of 96 macros reported faulty when armed, limit $(BIST_LIMIT)"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bist_netlist: FAIL:$$failed"; exit 1; fi
