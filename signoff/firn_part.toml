@@ -1,5 +1,5 @@
 # Port partition, hardened once and placed eight times
-include = "signoff/firn_part.limits.toml"
+include = ["signoff/firn_part.limits.toml", "signoff/firn_part.budgets.toml"]
 design = "signoff/designs/firn_part.json"
 
 # both clocks leave the top's one root: the free branch and the branch behind
@@ -28,32 +28,12 @@ sdc = ["constraints/firn_part/shift.sdc"]
 name = "bist"
 sdc = ["constraints/firn_part/bist.sdc"]
 
-# port budgets, from the top's (the plan, Port budgets of the partition)
+# drivers and loads of every port; the port budgets come from the
+# partition's budget table (make budgets)
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
-
-[[timing.port]]
-name = "evt*"
-input_ns = [-0.02, 0.25]
-
-[[timing.port]]
-name = "drain_ready*"
-input_pct = [0, 25]
-
-[[timing.port]]
-name = "apply_ready"
-output_pct = [0, 75]
-
-[[timing.port]]
-name = "clk_req"
-output_pct = [0, 60]
-
-[[timing.port]]
-name = "*"
-input_pct = [0, 40]
-output_pct = [0, 40]
 
 # memories, with our own behavioural models
 [[macro]]

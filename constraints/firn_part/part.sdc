@@ -51,80 +51,15 @@ if {![info exists no_driving_cell]} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_free [at_mean_arrival clk_core]
-set core_gated [at_mean_arrival clk_core_gated]
+set mean_arrival [dict create clk_core [at_mean_arrival clk_core] clk_core_gated [at_mean_arrival clk_core_gated]]
 
-# Budgets count from the mean clock arrival at the partition's registers.
-# Inner-edge signals run from a register on one side of the boundary to a
-# register on the other, and the period is split 40% outside, 60% inside:
-# the spine's registers stand beside the partition, so 284 ps covers a
-# clock-to-output and the short wire across the channel, while the
-# partition has 425 ps less uncertainty between its pin and its register.
-
-# event inputs, outer edge
-# 250 ps is the top's budget from its mean arrival. The top's tree balances
-# both branches of every partition to its own mean within 20 ps, so the
-# earliest event can come 20 ps before the partition's mean, and hold is
-# closed here against -20 ps. The maximum keeps the full 250 ps. Flat
-# timing at the top checks the arrival that this assumes.
-set event_inputs [get_ports {evt_valid evt_id* evt_len*}]
-set_input_delay {*}$core_free -max 250 $event_inputs
-set_input_delay {*}$core_free -min -20 $event_inputs
-
-# reset, from the spine's reset pipeline
-set_input_delay {*}$core_gated -max [expr {0.4 * $core_period}] [get_ports rst_n]
-set_input_delay {*}$core_gated -min 0 [get_ports rst_n]
-
-# drain lanes
-# drain_ready comes from the spine's first skid register straight into the
-# lane's pop logic, so the outside keeps 25% and the partition gets 75%.
-set drain_outputs [get_ports {drain_valid* drain_data*}]
-set_output_delay {*}$core_gated -max [expr {0.4 * $core_period}] $drain_outputs
-set_output_delay {*}$core_gated -min 0 $drain_outputs
-set_input_delay {*}$core_gated -max [expr {0.25 * $core_period}] [get_ports drain_ready*]
-set_input_delay {*}$core_gated -min 0 [get_ports drain_ready*]
-
-# apply lane
-# apply_ready leaves the partition's input register straight into the
-# spine's sender logic, so the partition keeps 25% and the outside 75%.
-set apply_inputs [get_ports {apply_valid apply_index* apply_pkts* apply_bytes* apply_epoch*}]
-set_input_delay {*}$core_gated -max [expr {0.4 * $core_period}] $apply_inputs
-set_input_delay {*}$core_gated -min 0 $apply_inputs
-set_output_delay {*}$core_gated -max [expr {0.75 * $core_period}] [get_ports apply_ready]
-set_output_delay {*}$core_gated -min 0 [get_ports apply_ready]
-set_output_delay {*}$core_gated -max [expr {0.4 * $core_period}] [get_ports apply_done]
-set_output_delay {*}$core_gated -min 0 [get_ports apply_done]
-
-# epoch and wake
-# clk_req feeds the enable of the partition's clock gate at the spine
-# centre, up to a row and a half away and clocked ahead of the leaves, so
-# the outside keeps 60% and the partition 40%.
-set epoch_inputs [get_ports {epoch_open epoch_id*}]
-set_input_delay {*}$core_gated -max [expr {0.4 * $core_period}] $epoch_inputs
-set_input_delay {*}$core_gated -min 0 $epoch_inputs
-set epoch_outputs [get_ports {swept_epoch* dirty}]
-set_output_delay {*}$core_gated -max [expr {0.4 * $core_period}] $epoch_outputs
-set_output_delay {*}$core_gated -min 0 $epoch_outputs
-set_output_delay {*}$core_free -max [expr {0.6 * $core_period}] [get_ports clk_req]
-set_output_delay {*}$core_free -min 0 [get_ports clk_req]
-
-# register read
-set read_inputs [get_ports {rd_req rd_addr*}]
-set_input_delay {*}$core_gated -max [expr {0.4 * $core_period}] $read_inputs
-set_input_delay {*}$core_gated -min 0 $read_inputs
-set read_outputs [get_ports {rd_valid rd_data*}]
-set_output_delay {*}$core_gated -max [expr {0.4 * $core_period}] $read_outputs
-set_output_delay {*}$core_gated -min 0 $read_outputs
-
-# memory test
-set_input_delay {*}$core_gated -max [expr {0.4 * $core_period}] [get_ports bist_start]
-set_input_delay {*}$core_gated -min 0 [get_ports bist_start]
-set bist_outputs [get_ports {bist_done bist_fail*}]
-set_output_delay {*}$core_gated -max [expr {0.4 * $core_period}] $bist_outputs
-set_output_delay {*}$core_gated -min 0 $bist_outputs
-
-# scan chains
-set_input_delay {*}$core_gated -max [expr {0.4 * $core_period}] [get_ports test_scan_in*]
-set_input_delay {*}$core_gated -min 0 [get_ports test_scan_in*]
-set_output_delay {*}$core_gated -max [expr {0.4 * $core_period}] [get_ports test_scan_out*]
-set_output_delay {*}$core_gated -min 0 [get_ports test_scan_out*]
+# port budgets, from the table that the sign-off's port entries come from
+source [file join [file dirname [info script]] budgets.tcl]
+foreach {group direction clock unit least greatest ports} $port_budgets {
+  if {$unit eq "%"} {
+    set least [expr {$least / 100.0 * $core_period}]
+    set greatest [expr {$greatest / 100.0 * $core_period}]
+  }
+  set_${direction}_delay {*}[dict get $mean_arrival $clock] -max $greatest [get_ports $ports]
+  set_${direction}_delay {*}[dict get $mean_arrival $clock] -min $least [get_ports $ports]
+}

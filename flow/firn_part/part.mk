@@ -5,6 +5,7 @@ PART := $(BUILD)/firn_part
 PART_SOURCES ?= $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv)) rtl/firn_part.sv
 PART_MACROS := fakeram7_256x32 fakeregfile_128x64
 PART_SDC := constraints/firn_part/part.sdc
+PART_SDC_FILES := $(PART_SDC) constraints/firn_part/budgets.tcl
 PART_MODE_SDC := constraints/firn_part/func.sdc constraints/firn_part/shift.sdc constraints/firn_part/bist.sdc
 PART_LIBRARY := flow/firn_part/setup.tcl flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl \
   flow/lib/reroute.tcl
@@ -36,7 +37,7 @@ endef
 
 # synthesis
 $(PART)/synth.sum: FORCE
-	$(call stamp,$(PART_SOURCES) $(SYNTH_SCRIPT) $(PART_SDC) /opt/signoff/sdc.tcl,$(SYNTH_VT) $(SYNTH_EFFORT) $(PART_MACROS))
+	$(call stamp,$(PART_SOURCES) $(SYNTH_SCRIPT) $(PART_SDC_FILES) /opt/signoff/sdc.tcl,$(SYNTH_VT) $(SYNTH_EFFORT) $(PART_MACROS))
 
 $(PART)/synth/firn_part.v: $(PART)/synth.sum
 	@mkdir -p $(@D)
@@ -47,49 +48,49 @@ $(PART)/synth/firn_part.v: $(PART)/synth.sum
 
 # floorplan, scan flops and power grid
 $(PART)/1_floorplan.sum: $(PART)/synth/firn_part.v FORCE
-	$(call stamp,$< flow/firn_part/floorplan.tcl flow/firn_part/pdn.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$< flow/firn_part/floorplan.tcl flow/firn_part/pdn.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/1_floorplan.odb: $(PART)/1_floorplan.sum
 	$(call part_layout,floorplan)
 
 # placement and scan chains
 $(PART)/2_place.sum: $(PART)/1_floorplan.odb FORCE
-	$(call stamp,$< flow/firn_part/place.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$< flow/firn_part/place.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/2_place.odb: $(PART)/2_place.sum
 	$(call part_layout,place)
 
 # clock trees and timing repair
 $(PART)/3_cts.sum: $(PART)/2_place.odb FORCE
-	$(call stamp,$< flow/firn_part/cts.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$< flow/firn_part/cts.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/3_cts.odb: $(PART)/3_cts.sum
 	$(call part_layout,cts)
 
 # global route
 $(PART)/4_grt.sum: $(PART)/3_cts.odb FORCE
-	$(call stamp,$< flow/firn_part/grt.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$< flow/firn_part/grt.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/4_grt.odb: $(PART)/4_grt.sum
 	$(call part_layout,grt)
 
 # detailed route
 $(PART)/5_route.sum: $(PART)/4_grt.odb FORCE
-	$(call stamp,$< flow/firn_part/route.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$< flow/firn_part/route.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/5_route.odb: $(PART)/5_route.sum
 	$(call part_layout,route)
 
 # timing repair on extracted wires, and the changed nets routed again
 $(PART)/5_1_closure.sum: $(PART)/5_route.odb FORCE
-	$(call stamp,$< flow/firn_part/closure.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$< flow/firn_part/closure.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/5_1_closure.odb: $(PART)/5_1_closure.sum
 	$(call part_layout,closure)
 
 # fill, netlist, DEF
 $(PART)/6_final.sum: $(PART)/5_1_closure.odb FORCE
-	$(call stamp,$< flow/firn_part/final.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$< flow/firn_part/final.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/6_final.def: $(PART)/6_final.sum
 	$(call part_layout,final)
@@ -106,7 +107,7 @@ $(PART)/6_final.png: $(PART)/6_final.def flow/lib/picture.tcl
 
 # abstract and a timing view for each corner
 $(PART)/views.sum: $(PART)/6_final.def FORCE
-	$(call stamp,$(PART)/6_final.odb flow/firn_part/views.tcl $(PART_LIBRARY) $(PART_SDC),)
+	$(call stamp,$(PART)/6_final.odb flow/firn_part/views.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/views/firn_part.lef: $(PART)/views.sum
 	@mkdir -p $(@D) $(PART)/logs
