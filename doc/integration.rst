@@ -99,76 +99,216 @@ constraint scripts and delivered with the views (planned).
 Test access
 -----------
 
-This section is the test access note for the DFT team.
+The block is tested through three static mode pins, 80 scan chains and a
+memory BIST that tests all 96 memories at once. Every test pin sits on the
+bottom edge with the other spine pins. The BIST can also be started through
+the register port, so the same test runs in the system.
 
-Modes
-~~~~~
+Test pins and modes
+~~~~~~~~~~~~~~~~~~~
 
-========  =============  ================  ==============  ================================
-mode      ``test_mode``  ``test_scan_en``  ``test_mbist``  clocks
-========  =============  ================  ==============  ================================
-func      0              0                 0               709 ps and 4.0 ns
-shift     1              1                 0               10 ns on both clock ports
-bist      0              0                 1               709 ps and 4.0 ns
-========  =============  ================  ==============  ================================
+==========================  ====  ========  ==============================================================
+pin                         dir   clock     function
+==========================  ====  ========  ==============================================================
+``test_mode``               in    static    scan test, holds every partition clock gate open
+``test_scan_en``            in    static    scan shift, every scan flop takes its scan input and every
+                                            clock gate is open
+``test_mbist``              in    static    every memory stays on its collar's test side, events are dropped
+``test_bist_start``         in    async     a rising edge starts a BIST run
+``test_bist_done``          out   clk_core  high once a BIST run has finished, until the next start
+``test_bist_fail``          out   clk_core  high when the last finished run found a fault in any memory
+``test_scan_in[79:0]``      in    shift     scan inputs
+``test_scan_out[79:0]``     out   shift     scan outputs
+==========================  ====  ========  ==============================================================
 
-The three test pins are static in each mode and reach the block's logic
-through buffer trees, never through a scan flop. ``test_mode`` holds every
-clock gate open, the partition gates at the spine root included.
+=======  =============  ================  ==============  ===================  ===========================  ================================
+mode     ``test_mode``  ``test_scan_en``  ``test_mbist``  ``test_bist_start``  clocks                       test outputs that are valid
+=======  =============  ================  ==============  ===================  ===========================  ================================
+func     0              0                 0               0, or a start        709 ps and 4.0 ns            ``test_bist_done``, ``_fail``
+shift    1              1                 0               0                    10 ns on both clock ports    ``test_scan_out``
+capture  1              0                 0               0                    10 ns on both clock ports    none
+bist     0              0                 1               a start              709 ps and 4.0 ns            ``test_bist_done``, ``_fail``
+=======  =============  ================  ==============  ===================  ===========================  ================================
+
+The mode pins change only while ``rst_core_n`` is low. The exception is
+``test_scan_en``, which falls for each capture and rises again during scan
+test. They reach the logic through buffer trees and never through a scan
+flop. The tester must mask every test output that the table does not list
+for a mode. In shift and capture, ``test_bist_done`` and ``test_bist_fail``
+come from scan flops and follow the shifted data. In func and bist, each
+scan output shows the last flop of its chain.
 
 Scan chains
 ~~~~~~~~~~~
 
-The block has 80 chains on ``test_scan_in[79:0]`` and ``test_scan_out[79:0]``.
+Each partition has 2,347 scan flops and the spine has 10,401 (r09). The
+chains are stitched by location after placement, so their order comes with
+the routed netlist. Each chain stays inside its partition or the spine and
+runs on one clock. Chain c of partition p is on ``test_scan_in[8p + c]`` and
+``test_scan_out[8p + c]``, and chain k of the spine on pins 64 + k.
 
-==============  ===================================  ================
-index           chain                                flops at most
-==============  ===================================  ================
-8p + c          chain c of partition p (c = 0 to 7)  800
-64 + k          chain k of the spine (k = 0 to 15)   800
-==============  ===================================  ================
+==================  =======================  ===================  =================  ======
+scan pins           chain                    clock port           inside the level   flops
+==================  =======================  ===================  =================  ======
+8p + c, c = 0 to 6  chain c of partition p   ``clk_core``         gated branch       314
+8p + 7              chain 7 of partition p   ``clk_core``         free branch        149
+64                  spine chain 0            ``clk_reg``          register side      53
+65 to 78            spine chains 1 to 14     ``clk_core``         spine              690
+79                  spine chain 15           ``clk_core``         spine              688
+==================  =======================  ===================  =================  ======
 
-A chain stays inside its partition or the spine and never mixes
-``clk_core`` and ``clk_reg`` flops. The chains are stitched by location
-after placement, so their order comes with the netlist. In the current
-layout each partition has seven chains of 314 flops on ``clk_core_gated``
-and one of 149 on ``clk_core``, and the spine has fifteen chains of about
-690 flops on ``clk_core`` and chain 0 of 53 flops on ``clk_reg``. In shift mode the current constraints give the tester 4 ns of
-the 10 ns cycle on the scan inputs and outputs.
+The lengths come from the stitch reports of both routed levels (r09), and a
+shift through every chain measured the same lengths at the scan outputs
+(r09). The limit is 800 flops. Shift runs at 100 MHz, 10 ns on both clock
+ports, and the shift simulation drives both from one clock. The shift
+constraints leave the tester 4 ns at each end of the cycle: a scan
+input may settle up to 4 ns after the clock edge, and a scan output is
+stable 6 ns after it, both counted from the mean clock arrival at the
+block's registers. Shift is timed at the slow and fast corners in sign-off
+with the other modes (r08).
 
-Every flop is on a chain except the stages of the synchronizers, which
-cover the two resets, the crossing of the register handshake, and
-``test_bist_start``. Pulse both resets before scan test and then hold them
-high, so that the reset synchronizers, which are not on scan, read 1 and
-the functional resets stay inactive. Only shift is
-timed as a test mode of its own. Capture with ``test_scan_en`` low is
+Twelve flops, all in the spine, are left off scan (r09). They are the
+stages of the synchronizers, which are kept plain so that no scan mux sits
+in a clock crossing:
+
+============================================  =====  ============  =================================================
+synchronizer                                  flops  clock         note
+============================================  =====  ============  =================================================
+``rst_core_n`` release                        2      ``clk_core``  asynchronous reset, which no ASAP7 scan flop has
+``rst_reg_n`` release                         2      ``clk_reg``   asynchronous reset, which no ASAP7 scan flop has
+register request into the core                2      ``clk_core``
+acknowledge and busy back to the register     4      ``clk_reg``
+side
+``test_bist_start``                           2      ``clk_core``
+============================================  =====  ============  =================================================
+
+Pulse both resets before scan test and then hold them high, so that the
+reset synchronizers read 1 and the functional resets stay inactive. Hold
+``test_bist_start`` low and the event and register inputs at 0, so that the
+other synchronizers stay at rest. Capture with ``test_scan_en`` low is
 planned at the shift clock, where the paths are the functional ones and the
-functional hold checks cover them.
+functional hold checks cover them. Only shift is timed as a test mode of its
+own.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Every one of the 96 memories has a collar, and each partition has its own
-March engine. A run starts on a rising edge of ``test_bist_start``, which
-the block synchronizes, or on a write of 1 to CONTROL bit 1. All twelve
-memories of all eight partitions run March C- with a solid and a
-checkerboard background at once, in about 5,200 ``clk_core`` cycles. A
-memory clear of 256 cycles follows. A run destroys the counters.
+Every memory has a collar, a test mux on its inputs and a comparator on its
+read data. Each partition has a March engine that drives its twelve collars
+together, and the spine starts all eight engines in the same cycle and
+collects their 96 result bits.
 
-=========================  ===========================================================
-result                     where
-=========================  ===========================================================
-run finished               ``test_bist_done``, and STATUS bit 19, until the next start
-fault in any memory        ``test_bist_fail``, and STATUS bit 20
-run in progress            STATUS bit 18
-fault in memory m of p     BIST p register (0x0040 + 4p), bit m
-=========================  ===========================================================
+A run starts on a rising edge of ``test_bist_start`` or on a write of 1 to
+CONTROL bit 1 (0x0008). The pin is sampled by a two-stage synchronizer on
+``clk_core``, so it must stay high for at least two ``clk_core`` cycles, and
+low for two before the next start (the testbench holds it for eight). A pin
+that is already high when the core reset ends starts nothing. A start made
+during the memory clear after a core reset takes effect when the clear
+ends, and a start during a run, or during the memory clear that follows it,
+is ignored. A run needs no mode pin: in func mode the collars take the
+memories for the run and give them back at its end. The tester uses the
+bist mode, in which ``test_mbist`` holds every memory on the test side and
+drops all events. BIST runs at the core clock, and the bist mode is timed
+at 709 ps in sign-off (r08).
 
-Memories 0 to 7 of a partition are its partial banks, and 8 to 11 its total
-macros. The register layout is given in *Firn-CAE interface*, section
-Registers.
+``test_bist_done`` rises when all 96 memories have finished, and the
+fault bits are then valid. ``test_bist_fail`` is the OR of the 96 fault
+bits. It changes only when a run finishes, so during a run it still shows
+the run before. Both are levels that the tester can sample at any time once
+they have settled, and a core reset clears them.
 
-``test_mbist`` high keeps every memory on the BIST side of its collar and
-drops all events, and it selects the bist timing mode. It starts nothing,
-and a run still needs a start. BIST runs at the core clock, and the bist
-mode is timed at 709 ps.
+========================  ===================================================
+result                    where
+========================  ===================================================
+run in progress           STATUS (0x0004) bit 18
+run finished              ``test_bist_done``, STATUS bit 19
+fault in any memory       ``test_bist_fail``, STATUS bit 20
+fault in memory m of p    BIST p (0x0040 + 4p), bit m
+memory clear in progress  STATUS bit 17
+========================  ===================================================
+
+BIST p holds the fault bits of partition p, the partition beside the event
+pins of port p. The bits keep their value until the next run has finished.
+
+=======  ========================  ===================================  =====================================================
+bit      memory (kit macro)        contents                             instance in ``firn_part``
+=======  ========================  ===================================  =====================================================
+m = 0-7  partial bank m            partials of the counters whose ID    ``g_bank[m].u_collar.g_sram.u_sram.u_macro``
+         (256 x 32, one port)      bits 2:0 are m
+8        total macro (128 x 64,    packets and epoch of totals 0-127    ``g_total[0].u_collar.g_regfile.u_regfile.u_macro``
+         two ports)
+9        total macro               bytes of totals 0-127                ``g_total[1].u_collar.g_regfile.u_regfile.u_macro``
+10       total macro               packets and epoch of totals 128-255  ``g_total[2].u_collar.g_regfile.u_regfile.u_macro``
+11       total macro               bytes of totals 128-255              ``g_total[3].u_collar.g_regfile.u_regfile.u_macro``
+31:12    --                        read 0                               --
+=======  ========================  ===================================  =====================================================
+
+For example, BIST 2 reading 0x100 means that the packets and epoch macro of
+totals 0 to 127 in partition 2 has failed, which is instance
+``u_part2/g_total[0].u_collar.g_regfile.u_regfile.u_macro`` of the top.
+
+The engines run March C- over 256 addresses, one read or write a cycle,
+first with a solid background and then with a checkerboard. In the
+checkerboard a 0 is written as 0xAAAAAAAA on even rows and 0x55555555 on odd
+rows (twice as wide in the total macros), and a 1 as its inverse. The
+128-row total macros take part in addresses 0 to 127 and sit out the rest.
+Each read is compared one cycle later in the collar, and a mismatch sets
+the collar's fail flag, which the next start clears.
+
+=======  ==========  ==========  ======
+element  addresses   operations  cycles
+=======  ==========  ==========  ======
+1        up          w0          256
+2        up          r0, w1      512
+3        up          r1, w0      512
+4        down        r0, w1      512
+5        down        r1, w0      512
+6        up          r0          256
+=======  ==========  ==========  ======
+
+The two backgrounds take 2 x 2,560 = 5,120 cycles. A run takes 5,131
+``clk_core`` cycles from the rising edge of ``test_bist_start`` to the rise
+of ``test_bist_done``, against the limit of 20,000. The other 11 cycles
+carry the start through the synchronizer and the boundary registers, let
+the last compare land and bring the results out. A run started by a
+CONTROL write counts from the host's request and took 5,137 to 5,143
+cycles, because the write crosses from ``clk_reg`` first. The same figure
+came from the RTL and from the routed netlists (r12):
+
+==================================================  ==========  ===========  ==================
+design                                              timing      pin to done  longest of 32 runs
+==================================================  ==========  ===========  ==================
+RTL                                                 --          5,131        5,143
+partition's routed netlist (r09) under the RTL top  zero delay  5,131        5,143
+top's routed netlist with the partition's (r09)     zero delay  5,131        5,143
+==================================================  ==========  ===========  ==================
+
+In each of the three, a data bit stuck at 0 was planted in up to 48
+memories at a time, so that every one of the 96 memories was faulty in at
+least one run. Each of the 11 runs whose BIST p registers were read
+reported exactly the memories that were faulty, and ``test_bist_fail``
+matched in all 32 runs. The netlists ran without delays, because the kit
+gives timed models for one of the three cell flavours only. The timing of
+the bist mode rests on sign-off.
+
+After the March the engine writes 0 to every row of every memory, the same
+memory clear of 256 cycles as after a core reset. Every partial and total
+then reads 0 with epoch 0, and the epoch state starts again from 0 with no
+epoch open. The drop counts, the sticky flags, the BIST results and the
+register port are kept. Events are dropped and counted from the start of
+the run until the clear has ended (STATUS bit 17 falls), and a total read
+waits until then.
+
+Returning to functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a run in func mode nothing needs to be done: the block counts again
+once the memory clear has ended, from counters at 0. From the bist mode,
+read the BIST p registers and STATUS first, because a core reset clears the
+results. Then hold ``rst_core_n`` low for at least 4 ``clk_core`` cycles,
+set ``test_mbist`` to 0 meanwhile, and release it. From scan test, hold both
+resets low (at least 4 ``clk_core`` and 2 ``clk_reg`` cycles), set
+``test_mode`` and ``test_scan_en`` to 0, and release them, so that nothing
+shifted in survives. In both cases the block clears its memories for 256
+cycles after the core reset and drops events meanwhile, as after any core
+reset (see *Firn-CAE interface*, section Resets).
