@@ -45,6 +45,18 @@ module bist_tb;
       $display("bist_tb: 256x32 enrolment number %0d armed throughout", stray);
   end
 
+  // With +bist_mode, test_mbist is high from the start, as a tester holds it,
+  // and the model drops every event. The bench's total reads then fail,
+  // because the memories never return to the functional side.
+  initial begin
+    if ($test$plusargs("bist_mode")) begin
+      wait (bench.model != null);
+      force bench.test_mbist = 1'b1;
+      bench.model.mbist_set(1'b1);
+      $display("bist_tb: test_mbist held high");
+    end
+  end
+
   function automatic int armed_count();
     int count;
     count = 0;
