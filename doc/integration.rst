@@ -209,7 +209,10 @@ is ignored. A run needs no mode pin: in func mode the collars take the
 memories for the run and give them back at its end. The tester uses the
 bist mode, in which ``test_mbist`` holds every memory on the test side and
 drops all events. BIST runs at the core clock, and the bist mode is timed
-at 709 ps in sign-off (r08).
+at 709 ps in sign-off (r08). Because the memories never return to the
+functional side while ``test_mbist`` is high, a total read in the bist
+mode returns what the memory last put out for the test (0x55555555 in r12),
+not the total. Only the registers are meaningful there.
 
 ``test_bist_done`` rises when all 96 memories have finished, and the
 fault bits are then valid. ``test_bist_fail`` is the OR of the 96 fault
