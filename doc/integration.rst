@@ -121,14 +121,14 @@ pin                         dir   clock     function
 ``test_scan_out[79:0]``     out   shift     scan outputs
 ==========================  ====  ========  ==============================================================
 
-=======  =============  ================  ==============  ===================  ===========================  ================================
+=======  =============  ================  ==============  ===================  ===========================  =========================================
 mode     ``test_mode``  ``test_scan_en``  ``test_mbist``  ``test_bist_start``  clocks                       test outputs that are valid
-=======  =============  ================  ==============  ===================  ===========================  ================================
-func     0              0                 0               0, or a start        709 ps and 4.0 ns            ``test_bist_done``, ``_fail``
+=======  =============  ================  ==============  ===================  ===========================  =========================================
+func     0              0                 0               0, or a start        709 ps and 4.0 ns            ``test_bist_done`` and ``test_bist_fail``
 shift    1              1                 0               0                    10 ns on both clock ports    ``test_scan_out``
 capture  1              0                 0               0                    10 ns on both clock ports    none
-bist     0              0                 1               a start              709 ps and 4.0 ns            ``test_bist_done``, ``_fail``
-=======  =============  ================  ==============  ===================  ===========================  ================================
+bist     0              0                 1               a start              709 ps and 4.0 ns            ``test_bist_done`` and ``test_bist_fail``
+=======  =============  ================  ==============  ===================  ===========================  =========================================
 
 The mode pins change only while ``rst_core_n`` is low. The exception is
 ``test_scan_en``, which falls for each capture and rises again during scan
