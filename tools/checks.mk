@@ -38,16 +38,22 @@ scan_shift:
 POWER_BENCH = model/firn_fault_pkg.sv model/firn_model_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) $(CHECK_MODELS) \
   $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v tb/firn_tb.sv tests/power/power_tb.sv
 
-# $(call power_window,RUN,WINDOW): dump WINDOW (idle or load) of the bench run RUN
+# $(call power_window,RUN,WINDOW): dump WINDOW (idle or load) of the bench run RUN, and
+# write the run and its window beside the dump for the activity script
 define power_window
+	rm -f $(CHECKS)/power/$(2).vcd $(CHECKS)/power/$(2).window
 	$(CHECK_SIM) -f tb/files.f --top firn_tb +test=$(1) +period_ns=$(POWER_PERIOD_NS) > $(CHECKS)/power/rtl_$(1).log 2>&1
 	from=$$(sed -n 's/^FIGURE $(2)_start_ns //p' $(CHECKS)/power/rtl_$(1).log); \
 	to=$$(sed -n 's/^FIGURE $(2)_end_ns //p' $(CHECKS)/power/rtl_$(1).log); \
 	test -n "$$from" -a -n "$$to" || { echo "power: no $(2) window in the $(1) run"; exit 1; }; \
 	$(CHECK_SIM) -nospecify -f $(CHECKS)/power/netlist.f --top power_tb +test=$(1) +period_ns=$(POWER_PERIOD_NS) \
-	  +dump_from_ns=$$from +dump_to_ns=$$to +dump_file=$(CHECKS)/power/$(2).vcd > $(CHECKS)/power/netlist_$(1).log 2>&1; \
+	  +dump_from_ns=$$from +dump_to_ns=$$to +dump_file=$(CHECKS)/power/$(2).vcd > $(CHECKS)/power/netlist_$(1).log 2>&1 \
+	  || { echo "power: the netlist's $(1) run failed, see $(CHECKS)/power/netlist_$(1).log"; exit 1; }; \
 	grep -q "^FIGURE $(2)_start_ns $$from$$" $(CHECKS)/power/netlist_$(1).log \
-	  || { echo "power: the netlist's $(2) window differs from the RTL's"; exit 1; }
+	  || { echo "power: the netlist's $(2) window differs from the RTL's"; exit 1; }; \
+	grep -q "^power_tb: dumped" $(CHECKS)/power/netlist_$(1).log \
+	  || { echo "power: the netlist's $(1) run ended before its $(2) window did"; exit 1; }; \
+	printf 'run test=$(1)\nfrom_ns %s\nto_ns %s\n' "$$from" "$$to" > $(CHECKS)/power/$(2).window
 endef
 
 power_windows:
