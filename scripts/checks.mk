@@ -18,12 +18,12 @@ $(CHECK_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --out $@
 
-scan_shift power_windows: $(CHECK_MODELS)
+scan_shift power_windows bist_netlist: $(CHECK_MODELS)
 
-.PHONY: own_checks flat_timing xcheck scan_shift slvt_share sram_slack idle_power
+.PHONY: own_checks flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power
 
 # Every check runs, and the target fails after the last if any failed.
-OWN_CHECKS := flat_timing xcheck scan_shift slvt_share sram_slack idle_power
+OWN_CHECKS := flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 own_checks:
 	@failed=""; \
