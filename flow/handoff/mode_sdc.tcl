@@ -10,3 +10,13 @@ read_spef $level_dir/6_final.spef
 read_constraints $::env(MODE_SDC) 1
 file mkdir $level_dir/views
 write_sdc -digits 6 $::env(VIEW_SDC)
+
+# The timer names the first corner's library in every set_driving_cell, and
+# a session of another corner has no such library. The name is dropped, so
+# that each corner takes its own buffer, as in the committed constraints.
+set file [open $::env(VIEW_SDC)]
+set text [regsub -all -line {^(set_driving_cell) -library \S+} [read $file] {\1}]
+close $file
+set file [open $::env(VIEW_SDC) w]
+puts -nonewline $file $text
+close $file
