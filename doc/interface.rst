@@ -170,8 +170,9 @@ The register port is a four-phase handshake on ``clk_reg``. The host raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
 them until ``reg_ack`` is high. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then lowers ``reg_req``, and the engine lowers
-``reg_ack``. The host raises ``reg_req`` again only after it has seen
-``reg_ack`` low. Accesses are 32 bits wide and ``reg_addr[1:0]`` is ignored.
+``reg_ack`` at the first rising edge of ``clk_reg`` that samples ``reg_req``
+low. The host raises ``reg_req`` again only after it has seen ``reg_ack``
+low. Accesses are 32 bits wide and ``reg_addr[1:0]`` is ignored.
 
 An access takes a few ``clk_reg`` cycles for a register and about 20
 ``clk_core`` cycles more for the first word of a total. The engine starts no

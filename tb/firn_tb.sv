@@ -423,6 +423,17 @@ module firn_tb;
   bit reg_monitor_on;
   bit read_access;
 
+  // request and acknowledge as the last rising edge of clk_reg sampled them
+  logic edge_req;
+  logic edge_ack;
+  bit edge_in_reset;
+
+  always @(posedge clk_reg) begin
+    edge_req = reg_req;
+    edge_ack = reg_ack;
+    edge_in_reset = rst_reg_n !== 1'b1;
+  end
+
   always @(negedge clk_reg) begin
     if (reg_monitor_on && rst_reg_n === 1'b1) begin
       if ($isunknown(reg_ack))
@@ -431,6 +442,8 @@ module firn_tb;
         fail("reg_ack rose with no request");
       if (reg_ack === 1'b0 && prev_ack === 1'b1 && prev_req === 1'b1)
         fail("reg_ack fell while the request was still high");
+      if (reg_ack !== 1'b0 && edge_ack === 1'b1 && edge_req === 1'b0 && !edge_in_reset)
+        fail("reg_ack still high after a rising edge of clk_reg that sampled reg_req low");
       if (reg_ack === 1'b1 && prev_ack === 1'b1 && prev_req === 1'b1 && reg_rdata !== prev_rdata)
         fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x while acknowledged", prev_rdata, reg_rdata));
 
