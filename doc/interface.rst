@@ -262,13 +262,15 @@ A BIST run starts on a write of CONTROL bit 1 or a rising edge of
 ``test_bist_start``. All twelve macros of every partition run March C- with
 a solid and a checkerboard background at once, in about 5,200 cycles. The
 run destroys the counters, so from its start until the memory clear after it
-has ended, every partial, lane, spine stage, apply stage, in-flight count and
-the epoch state are held in reset. The epoch number returns to 0 with no
+has ended, every partial, lane, spine stage, apply stage, in-flight count
+and the epoch state are held in reset. The epoch number returns to 0 with no
 epoch open. The drop counts, the sticky flags, the BIST results and the
 register handshake are kept. ``test_bist_done`` and STATUS bit 19 rise when
 the last macro has finished, and the fault bits are then valid. The memory
-clear follows, and the engine takes events again when STATUS bit 17 falls.
-A second start during a run is ignored.
+clear follows, and the engine takes events again when STATUS bit 17 falls. A
+start during a run or during the memory clear after it is ignored. A pin
+start during the memory clear after a core reset is kept, and its run starts
+when that clear ends.
 
 ``test_mbist`` high keeps the memories on their BIST side and drops all
 events. It is the ``bist`` mode of timing, and a run still needs a start.
@@ -315,12 +317,17 @@ write whose request reached the core before the reset may have been done or
 not. Counting goes on undisturbed.
 
 The first access after either reset is served normally. The core leaves
-reset four to six ``clk_core`` edges after ``rst_core_n`` rises (two
-synchronizer stages, two reset pipeline stages and the partition's own reset
-register, plus the phase of the release). An event sampled at one of the
-first six rising edges after the release is therefore either ignored, as in
-reset, or dropped and counted. From the seventh edge on, events are dropped
-and counted until the memory clear has ended.
+reset five ``clk_core`` edges after ``rst_core_n`` rises (two synchronizer
+stages, two reset pipeline stages and the partition's own reset register).
+When the release lies more than 100 ps from every rising edge of
+``clk_core``, an event or a rising edge of ``test_bist_start`` sampled at one
+of the first five rising edges after the release is ignored, as in reset,
+and one sampled at the sixth edge or later is seen. A release within 100 ps
+of an edge may move that boundary by one edge either way, so an event at one
+of the first six edges is then either ignored or dropped and counted. From
+the seventh edge on, events are dropped and counted until the memory clear
+has ended, and a BIST start waits for the clear to end and then starts its
+run.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -342,6 +349,7 @@ BIST start during a total read                      the read is acknowledged, du
 core reset during a register access                 as described under Resets
 register reset during a register access             as described under Resets
 epoch request while an epoch is open                remembered once, served after the close
+BIST start and total read held by a reset's clear   the run starts first, and the read waits for its clear and reads 0
 ==================================================  ====================================================================
 
 Partition, ``firn_part``

@@ -29,6 +29,9 @@ module firn_tb;
   // a stall of the engine that no case here can explain
   localparam int EPOCH_STALL = 8192;
 
+  // edges after a core reset release clear of an edge that see the core still in reset
+  localparam int IGNORED_EDGES = 5;
+
   // ports
   logic clk_core;
   logic clk_reg;
@@ -1871,9 +1874,11 @@ module firn_tb;
     drops = data[15:0];
   endtask
 
-  // A core reset of five cycles that ends just before a rising edge. Port p
-  // has an event on edge first + p after the release.
-  task automatic core_reset_with_events(input int first);
+  // A core reset of five cycles whose release lies a quarter of the low
+  // phase after a falling edge, clear of every rising edge. Rising edge k
+  // after the release ends cycle released + k. Unless first is negative,
+  // port p has an event on edge first + p.
+  task automatic core_reset_clear_of_edges(input int first, output longint released);
     between_edges();
     core_in_reset = 1'b1;
     monitor_on = 1'b0;
@@ -1884,15 +1889,86 @@ module firn_tb;
     bist_done_seen = 1'b0;
     last_bist_done = 1'b0;
     repeat (CORE_RESET_CYCLES) @(negedge clk_core);
-    for (int p = 0; p < PORTS; p++)
-      schedule(p, cycle + 1 + first + p, 100 + p, 1);
+    if (first >= 0)
+      for (int p = 0; p < PORTS; p++)
+        schedule(p, cycle + 1 + first + p, 100 + p, 1);
     @(negedge clk_core);
     #(core_low_ns / 4.0);
     rst_core_n = 1'b1;
+    released = cycle;
     model.reset_released(cycle + 1);
     core_in_reset = 1'b0;
-    repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
-    monitor_on = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
+        if (!core_in_reset)
+          monitor_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  // A core reset whose release is clear of the edges, and a BIST pin that
+  // rises just before rising edge edge_number after the release.
+  task automatic core_reset_with_pin(input int edge_number, output longint released);
+    core_reset_clear_of_edges(-1, released);
+    while (cycle < released + edge_number - 1)
+      @(negedge clk_core);
+    #(core_low_ns / 4.0);
+    test_bist_start = 1'b1;
+    fork
+      begin
+        wait_cycles(8);
+        test_bist_start = 1'b0;
+      end
+    join_none
+  endtask
+
+  // A BIST run cut in its March by a core reset. Then a pin start at the
+  // last edge after a release that still sees the core in reset, which
+  // starts nothing, and one at the next edge, which starts a run as the
+  // memory clear ends. A total read that waits through that clear is served
+  // after the run and its own clear, and reads 0.
+  task automatic bist_across_resets();
+    longint released;
+    longint cycles;
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    bit ok;
+    int counter;
+    counter = 'h1A3;
+    bist_plan = no_faults;
+    settled = 1'b0;
+
+    bist_pin_start();
+    wait_cycles(1000 + $urandom % 3000);
+    core_reset_with_pin(IGNORED_EDGES, released);
+    wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 40);
+    reg_check(ADDR_STATUS);
+    for (int p = 0; p < PORTS; p++)
+      reg_check(ADDR_BIST + 4 * p);
+
+    core_reset_with_pin(IGNORED_EDGES + 1, released);
+    model.bist_started(released + IGNORED_EDGES + 1, released + CLEAR_CYCLES + CLEAR_LATE, bist_plan);
+    bist_start_cycle = released + IGNORED_EDGES + 1;
+    wait_cycles(60);
+    host.get(1);
+    access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
+    host.put(1);
+    if (!ok)
+      fail("resets: a total read raised in the memory clear with a BIST start waiting did not finish");
+    else if (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
+      fail($sformatf("resets: a total read raised in the memory clear with a BIST start waiting was acknowledged %0d cycles after the release, before the run%s and its clear had ended",
+                     ack_cycle - released, bist_done_seen ? "" : " (not yet done)"));
+    else if (data != 0)
+      fail($sformatf("resets: a total read after a core reset and a BIST run gave 0x%08x", data));
+    wait_bist_done(cycles);
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 16);
+    settled = 1'b1;
+    reg_check(ADDR_STATUS);
+    for (int p = 0; p < PORTS; p++)
+      reg_check(ADDR_BIST + 4 * p);
+    total_check(counter);
   endtask
 
   task automatic test_resets();
@@ -1976,11 +2052,11 @@ module firn_tb;
     settled = 1'b1;
     reg_check(ADDR_STATUS);
 
-    // One event on port p at edge first + p after a core reset ends. Up to
-    // the sixth edge it may be ignored, and from the seventh it is dropped
-    // and counted.
+    // One event on port p at edge first + p after a core reset ends. The
+    // release is clear of the edges, so the first five edges ignore it and
+    // from the sixth on it is dropped and counted.
     first = 1 + $urandom % 2;
-    core_reset_with_events(first);
+    core_reset_clear_of_edges(first, release_at);
     wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
     for (int p = 0; p < PORTS; p++) begin
       reg_read(ADDR_PORT + 4 * p, data, ok);
@@ -1990,7 +2066,14 @@ module firn_tb;
       if (ok && data[15:0] > 1)
         fail($sformatf("resets: an event at edge %0d after a core reset ended gave %0d drops on port %0d, 0 or 1 expected",
                        first + p, data[15:0], p));
+
+      // the release lies clear of every edge, so the count is exact
+      if (ok && data[15:0] != (first + p > IGNORED_EDGES ? 1 : 0))
+        fail($sformatf("resets: an event at edge %0d after a release clear of the edges gave %0d drops on port %0d, %0d expected",
+                       first + p, data[15:0], p, first + p > IGNORED_EDGES ? 1 : 0));
     end
+
+    bist_across_resets();
 
     // both resets together, in mid-traffic and in the middle of a total read
     traffic_on_all();
