@@ -260,17 +260,20 @@ BIST
 
 A BIST run starts on a write of CONTROL bit 1 or a rising edge of
 ``test_bist_start``. All twelve macros of every partition run March C- with
-a solid and a checkerboard background at once, in about 5,200 cycles. The
-run destroys the counters, so from its start until the memory clear after it
-has ended, every partial, lane, spine stage, apply stage, in-flight count
-and the epoch state are held in reset. The epoch number returns to 0 with no
-epoch open. The drop counts, the sticky flags, the BIST results and the
-register handshake are kept. ``test_bist_done`` and STATUS bit 19 rise when
-the last macro has finished, and the fault bits are then valid. The memory
-clear follows, and the engine takes events again when STATUS bit 17 falls. A
-start during a run or during the memory clear after it is ignored. A pin
-start during the memory clear after a core reset is kept, and its run starts
-when that clear ends.
+a solid and a checkerboard background at once. The March makes ten accesses
+to each of 256 rows for each background, which takes 5,120 cycles, and
+``test_bist_done`` rises exactly 5,131 cycles after the first rising edge of
+``clk_core`` that samples ``test_bist_start`` high, when no run or memory
+clear is in progress. The run destroys the counters, so from its start until
+the memory clear after it has ended, every partial, lane, spine stage, apply
+stage, in-flight count and the epoch state are held in reset. The epoch
+number returns to 0 with no epoch open. The drop counts, the sticky flags,
+the BIST results and the register handshake are kept. ``test_bist_done`` and
+STATUS bit 19 rise when the last macro has finished, and the fault bits are
+then valid. The memory clear follows, and the engine takes events again when
+STATUS bit 17 falls. A start during a run or during the memory clear after
+it is ignored. A pin start during the memory clear after a core reset is
+kept, and its run starts when that clear ends.
 
 ``test_mbist`` high keeps the memories on their BIST side and drops all
 events. It is the ``bist`` mode of timing, and a run still needs a start.

@@ -29,6 +29,9 @@ module firn_tb;
   // a stall of the engine that no case here can explain
   localparam int EPOCH_STALL = 8192;
 
+  // a BIST run from the pin, first edge that samples it high to test_bist_done
+  localparam int BIST_PIN_CYCLES = 5131;
+
   // edges after a core reset release clear of an edge that see the core still in reset
   localparam int IGNORED_EDGES = 5;
 
@@ -790,6 +793,13 @@ module firn_tb;
     test_bist_start = 1'b0;
   endtask
 
+  // length of a run from the pin, started with no run or clear in progress
+  function void check_pin_run(longint cycles);
+    if (cycles >= 0 && cycles != BIST_PIN_CYCLES)
+      fail($sformatf("bist: test_bist_done rose %0d cycles after the edge that sampled the pin, %0d expected", cycles,
+                     BIST_PIN_CYCLES));
+  endfunction
+
   task automatic wait_bist_done(output longint cycles);
     longint start;
     start = cycle;
@@ -1362,6 +1372,7 @@ module firn_tb;
     print_figure("bist_cycles", clean_cycles);
     if (clean_cycles > BIST_LIMIT)
       fail($sformatf("bist: run took %0d cycles, limit %0d", clean_cycles, BIST_LIMIT));
+    check_pin_run(clean_cycles);
     wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 16);
     settled = 1'b1;
     reg_check(ADDR_STATUS);
@@ -1476,6 +1487,7 @@ module firn_tb;
         fail($sformatf("bist: PORT %0d read 0x%08x with a BIST start %0d cycles in, 0x%08x before", port, data, delay,
                        earlier));
       wait_bist_done(cycles);
+      check_pin_run(cycles);
       wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 8);
 
       // The run drops a snapshot taken before it or during it, and one taken
