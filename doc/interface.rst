@@ -136,6 +136,10 @@ The testbench can rely on these rules:
 * With every port at one event every two cycles and uniform IDs, no epoch
   takes longer than 2,000 cycles, measured between two ``epoch_done``
   pulses.
+* With every port at one event every two cycles to a single counter of its
+  own, no epoch takes longer than 600 cycles. An event to the word that its
+  bank wrote last does not read the bank, which leaves the read of every
+  slot to the sweep.
 
 Delta latency
 ~~~~~~~~~~~~~

@@ -29,6 +29,9 @@ module firn_tb;
   // a stall of the engine that no case here can explain
   localparam int EPOCH_STALL = 8192;
 
+  // every port at full rate on one counter of its own
+  localparam int HOT_COUNTER_LIMIT = 600;
+
   // a BIST run from the pin, first edge that samples it high to test_bist_done
   localparam int BIST_PIN_CYCLES = 5131;
 
@@ -1707,7 +1710,7 @@ module firn_tb;
   endtask
 
   // full-rate phase: waits for its epochs and checks their length
-  task automatic hot_epochs(input int count, input string where);
+  task automatic hot_epochs(input int count, input int limit, input string where);
     longint at;
     bit ok;
     wait_pulse(EPOCH_STALL, at, ok);
@@ -1716,7 +1719,7 @@ module firn_tb;
       return;
     end
     measure_epochs = 1'b1;
-    epoch_limit = HOT_EPOCH_LIMIT;
+    epoch_limit = limit;
     for (int k = 0; k < count; k++) begin
       wait_pulse(EPOCH_STALL, at, ok);
       if (!ok) begin
@@ -1740,7 +1743,7 @@ module firn_tb;
     for (int p = 4; p < PORTS; p++)
       gen_set(p, 2, 0, 64, -1, 1'b1);
     traffic_resumes();
-    hot_epochs(4, "hot");
+    hot_epochs(4, HOT_EPOCH_LIMIT, "hot");
     note($sformatf("hot: longest epoch %0d cycles", epoch_max));
 
     // Every port meets every bank once, as a hot counter or a stream, and
@@ -1755,9 +1758,23 @@ module firn_tb;
           gen_set(p, bank, 0, 64, -1, 1'b1);
         end
       end
-      hot_epochs(2, $sformatf("hot phase %0d", k));
+      hot_epochs(2, HOT_EPOCH_LIMIT, $sformatf("hot phase %0d", k));
     end
     note($sformatf("hot: longest epoch %0d cycles over the rotated phases", epoch_max));
+
+    // Hot counters alone, one a port, each port in every bank in turn. An
+    // event to the word that its bank wrote last leaves the bank's read free
+    // for the sweep, so every epoch stays far below the bound of a stream.
+    epoch_max = 0;
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bank = (p + k) % 8;
+        hot_ids.push_back((192 + 4 * k + p % 4) * 8 + bank);
+        gen_set(p, bank, 192 + 4 * k + p % 4, 1, 16383 - 96 * p, 1'b0);
+      end
+      hot_epochs(2, HOT_COUNTER_LIMIT, $sformatf("hot counters, phase %0d", k));
+    end
+    note($sformatf("hot: longest epoch %0d cycles with hot counters alone", epoch_max));
     stop_traffic();
     wait_rest(4 * EPOCH_STALL, "hot");
     r3_on = 1'b0;
