@@ -453,8 +453,20 @@ event waiting, a bank update, a sweep, a lane holding a delta, an apply or
 read in progress, a BIST run or a memory clear. The spine keeps the gated
 clock running while ``clk_req`` is high, for 16 cycles after any valid that
 it sends to the partition (an apply, a read, a BIST start, an epoch open),
-during a core reset, and in test mode. An event into a sleeping partition
-waits in a four-entry queue on the free clock until the gated clock runs.
+during a core reset, and in test mode. Otherwise the gated clock stops. A
+partition's own work and the spine's last valid toward it both end before
+an ``epoch_done`` pulse that leaves the engine at rest, so every gated clock
+has stopped by the 16th cycle after that pulse, unless an event or a read
+reaches the partition first.
+
+An event into a sleeping partition waits in a four-entry queue on the free
+clock until the gated clock runs, which takes three cycles. At one event
+every two cycles the queue never holds more than two events, so it never
+fills. At the top's ports the stopped clock shows only in time. From rest,
+the epoch that a single event opens, for a counter in rows 0 to 239, closes
+542 cycles after the event when the partition's gated clock had stopped (541
+for the first event after a memory clear), and three or four cycles sooner
+when it was still running.
 
 Register reads
 ~~~~~~~~~~~~~~

@@ -32,6 +32,15 @@ module firn_tb;
   // every port at full rate on one counter of its own
   localparam int HOT_COUNTER_LIMIT = 600;
 
+  // From rest, event to epoch_done of the epoch that one event opens, into a
+  // partition whose gated clock has stopped; one cycle less for the first
+  // event after a memory clear. A running clock takes three or four off.
+  localparam int CLOSE_FROM_REST = 542;
+  localparam int CLOSE_AFTER_CLEAR = 541;
+
+  // cycles after an epoch_done at rest by which every gated clock has stopped
+  localparam int STOP_CYCLES = 16;
+
   // a BIST run from the pin, first edge that samples it high to test_bist_done
   localparam int BIST_PIN_CYCLES = 5131;
 
@@ -2301,6 +2310,40 @@ module firn_tb;
     join
   endtask
 
+  // Each partition's gated clock is stopped STOP_CYCLES after an epoch_done
+  // at rest, and an event into it then closes its epoch from rest as into a
+  // stopped clock. The epoch ahead ends with a delta for row 255 applied in
+  // that partition, so the spine's last valid toward it comes last of all.
+  task automatic gated_clocks_stop();
+    longint closed;
+    longint at;
+    longint done_at;
+    bit ok;
+    int ids [$];
+    for (int p = 0; p < PORTS; p++) begin
+      wait_rest(4000, "wake");
+      schedule((p + 1) % PORTS, cycle + 8, 255 * 8 + p, 20 + p);
+      ids.push_back(255 * 8 + p);
+      wait_pulse(4000, closed, ok);
+      if (!ok) begin
+        fail($sformatf("wake: no epoch_done after an event for counter %0d", 255 * 8 + p));
+        return;
+      end
+      at = closed + STOP_CYCLES;
+      schedule(p, at, (40 + 20 * p) * 8 + (p + 3) % 8, 30 + p);
+      ids.push_back((40 + 20 * p) * 8 + (p + 3) % 8);
+      wait_pulse(4000, done_at, ok);
+      if (!ok)
+        fail($sformatf("wake: no epoch_done after an event into partition %0d", p));
+      else if (done_at - at != CLOSE_FROM_REST && done_at - at != CLOSE_AFTER_CLEAR)
+        fail($sformatf("wake: an event into partition %0d, %0d cycles after an epoch_done at rest, closed its epoch after %0d cycles, %0d expected with its gated clock stopped",
+                       p, STOP_CYCLES, done_at - at, CLOSE_FROM_REST));
+    end
+    wait_rest(4000, "wake");
+    foreach (ids[k])
+      total_check(ids[k]);
+  endtask
+
   // R8: a sleeping partition woken by an event, an epoch and a read, and test_mbist
   task automatic test_wake();
     longint at;
@@ -2355,6 +2398,9 @@ module firn_tb;
       fail("wake: a requested epoch into sleeping partitions did not close");
     wait_rest(4000, "wake");
     check_ports();
+
+    // every gated clock stops once its partition is idle
+    gated_clocks_stop();
 
     // events at growing delays after an epoch_done, as the partitions fall asleep
     delays = '{0, 1, 2, 3, 5, 8, 12, 17, 23, 30, 40};
