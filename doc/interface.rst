@@ -141,6 +141,9 @@ The testbench can rely on these rules:
   bank wrote last does not read the bank, which leaves the read of every
   slot to the sweep.
 
+While a busy shard backs up the lanes, how fast a sweep proceeds is not
+specified beyond these rules, and no count is lost.
+
 Delta latency
 ~~~~~~~~~~~~~
 
@@ -435,7 +438,9 @@ drain lane. The partition adds the packets and bytes to total
 ``apply_index`` and sets its epoch field as given above. ``apply_done``
 pulses once for every transferred delta, in order, in the cycle after its
 write into the total macros has completed. The partition applies one delta
-in every cycle, and any mix of indices, back to back, is allowed.
+in every cycle, and any mix of indices, back to back, is allowed. The
+partition may also read its total macros in cycles whose read data no output
+takes. Such reads show at no port.
 
 Epoch and wake
 ~~~~~~~~~~~~~~
