@@ -6,6 +6,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
 PART_BUDGETS := constraints/firn_part/budgets.tcl
 PART_BUDGETS_TOML := signoff/firn_part.budgets.toml
+CLEAN_DIRS += $(HANDOFF) $(BUILD)/budgets
 
 HANDOFF_VIEWS := firn_top.gds firn_top.lef $(HANDOFF_CORNERS:%=firn_top_%.lib) firn_top.v firn_top.spef \
   $(HANDOFF_MODES:%=firn_top.%.sdc) firn_top.pins \
