@@ -469,9 +469,10 @@ clock until the gated clock runs, which takes three cycles. At one event
 every two cycles the queue never holds more than two events, so it never
 fills. At the top's ports the stopped clock shows only in time. From rest,
 the epoch that a single event opens, for a counter in rows 0 to 239, closes
-542 cycles after the event when the partition's gated clock had stopped (541
-for the first event after a memory clear), and three or four cycles sooner
-when it was still running.
+541 or 542 cycles after the event when the partition's gated clock had
+stopped, and 538 to 540 cycles after it when the clock was still running.
+Which value comes depends on where each partition's two-cycle slot phase
+stopped.
 
 Register reads
 ~~~~~~~~~~~~~~

@@ -33,10 +33,9 @@ module firn_tb;
   localparam int HOT_COUNTER_LIMIT = 600;
 
   // From rest, event to epoch_done of the epoch that one event opens, into a
-  // partition whose gated clock has stopped; one cycle less for the first
-  // event after a memory clear. A running clock takes three or four off.
+  // partition whose gated clock has stopped, or one cycle less, as the slot
+  // phases of the partitions fall. A running clock closes it in 538 to 540.
   localparam int CLOSE_FROM_REST = 542;
-  localparam int CLOSE_AFTER_CLEAR = 541;
 
   // cycles after an epoch_done at rest by which every gated clock has stopped
   localparam int STOP_CYCLES = 16;
@@ -2335,9 +2334,9 @@ module firn_tb;
       wait_pulse(4000, done_at, ok);
       if (!ok)
         fail($sformatf("wake: no epoch_done after an event into partition %0d", p));
-      else if (done_at - at != CLOSE_FROM_REST && done_at - at != CLOSE_AFTER_CLEAR)
-        fail($sformatf("wake: an event into partition %0d, %0d cycles after an epoch_done at rest, closed its epoch after %0d cycles, %0d expected with its gated clock stopped",
-                       p, STOP_CYCLES, done_at - at, CLOSE_FROM_REST));
+      else if (done_at - at != CLOSE_FROM_REST && done_at - at != CLOSE_FROM_REST - 1)
+        fail($sformatf("wake: an event into partition %0d, %0d cycles after an epoch_done at rest, closed its epoch after %0d cycles, %0d or %0d expected with its gated clock stopped",
+                       p, STOP_CYCLES, done_at - at, CLOSE_FROM_REST - 1, CLOSE_FROM_REST));
     end
     wait_rest(4000, "wake");
     foreach (ids[k])
