@@ -62,7 +62,7 @@ sram_slack:
 idle_power: power_windows
 	for window in idle load; do \
 	  python3 scripts/vcd_activity.py --vcd $(CHECKS)/power/$$window.vcd --scope power_tb/bench/dut \
-	    --netlist $(CHECK_PART)/6_final.v --netlist $(CHECK_TOP)/6_final.v --models $(CHECK_MODELS) \
+	    --netlist $(CHECK_PART)/6_final.v --netlist $(CHECK_TOP)/6_final.v \
 	    --period-ns $(POWER_PERIOD_NS) --out $(CHECKS)/power/$$window.activity.tcl; \
 	done
 	$(CHECK_ENV) POWER_DIR=$(CHECKS)/power IDLE_ACTIVITY=$(CHECKS)/power/idle.activity.tcl \

@@ -283,7 +283,6 @@ def main():
     parser.add_argument("--vcd", required=True, type=pathlib.Path)
     parser.add_argument("--scope", required=True, help="scope of the top module in the VCD, as a/b/c")
     parser.add_argument("--netlist", action="append", required=True, type=pathlib.Path)
-    parser.add_argument("--models", type=pathlib.Path, help="unused: a cell that no netlist defines is a leaf")
     parser.add_argument("--period-ns", required=True, type=float)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
