@@ -284,6 +284,9 @@ kept, and its run starts when that clear ends.
 
 ``test_mbist`` high keeps the memories on their BIST side and drops all
 events. It is the ``bist`` mode of timing, and a run still needs a start.
+While it is high a total read returns whatever the memory's test side last
+put out, not the total, so only the BIST results and the status registers
+are valid in that mode.
 
 The three test signals (``test_mode``, ``test_scan_en`` and ``test_mbist``)
 are static. They change only while ``rst_core_n`` is low, and stay until the

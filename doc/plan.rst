@@ -23,14 +23,17 @@ Design
 Levels
 ~~~~~~
 
-=============  ===========  ====================  ============================================  =========
-level          module       own cells (estimate)  memories                                      instances
-=============  ===========  ====================  ============================================  =========
-partition      firn_part    29,000                8 x fakeram7_256x32, 4 x fakeregfile_128x64   8
-top (spine)    firn_top     35,000                none                                          1
-=============  ===========  ====================  ============================================  =========
+=============  ===========  ====================  ====================  ============================================  =========
+level          module       own cells (estimate)  own cells (placed)    memories                                      instances
+=============  ===========  ====================  ====================  ============================================  =========
+partition      firn_part    29,000                13,779                8 x fakeram7_256x32, 4 x fakeregfile_128x64   8
+top (spine)    firn_top     35,000                48,995                none                                          1
+=============  ===========  ====================  ====================  ============================================  =========
 
-Together this is about 267,000 cells and 96 memories. The sizing parameter
+The estimates added up to about 267,000 cells. As placed in run r09 the
+design has 159,227 standard cells and 96 memories, with taps (35,442) and
+filler and decap cells (254,825) counted apart. The planned size is
+therefore about 160,000 cells, for the reason given under Sizing. The sizing parameter
 is ``DRAIN_LANES`` in the package ``firn_pkg``, the number of drain lanes of
 a partition. It is never overridden at an instance, because the hardened
 partition must match the RTL that the top is simulated with.
@@ -242,8 +245,12 @@ mirrored pair whose inner-edge pins face each other across the spine at the
 same heights. Rows are 4 um apart, and the partitions stand 5 um inside the
 die edge.
 
-* Width: 5 + 92 + 56 + 92 + 5 = 250 um.
-* Height: 5 + 4 x 147 + 3 x 4 + 5 = 610 um.
+The plan, with the partition estimated at 92 x 147 um, gave a die of
+250 x 610 um. With the partition at 79.5 x 125.3 um and origins on the rows'
+and tracks' grid, the built die is 224.6 x 522.7 um:
+
+* Width: 5.18 + 79.49 + 55.30 + 79.49 + 5.18 = 224.64 um.
+* Height: 4.32 + 4 x 125.28 + 3 x 4.32 + 4.32 = 522.72 um.
 
 The register port, the clocks and resets, the test pins and ``epoch_done``
 sit on the spine's bottom edge. Each port's event pins sit on the die edge
@@ -280,6 +287,40 @@ logic and detours. That needs 988 / 18.2 = 54 um, and we plan 56 um. The
 spine's 35,000 cells take under a fifth of its 56 x 610 um, so wiring
 and not cells sets the width. The width is set again from the wire count and
 the congestion map of the first top placement.
+
+Power grid
+----------
+
+The 3% static drop of each rail is shared out between the levels, since
+their drops add: 1% inside the partition and 2% at the top, from the bumps
+to the partition's supply pins. The memories' power is the requirements'
+estimate, 1.2 mW for a 256x32 and 1.6 mW for a 128x64 macro.
+
+============  =====  ============  ==========  ==================================================
+level         layer  width (um)    pitch (um)  use
+============  =====  ============  ==========  ==================================================
+partition     M1/M2  0.018         0.54        rails under the rows
+partition     M5     0.12          2.7         straps over the cells, short rail stubs at keep-outs
+partition     M5     0.12          2.16        straps over each memory, joined to its M4 pins
+partition     M6     0.544         5.4         straps and the partition's supply pins
+top           M1/M2  0.018         0.54        rails in the spine and the margins
+top           M7     0.544         10.8        straps over the spine, one pair a pitch
+top           M7     0.544         1.44        straps over each partition, on its M6 pins
+top           M8/M9  1.6           5.56        mesh under the bumps, 50/9 um apart
+============  =====  ============  ==========  ==================================================
+
+Bumps stand on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um, and each one sits on a crossing of its net's M8 and
+M9 straps. Sign-off's IR analysis takes every strap crossing under a 16 um
+pad as a source. The mesh pitch puts three straps of each net under every
+bump. One strap of each net under each bump row read 14% of drop, because M9
+is thin.
+
+The via arrays follow the deck's spacing rules. The top's stacks from the
+rails to M7 have an 80 nm cut pitch, the partitions' M6-to-M7 arrays 0.34 by
+0.08 um and the M8-to-M9 arrays 114 nm. The memories' supply pins on M4 are
+96 nm tall, and the memories have no layout, so their straps are 120 nm wide
+and take one row of cuts with a 24 nm pad (run r09 gives the reason).
 
 Clocks, resets and modes
 ------------------------
@@ -481,14 +522,21 @@ Sizing
 
 ``DRAIN_LANES`` is planned at 2, and 1 is accepted. By the requirements'
 estimate one lane takes about a third off the size and doubles the epoch
-time. The first synthesis counts the cells of both levels, and
-``DRAIN_LANES`` is then set to the value that comes nearest 270,000 cells in
-all.
+time. The first synthesis (run r01) gave 125,480 cells over both levels
+with two lanes, so ``DRAIN_LANES`` stays at 2, the value nearest the
+estimate of about 270,000 cells.
 
-.. note::
-
-   The first synthesis has not run yet. Its cell counts are recorded in
-   runs/, and ``DRAIN_LANES`` follows them.
+That estimate counted about 29,000 cells in each partition, and the
+partition needs far fewer. Its partials and totals live in its twelve
+memories, so its logic is the event port, the bank pipelines, the sweep, two
+drain lanes, the apply stage and the BIST engine, which synthesize to about
+11,000 cells and place as 13,779 with scan, the clock tree and repair
+buffers. The spine synthesizes to 37,800 cells, near its estimate of 35,000,
+and places as 49,000 because hold and repair buffers are added at the
+boundaries. So the corrected planned size is about 160,000 cells as placed
+(eight partitions of about 13,800 and a spine of about 49,000), and 96
+memories. No logic was added to come nearer the first estimate, and no
+function was taken out.
 
 Hazards
 -------
