@@ -63,7 +63,8 @@ if {$level eq "firn_top"} {
   set_clock_gating
 }
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The top's constraints read the partition's budget table.
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
