@@ -9,13 +9,14 @@ SIGNOFF_VARS := -D build=$(BUILD)
 .PHONY: ci ci_function ci_flow ci_early signoff signoff_part signoff_top tools_check
 
 tools_check:
-	@for tool in signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) verilator openroad klayout python3; do \
+	@for tool in signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) verilator openroad klayout python3 tclsh; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# function: lock and design at both levels; bench, mutants and coverage at
-# the top, whose bench tests every partition where it stands
-ci_function: tools_check
+# function: the partition's budget entries against their table; lock and
+# design at both levels; bench, mutants and coverage at the top, whose bench
+# tests every partition where it stands
+ci_function: tools_check budgets_check
 	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
 	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
 

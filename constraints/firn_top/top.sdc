@@ -37,8 +37,16 @@ set_output_delay {*}$reg_outside -max 1600 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
 # event inputs, captured on each partition's free branch
+# The 250 ps budget is the events row of the partition's budget table, so
+# that the top and the partition read one figure.
+source [file join [file dirname [info script]] .. firn_part budgets.tcl]
+foreach {group direction clock unit least greatest ports} $port_budgets {
+  if {$group eq "events"} {
+    set event_budget $greatest
+  }
+}
 set event_inputs [get_ports {evt*_valid evt*_id[*] evt*_len[*]}]
-set_input_delay {*}$core_outside -max 250 $event_inputs
+set_input_delay {*}$core_outside -max $event_budget $event_inputs
 set_input_delay {*}$core_outside -min 0 $event_inputs
 
 # epoch done, launched beside its pin

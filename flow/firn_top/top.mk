@@ -5,7 +5,7 @@ TOP := $(BUILD)/firn_top
 TOP_SOURCES ?= $(RTL_COMMON) $(sort $(wildcard rtl/spine/*.sv)) rtl/firn_part.sv rtl/firn_top.sv
 TOP_SDC := constraints/firn_top/func.sdc
 TOP_MODE_SDC := $(TOP_SDC) constraints/firn_top/shift.sdc constraints/firn_top/bist.sdc
-TOP_SDC_ALL := $(TOP_MODE_SDC) constraints/firn_top/top.sdc
+TOP_SDC_ALL := $(TOP_MODE_SDC) constraints/firn_top/top.sdc constraints/firn_part/budgets.tcl
 TOP_LIBRARY := flow/firn_top/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 
 # The partition's views come from its own flow. TOP_PART_VIEWS may point at
