@@ -8,31 +8,51 @@ in *Firn-CAE interface*, and its structure, floorplan and budgets in
 *Firn-CAE plan*. These notes collect what the chip needs to place, clock,
 time and test it.
 
-The block is not signed off (see the README). The status column below says
-which views the Makefile builds today; the others are planned.
-
 Deliverables
 ------------
 
-===================================  ==================================  ==================================  ========
-view                                 ``firn_top``                        ``firn_part``                       status
-===================================  ==================================  ==================================  ========
-GDS                                  the block, partitions merged in     inside the top's GDS                built
-LEF abstract                         for placement in the chip           for the top's own flow              part
-Liberty timing model                 slow, typical and fast corners      slow, typical and fast corners      part
-gate netlist                         with scan chains stitched           with scan chains stitched           built
-SPEF                                 extracted parasitics                extracted parasitics                built
-SDC                                  one file each for func, shift,      one file each for func, shift,      built
-                                     bist                                bist
-pin order                            every pin with edge, layer and      every pin with edge, layer and      planned
-                                     position                            position
-budgets                              the port budgets below              derived from the top's              built
-===================================  ==================================  ==================================  ========
+``make handoff`` builds both levels where needed and writes every view into
+one folder, ``handoff`` under the build folder. The folder is written afresh
+on each run, and the target fails when any view is missing or empty.
 
-"Part" means built for the partition only (``make part_views`` writes its
-LEF and a Liberty view for each corner); the top's abstract and timing model
-and the pin order file are planned. The partition views matter to the chip
-only if it wants to time inside the block. The top's timing model covers the block as a whole.
+===============================  ================================================================
+file                             contents
+===============================  ================================================================
+``firn_top.gds``                 the block, with the eight partitions merged in
+``firn_top.lef``                 abstract for placement in the chip: signal pins, obstructions
+                                 over the block on every layer in use, and the M8 and M9 mesh
+                                 as VDD and VSS pins
+``firn_top_<corner>.lib``        timing model of the functional mode at SS, TT and FF
+``firn_top.v``                   final netlist, scan chains stitched
+``firn_top.spef``                extracted parasitics of the top's own nets
+``firn_top.<mode>.sdc``          constraints of the func, shift and bist modes
+``firn_top.pins``                pin order
+``firn_part.*``                  the same views of the partition, except GDS
+``firn_part.budgets.*``          the partition's port budgets, as sign-off entries and in ps
+===============================  ================================================================
+
+Each timing model is written from the routed database with extracted
+parasitics, one corner to a session, from the functional constraints
+without their driving cells. Inside the top's model the partitions are
+timed through their own Liberty views. The model leaves out the exceptions
+that end at a port, so the chip should treat ``test_scan_out`` and the BIST
+results as our functional constraints do. The SDC files are the mode
+constraints as the timer reads them on the final database. Their port
+budgets count from a named register clock pin, so they need none of our
+scripts. Times are in ps and capacitances in fF. The partition's netlist and
+SPEF serve flat timing across both levels, one SPEF for each of the eight
+instances. The partition views matter to the chip only if it wants to time
+inside the block.
+
+The pin order file has one row for each signal pin, in the block's own
+frame, with its edge, its place along that edge, its direction, its layer
+and its centre in um. Order counts from the left on the bottom and top edges
+and from the bottom on the left and right edges. Partitions 0, 2, 4 and 6
+are placed MY, which swaps their left and right edges. Supply pins are given
+by the abstracts. The partition's budgets come from one table in the
+constraints, which its SDC, its sign-off configuration and the top's event
+budget all read, and ``make budgets_check`` fails when the generated
+sign-off entries differ from the table.
 
 Placement and power
 -------------------
@@ -93,8 +113,8 @@ total about 20 ``clk_core`` cycles more.
 The events have no back-pressure. A port may send at most one event every
 two ``clk_core`` cycles.
 
-The pin order and the partition budgets are written by the floorplan and
-constraint scripts and delivered with the views (planned).
+The pin order and the partition budgets are delivered with the views (see
+Deliverables).
 
 Test access
 -----------
