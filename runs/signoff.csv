@@ -6,18 +6,18 @@ firn_part,bench_idle_end_ns,20471
 firn_part,bench_idle_start_ns,19053
 firn_part,bench_load_end_ns,6227
 firn_part,bench_load_start_ns,1631
-firn_part,cell_area_um2,2011.72
+firn_part,cell_area_um2,1971.27
 firn_part,core_area_um2,9520.62
 firn_part,die_area_um2,9958.26
 firn_part,excepted_endpoints,0
 firn_part,exceptions,9
-firn_part,hold_slack_ns,0.012991
+firn_part,hold_slack_ns,0.015246
 firn_part,period_ns,0.709
-firn_part,power_mw,87.1946
-firn_part,setup_slack_ns,0.041109
-firn_part,synth_cells,10941
+firn_part,power_mw,87.1538
+firn_part,setup_slack_ns,0.042362
+firn_part,synth_cells,10994
 firn_part,timed_endpoints,16500
-firn_part,wire_length_um,129180
+firn_part,wire_length_um,121793
 firn_top,bench_apply_latency_cycles,11
 firn_top,bench_bist_cycles,5131
 firn_top,bench_epoch_cycles,653

@@ -37,12 +37,13 @@ ci: ci_function ci_early
 # whole sign-off: both levels are built first, and the partition's run
 # reaches its verdict before the top's starts, so the top reads a partition
 # GDS that a run of its own has judged. Every run goes ahead, and the target
-# fails after the last if any failed.
+# fails after the last if any failed. Each run writes its figures to
+# runs/signoff.csv, which a release run then holds the design to.
 signoff_part: part
-	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/firn_part
+	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_part
 
 signoff_top: top
-	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/firn_top
+	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_top
 
 signoff: part top
 	@failed=""; \
