@@ -5,7 +5,8 @@ One row for each run that decided something. Setup is worst slack at SS and
 hold at FF, both in ps; "extracted" figures come after detailed routing and
 extraction, the others from the flow's own estimate at that stage. Area is
 the die. DRC is the router's count; the sign-off deck's markers are in each
-run's record (r08: 43,235 at the top, in its power grid). Each run's record
+run's record (r08: 43,235 at the top, in its power grid; r09: none outside
+the classes that stock blocks break). Each run's record
 has the paths and the cause.
 
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
@@ -21,4 +22,8 @@ r06   firn_top    final, extracted            +16.3         0            +12.5  
 r07   firn_part   whole sign-off              +58.9         0            +14.4     0           0      79.5 x 125.3        `r07_part_signoff`
 r08   firn_part   whole sign-off, PASS        +41.1         0            +13.0     0           0      79.5 x 125.3        `r08_signoff`
 r08   firn_top    whole sign-off              +25.7         0            +12.1     0           0      224.6 x 522.7       `r08_signoff`
+r09   firn_part   whole sign-off, PASS        +42.4         0            +15.2     0           0      79.5 x 125.3        `r09_drc_closure`
+r09   firn_top    drc; IR, timing, LVS        +30.1         0            +13.7     0           0      224.6 x 522.7       `r09_drc_closure`
+r10   both        idle-power check            --            --           --        --          --     --                  `r10_power`
+r12   both        BIST on routed netlists     --            --           --        --          --     --                  `r12_bist_netlists`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
