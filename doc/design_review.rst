@@ -191,3 +191,106 @@ the whole runs of run r08 and in the mutants run that followed them.
      - ``test=workload`` and ``test=registers``, checking the field of every
        total read
      - passes (bench)
+
+Review of the built design
+--------------------------
+
+The built design of run r08 was reviewed in the same way, against the
+requirements, the specification and the run records. Cases C1 to C6 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 18 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - C1
+     - Sign-off gives 87.2 mW for one partition and 21.4 mW for the top under
+       ``test=workload``, which reads as several hundred mW for the block,
+       while the idle-power script gives 92.1 mW of standard cells for both
+       levels, and the 11.4% idle ratio rests on the script. The script set
+       activity on cell outputs alone (25% of the pins), never counted it,
+       and passed at 7.9% on a dump that held none of the partitions' nets.
+     - high
+     - The figures agree once like is compared with like. Sign-off's 87.2 mW
+       is 8.7 mW of standard cells and 78.4 mW of memories (62.4 mW from
+       their Liberty, with the 16.0 mW estimate added to it). Its 21.4 mW is
+       the spine alone, since the partitions counted 0 W in that run. Its
+       standard cells come to 21.4 + 8 x 8.7 = 91.4 mW, as in the flat run.
+       The script now sets every pin of a dumped net, prints the corner and
+       the activity source of each window, counts the annotated pins in the
+       partitions and in the spine, and fails below 95%.
+     - ``make idle_power``, and its failure on a dump without the
+       partitions' nets (run r10)
+     - passes: 11.5% (10.5 of 91.4 mW), 99.7% of partition pins and 98.7%
+       of spine pins annotated (run r10)
+   * - C2
+     - The apply queue's read index in ``apply_out`` is two bits over three
+       entries, so the RTL reads x at index 3, and the top's equivalence
+       proof ran with x of the reference as don't-care, which would also
+       hide any other x source in the spine.
+     - medium
+     - The queue's head is read through a case whose default is the last
+       entry, so every index gives a defined value (commit d0224fc). The
+       top's proof now matches every x of the reference, as the
+       partition's does (commit 4577348).
+     - ``make top_equiv`` in CI, and sign-off's equiv check
+     - passes: equivalent with x matched (run r09's build)
+   * - C3
+     - The top's bench caught 26 of 30 mutants over all modules and 16 of
+       20 in control logic (r08). A root clock gate held open, an
+       acknowledge falling one ``clk_reg`` cycle late, a core reset released
+       one edge early, a BIST run not counted as busy before its engines
+       start and banks that lost their forwarding all passed it, and at the
+       partition a March with its read halves dropped.
+     - medium
+     - The interface now states what the ports show in each case, and the
+       bench checks it: the gated clock stopped 16 cycles after an
+       ``epoch_done`` at rest, the exact edge of ``reg_ack``'s fall, the
+       edges after a core reset release, a pin start and a total read held
+       by the memory clear, the exact length of a pin-started BIST run, and
+       epochs of at most 600 cycles with hot counters. Three survivors are
+       allowed by interface sentences: total macro reads whose data nothing
+       takes, the sweep's pace behind a backed-up lane, and the wake queue's
+       full flag, which the port rate never reaches. The design was not
+       changed for any mutant.
+     - ``test=wake``, ``test=resets``, ``test=bist``, ``test=hot`` and the
+       register monitor in every run (run r11)
+     - passes: 30 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 for
+       the partition (runs r11 and r13)
+   * - C4
+     - The partition decoded status addresses other than 0 and returned 0
+       for them, but the spine only ever sends status address 0, so that
+       logic served no access.
+     - low
+     - The decode goes (commit d0224fc). A status read returns the port
+       status word whatever ``rd_addr[7:0]`` holds, and the interface says
+       that the spine sends 0 there and the partition ignores it.
+     - ``test=registers``, reading every PORT p register
+     - passes (bench)
+   * - C5
+     - The README compared 125,480 synthesized cells with the
+       specification's about 270,000 cells as placed.
+     - low
+     - The plan gives the as-placed count of the final build, 159,227
+       standard cells (eight partitions of 13,779 and a top of 48,995), with
+       35,442 taps and 254,825 filler and decap cells counted apart, and
+       the corrected planned size of about 160,000 cells with its reason.
+       No logic was added and no function taken out.
+     - the final figures of both levels (run r09's build)
+     - answered in the plan, Sizing
+   * - C6
+     - The collared functional SRAM paths had 36.9 ps of setup slack at SS
+       against the 35 ps required, on typical-only memory views, and the
+       grid and routing changes of closure could take that away.
+     - low
+     - ``make sram_slack`` runs on every build in the own checks. The worst
+       path is the partial update in bank 6, from ``rd_out[2]`` through the
+       add to ``wd_in[9]`` of the same macro.
+     - ``make sram_slack`` (runs r09 and r13)
+     - passes: 35.9 ps (run r09's build), an estimate on typical-only views

@@ -25,5 +25,6 @@ r08   firn_top    whole sign-off              +25.7         0            +12.1  
 r09   firn_part   whole sign-off, PASS        +42.4         0            +15.2     0           0      79.5 x 125.3        `r09_drc_closure`
 r09   firn_top    drc; IR, timing, LVS        +30.1         0            +13.7     0           0      224.6 x 522.7       `r09_drc_closure`
 r10   both        idle-power check            --            --           --        --          --     --                  `r10_power`
+r11   both        bench and mutants           --            --           --        --          --     --                  `r11_mutants`
 r12   both        BIST on routed netlists     --            --           --        --          --     --                  `r12_bist_netlists`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
