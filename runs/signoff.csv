@@ -25,16 +25,16 @@ firn_top,bench_idle_end_ns,20471
 firn_top,bench_idle_start_ns,19053
 firn_top,bench_load_end_ns,6227
 firn_top,bench_load_start_ns,1631
-firn_top,cell_area_um2,7858.78
+firn_top,cell_area_um2,7534.96
 firn_top,core_area_um2,117424
 firn_top,die_area_um2,117424
 firn_top,excepted_endpoints,674
 firn_top,exceptions,23
-firn_top,hold_slack_ns,0.01212
+firn_top,hold_slack_ns,0.013742
 firn_top,max_delays_ns,0.709
 firn_top,period_ns,0.709
-firn_top,power_mw,21.4288
-firn_top,setup_slack_ns,0.025697
-firn_top,synth_cells,37637
+firn_top,power_mw,718.296
+firn_top,setup_slack_ns,0.030142
+firn_top,synth_cells,37811
 firn_top,timed_endpoints,66776
-firn_top,wire_length_um,498589
+firn_top,wire_length_um,501011
