@@ -33,7 +33,7 @@ DRC markers outside stock classes   0 (36 windows)      0 (244 windows)
 router violations                   0                   0
 coverage, lines and branches        98.9%, 98.8%        99.4%, 99.3%
 mutants, all and control            29 of 30, 19 of 20  30 of 30, 19 of 20
-bench figures                       epoch 653, latency 11, BIST 5,131 cycles
+epoch, latency, BIST (cycles)       653, 11, 5,131      same bench
 ==================================  ==================  ==================
 
 The top's power counts each partition at its own run's 87.15 mW, memories
