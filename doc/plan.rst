@@ -589,3 +589,17 @@ gates of their own, for idle power). Every layout, sign-off run and figure
 in runs/ from run r06 on is made from this RTL. A later change to the RTL
 needs a reason from a report, a review or a failing test, written in its
 commit message, and goes through the same review as the plan.
+
+The RTL changed once after the freeze, at commit d0224fc, for review cases
+C2 and C4 of the built design (see *Firn-CAE design review*, Review of the
+built design). The apply queue's head read is defined for every slot index,
+and the partition no longer decodes status addresses that the spine never
+sends. Runs r09 on are made from that RTL.
+
+Release
+-------
+
+Release 1.0 is commit 18ed51e. It is the design of run r13, whose
+``make signoff`` from a clean checkout gave SIGNOFF PASS at both levels with
+our own checks passing, and run r14 judged it with ``--release`` at both
+levels. The hand-off views come from ``make handoff`` on that build.

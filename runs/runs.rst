@@ -29,4 +29,6 @@ r11   both        bench and mutants           --            --           --     
 r12   both        BIST on routed netlists     --            --           --        --          --     --                  `r12_bist_netlists`
 r13   firn_part   make signoff, PASS          +42.4         0            +15.2     0           0      79.5 x 125.3        `r13_make_signoff`
 r13   firn_top    make signoff, PASS          +30.1         0            +13.7     0           0      224.6 x 522.7       `r13_make_signoff`
+r14   firn_part   release 1.0, PASS           +42.4         0            +15.2     0           0      79.5 x 125.3        `r14_release`
+r14   firn_top    release 1.0, PASS           +30.1         0            +13.7     0           0      224.6 x 522.7       `r14_release`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================

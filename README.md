@@ -23,50 +23,68 @@ integration and the test access note.
 
 ## Status
 
-The design is laid out and routed at full size at both levels, with GDS,
-and has been through whole sign-off runs of both levels in every mode
-(`func`, `shift`, `bist`) on the frozen RTL (commit 4c1cfb6), recorded in
-[runs/r08_signoff.rst](runs/r08_signoff.rst). The partition's run ends SIGNOFF PASS. The top is **not
-signed off**: its run fails the DRC deck on the via arrays of its new power grid (40,838 V6 spacing and 2,397 M4 width markers in the sampled windows). Its `levels` check passes on the partition's passing run. `signoff/pending` lists each open item with its
-figure.
+**Release 1.0 is commit 18ed51e, signed off at both levels.** Its
+`signoff run --release` gave SIGNOFF PASS at `firn_part` (29 checks) and at
+`firn_top` (30 checks), recorded in [runs/r14_release.rst](runs/r14_release.rst).
 
-Everything else that the sign-off command checks passes at both levels: the
-bench (16 items), coverage (99.4% of lines and 99.1% of branches), mutants
-(26 of 30 over all modules and 16 of 20 in control logic at the top; 27 and
-19 for the partition's modules), gate-level simulation of the synthesized
-and final netlists, equivalence with the synthesized netlist and with the
-RTL, structure, crossings, placement, grid, routing, static IR drop, LVS,
-timing in every mode and corner with extracted parasitics and 5% OCV,
-clocks, electrical limits and constraints. Our own checks pass too: flat
-timing across both levels, the four-state reset check, the scan shift of
-every chain, and the targets below that the command does not measure.
+Both levels are laid out and routed at full size, with GDS, and judged by
+the sign-off command in every mode (`func`, `shift`, `bist`) at the slow,
+typical and fast corners. One `make signoff` from a clean checkout of
+commit cda67f5 (run r13) gave SIGNOFF PASS at `firn_part` and SIGNOFF PASS at
+`firn_top`, with our own checks passing. `signoff/pending` is empty.
+
+The closure work since r08 is recorded in runs/: the top's DRC classes traced
+to two via arrays of the power grids and fixed there (r09), the power
+figures of sign-off and of our idle-power check set side by side (r10), the
+mutants that the bench now catches (r11), and the March test on the routed
+netlists (r12). The RTL was frozen at 4c1cfb6 and changed once after, at
+d0224fc, for review cases C2 and C4 (see the review record).
+
+What stays open is listed in the run records and stated here plainly. The
+DRC deck samples windows (36 of the partition's 104, 244 of the top's
+1,219), and other seeds were not run. The memories have typical-only timing
+views and estimated power, so the SRAM slack and all power figures are
+estimates, and sign-off adds the specification's memory estimates to the
+memories' own Liberty power, which the top's IR drop (1.76% of its 2%
+share) carries. The bench fails its total reads when `test_mbist` is held
+high from the start, which the interface now declares invalid (run r12).
+The hand-off views were read back by our tools but not used in a chip-level
+flow.
+
+`make handoff` writes the hand-off views of both levels into one folder
+under the build folder: the top's GDS, LEF abstract and timing models at SS,
+TT and FF, both levels' netlists, SPEF, mode constraints and pin order, and
+the partition's port budgets. The integration notes describe them and hold
+the test access note.
 
 ## Targets
 
-Figures come from the runs named, on the build of commit 7933957 unless the
-run's record says otherwise. Memory paths and memory power rest on the kit's
-typical-only macro views and our power estimates, so those figures are
-estimates.
+Each figure names the run that gave it and that run's commit. Memory paths
+and memory power rest on the kit's typical-only macro views and on our
+power estimates, so those figures are estimates.
 
-| target | required | measured | run |
+| target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, every mode, partition | 709 ps | setup +41.1 ps, hold +13.0 ps (sign-off) | r08 |
-| core clock at SS, every mode, top | 709 ps | setup +25.7 ps, hold +12.1 ps (sign-off, partitions by their views) | r08 |
-| flat timing across both levels, every mode | no negative slack | setup +20.6 ps at SS, hold +12.2 ps at FF | r08 |
-| functional SRAM paths with collars, setup at SS | at least 35 ps | 36.9 ps (estimate) | r08 |
-| epoch time at full rate, uniform IDs | at most 2,000 cycles | 653 cycles | bench |
-| delta latency, lane output to write | at most 13 cycles | 11 cycles, awake and sleeping shard | bench |
-| March test of all 96 macros | at most 20,000 cycles | 5,131 cycles, faults found per macro | bench |
-| standard-cell idle power against full load | at most 15% | 11.4% (10.5 of 92.1 mW) | r08 |
-| static IR drop, partition share | at most 1% | 0.68% (VSS), 0.39% (VDD) | r08 |
-| static IR drop, top share | at most 2% | 0.94% (VDD), 0.87% (VSS), fed at the bumps | r08 |
-| SLVT share of cells | at most 32% | partition 22.4%, top 14.2% | r08 |
-| partition utilization, aspect | 62%, 1:1.6 | 60.1% at the floorplan, 61.6% placed; 79.5 x 125.3 um, 1:1.58 | r02, r08 |
-| mirrored pairs, channels | four pairs, at most 12 um | left column MY, right R0; 4 um channels | r03 |
-| routing layers | partition M1-M6, top to M7, M8-M9 power | as required (sign-off routing check) | r08 |
-| scan chains | at most 800 flops, inside a level | 8 of at most 314 per partition, 16 of at most 690 in the spine | r08 |
-| size | about 270,000 cells | 125,480 synthesized with DRAIN_LANES = 2, the larger accepted value | r01 |
-| sign-off | SIGNOFF PASS at every level | partition PASS; top open on DRC (the grid's V6 via arrays) | r08 |
+| core clock, every mode and corner, partition | 709 ps | setup +42.4 ps at SS, hold +15.2 ps at FF (sign-off) | r13, cda67f5 |
+| core clock, every mode and corner, top | 709 ps | setup +30.1 ps at SS, hold +13.7 ps at FF (sign-off, partitions by their views) | r13, cda67f5 |
+| flat timing across both levels, every mode | no negative slack | setup +24.0 ps at SS, hold +13.8 ps at FF | r13, cda67f5 |
+| functional SRAM paths with collars, setup at SS | at least 35 ps | 35.9 ps, bank 6 read data to its write data (estimate) | r13, cda67f5 |
+| epoch time at full rate, uniform IDs | at most 2,000 cycles | 653 cycles | r13, cda67f5 |
+| delta latency, lane output to write | at most 13 cycles | 11 cycles, awake and sleeping shard | r13, cda67f5 |
+| March test of all 96 macros | at most 20,000 cycles | 5,131 cycles on the RTL and both routed netlists, faults found in every macro position | r12, f38a08c; r13, cda67f5 |
+| standard-cell idle power against full load | at most 15% | 11.5% (10.48 of 91.45 mW at TT, 99.7% and 98.7% of pins annotated) | r10, f38a08c; r13, cda67f5 |
+| static IR drop, partition share | at most 1% | 0.55% (VDD), 0.48% (VSS) | r13, cda67f5 |
+| static IR drop, top share | at most 2% | 1.74% (VDD), 1.76% (VSS), fed at the bumps, each partition at 87.2 mW | r13, cda67f5 |
+| SLVT share of cells | at most 32% | partition 20.8%, top 18.5% | r13, cda67f5 |
+| partition utilization, aspect | 62%, 1:1.6 | 62.8% placed; 79.5 x 125.3 um, 1:1.58 | r13, cda67f5 |
+| outline | partition at most 10,000 um2, top at most 118,000 um2 | 9,958 um2 and 117,424 um2 | r13, cda67f5 |
+| mirrored pairs, channels | four pairs, at most 12 um | left column MY, right R0; 4.3 um channels | r13, cda67f5 |
+| routing layers | partition M1-M6, top to M7, M8-M9 power | as required (sign-off routing check) | r13, cda67f5 |
+| scan chains | at most 800 flops, inside a level | 8 of at most 314 per partition, 80 ports of the top with 16 spine chains of at most 690 | r13, cda67f5 |
+| size | about 270,000 cells as placed | 159,227 standard cells as placed (8 x 13,779 + 48,995), taps and fill apart; planned size corrected to about 160,000 in the plan | r13, cda67f5 |
+| mutants, all and control | at least 85% and 70% | top 30 of 30 and 19 of 20, partition 29 of 30 and 19 of 20 | r13, cda67f5 |
+| coverage, lines and branches | at least 90% | top 99.4% and 99.3%, partition 98.9% and 98.8% | r13, cda67f5 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `firn_part` and `firn_top`, own checks pass | r13, cda67f5 |
 
 ## Building
 
@@ -75,7 +93,8 @@ make part          # partition: synthesis to GDS, abstract and timing views
 make top           # top, after the partition
 make ci            # the test command: function checks, flow, equivalence, early sign-off
 make signoff       # every level from a clean build, the sign-off command and our own checks
-make own_checks    # flat timing, four-state reset check, scan shift, SLVT share, SRAM slack, idle power
+make own_checks    # flat timing, four-state reset check, scan shift, BIST on the netlists, SLVT share, SRAM slack, idle power
+make handoff       # every hand-off view of both levels, in build/handoff
 ```
 
 `BUILD=DIR` puts the results in a folder of your own; the default is
