@@ -723,7 +723,7 @@ module firn_tb;
 
   bit core_in_reset;
 
-  task automatic core_reset(input real length_ns);
+  task automatic core_reset_assert();
     core_in_reset = 1'b1;
     monitor_on = 1'b0;
     rst_core_n = 1'b0;
@@ -732,7 +732,9 @@ module firn_tb;
     last_pulse = -1;
     bist_done_seen = 1'b0;
     last_bist_done = 1'b0;
-    #(length_ns);
+  endtask
+
+  task automatic core_reset_release();
     rst_core_n = 1'b1;
     model.reset_released(cycle + 1);
     core_in_reset = 1'b0;
@@ -744,6 +746,12 @@ module firn_tb;
           monitor_on = 1'b1;
       end
     join_none
+  endtask
+
+  task automatic core_reset(input real length_ns);
+    core_reset_assert();
+    #(length_ns);
+    core_reset_release();
   endtask
 
   task automatic reg_reset(input real length_ns);
@@ -1917,31 +1925,15 @@ module firn_tb;
   // port p has an event on edge first + p.
   task automatic core_reset_clear_of_edges(input int first, output longint released);
     between_edges();
-    core_in_reset = 1'b1;
-    monitor_on = 1'b0;
-    rst_core_n = 1'b0;
-    model.reset_asserted(cycle);
-    snapshot_id = -1;
-    last_pulse = -1;
-    bist_done_seen = 1'b0;
-    last_bist_done = 1'b0;
+    core_reset_assert();
     repeat (CORE_RESET_CYCLES) @(negedge clk_core);
     if (first >= 0)
       for (int p = 0; p < PORTS; p++)
         schedule(p, cycle + 1 + first + p, 100 + p, 1);
     @(negedge clk_core);
     #(core_low_ns / 4.0);
-    rst_core_n = 1'b1;
     released = cycle;
-    model.reset_released(cycle + 1);
-    core_in_reset = 1'b0;
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES + 4) @(negedge clk_core);
-        if (!core_in_reset)
-          monitor_on = 1'b1;
-      end
-    join_none
+    core_reset_release();
   endtask
 
   // A core reset whose release is clear of the edges, and a BIST pin that
