@@ -25,7 +25,8 @@ endef
 
 LEVELS :=
 CLEAN_DIRS :=
-include $(sort $(wildcard flow/*/*.mk))
+include $(sort $(filter-out flow/eco/%,$(wildcard flow/*/*.mk)))
+include flow/eco/eco.mk
 include signoff/signoff.mk
 include tools/checks.mk
 include scripts/checks.mk

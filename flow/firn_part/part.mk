@@ -14,7 +14,7 @@ PART_ENV := LEVEL_DIR=$(PART) NETLIST=$(PART)/synth/firn_part.v PLATFORM_DIR=$(P
 LEVELS += part
 CLEAN_DIRS += $(PART)
 
-.PHONY: part part_synth part_floorplan part_place part_cts part_grt part_route part_closure part_final part_views part_eco \
+.PHONY: part part_synth part_floorplan part_place part_cts part_grt part_route part_closure part_final part_views \
   part_check part_flowcheck
 
 part: part_final part_views
@@ -27,7 +27,6 @@ part_route: $(PART)/5_route.odb
 part_closure: $(PART)/5_1_closure.odb
 part_final: $(PART)/6_final.gds $(PART)/6_final.png
 part_views: $(PART)/views/firn_part.lef
-part_eco: $(PART)/7_eco.odb
 
 # $(call part_layout,STAGE SCRIPT)
 define part_layout
@@ -115,10 +114,6 @@ $(PART)/views/firn_part.lef: $(PART)/views.sum
 	for corner in SS TT FF; do \
 	  $(PART_ENV) VIEW_CORNER=$$corner $(PNR) flow/firn_part/views.tcl > $(PART)/logs/views_$$corner.log 2>&1; \
 	done
-
-# an engineering change on the final database
-$(PART)/7_eco.odb: $(PART)/6_final.def flow/firn_part/eco.tcl $(PART_LIBRARY)
-	$(call part_layout,eco)
 
 # floorplan and scan targets on the placed partition
 part_check: $(PART)/2_place.odb

@@ -21,7 +21,7 @@ TOP_ENV := LEVEL_DIR=$(TOP) NETLIST=$(TOP)/synth/firn_top.v PLATFORM_DIR=$(PLATF
 LEVELS += top
 CLEAN_DIRS += $(TOP)
 
-.PHONY: top top_synth top_floorplan top_place top_cts top_grt top_route top_closure top_final top_eco top_check top_congestion \
+.PHONY: top top_synth top_floorplan top_place top_cts top_grt top_route top_closure top_final top_check top_congestion \
   top_modes top_flowcheck
 
 top: top_final
@@ -34,7 +34,6 @@ top_congestion: $(TOP)/4_grt.congestion.png
 top_route: $(TOP)/5_route.odb
 top_closure: $(TOP)/5_1_closure.odb
 top_final: $(TOP)/6_final.gds $(TOP)/6_final.png
-top_eco: $(TOP)/7_eco.odb
 
 # $(call top_layout,STAGE)
 define top_layout
@@ -124,10 +123,6 @@ $(TOP)/6_final.png: $(TOP)/6_final.def flow/firn_top/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(abspath $@) VTS="$(SYNTH_VT)" PART_LEF=$(TOP_PART_LEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/firn_top/picture.tcl \
 	  > $(TOP)/logs/picture.log 2>&1
-
-# an engineering change on the final database
-$(TOP)/7_eco.odb: $(TOP)/6_final.def flow/firn_top/eco.tcl $(TOP_LIBRARY)
-	$(call top_layout,eco)
 
 # every mode's timing of a saved stage (TOP_STAGE, default the global
 # route), one session for each mode
