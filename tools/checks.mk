@@ -4,12 +4,17 @@
 
 CHECK_SIM = $(SIM) --seed 1 --threads $(THREADS)
 
+# CHECK_SRC is the folder that holds the RTL, benches and models, with its
+# trailing slash: empty for the project's own, or the ECO's patched copy.
+CHECK_SRC ?=
+CHECK_RTL_COMMON = $(CHECK_SRC)rtl/firn_pkg.sv $(sort $(wildcard $(CHECK_SRC)rtl/lib/*.sv))
+
 .PHONY: xcheck scan_shift power_windows bist_netlist
 
 # RTL from an unknown start, both resets at their minimum length
-XCHECK_SOURCES = model/firn_fault_pkg.sv $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv)) rtl/firn_part.sv \
-  $(sort $(wildcard rtl/spine/*.sv)) rtl/firn_top.sv $(sort $(wildcard rtl/macros/*.sv)) \
-  tb/cells/ICGx2_ASAP7_75t_R.sv tests/xcheck/xcheck_tb.sv
+XCHECK_SOURCES = $(CHECK_SRC)model/firn_fault_pkg.sv $(CHECK_RTL_COMMON) $(sort $(wildcard $(CHECK_SRC)rtl/part/*.sv)) \
+  $(CHECK_SRC)rtl/firn_part.sv $(sort $(wildcard $(CHECK_SRC)rtl/spine/*.sv)) $(CHECK_SRC)rtl/firn_top.sv \
+  $(sort $(wildcard $(CHECK_SRC)rtl/macros/*.sv)) $(CHECK_SRC)tb/cells/ICGx2_ASAP7_75t_R.sv $(CHECK_SRC)tests/xcheck/xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(CHECKS)/xcheck
@@ -20,12 +25,12 @@ xcheck:
 
 # Both routed levels in shift mode, with cell models made from the kit's
 # Liberty. Both runs go ahead before the result is judged.
-SCAN_MODELS = model/firn_fault_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) $(CHECK_MODELS)
+SCAN_MODELS = $(CHECK_SRC)model/firn_fault_pkg.sv $(sort $(wildcard $(CHECK_SRC)rtl/macros/*.sv)) $(CHECK_MODELS)
 
 scan_shift:
 	@mkdir -p $(CHECKS)/scan
-	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v tests/scan/scan_tb.sv > $(CHECKS)/scan/part.f
-	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v tests/scan/scan_tb.sv > $(CHECKS)/scan/top.f
+	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v $(CHECK_SRC)tests/scan/scan_tb.sv > $(CHECKS)/scan/part.f
+	printf '%s\n' $(SCAN_MODELS) $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v $(CHECK_SRC)tests/scan/scan_tb.sv > $(CHECKS)/scan/top.f
 	-$(CHECK_SIM) -nospecify -f $(CHECKS)/scan/part.f --top scan_tb > $(CHECKS)/scan/part.log 2>&1
 	-$(CHECK_SIM) -nospecify -D SCAN_TOP -f $(CHECKS)/scan/top.f --top scan_tb > $(CHECKS)/scan/top.log 2>&1
 	@grep -h -e 'Error' -e 'error:' -e 'SCAN' $(CHECKS)/scan/part.log $(CHECKS)/scan/top.log | head -40 || true
@@ -35,14 +40,14 @@ scan_shift:
 
 # Activity for power: the bench's idle and workload runs on the RTL give the
 # windows, and the same runs on both routed netlists dump each window.
-POWER_BENCH = model/firn_fault_pkg.sv model/firn_model_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) $(CHECK_MODELS) \
-  $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v tb/firn_tb.sv tests/power/power_tb.sv
+POWER_BENCH = $(CHECK_SRC)model/firn_fault_pkg.sv $(CHECK_SRC)model/firn_model_pkg.sv $(sort $(wildcard $(CHECK_SRC)rtl/macros/*.sv)) \
+  $(CHECK_MODELS) $(CHECK_PART)/6_final.v $(CHECK_TOP)/6_final.v $(CHECK_SRC)tb/firn_tb.sv $(CHECK_SRC)tests/power/power_tb.sv
 
 # $(call power_window,RUN,WINDOW): dump WINDOW (idle or load) of the bench run RUN, and
 # write the run and its window beside the dump for the activity script
 define power_window
 	rm -f $(CHECKS)/power/$(2).vcd $(CHECKS)/power/$(2).window
-	$(CHECK_SIM) -f tb/files.f --top firn_tb +test=$(1) +period_ns=$(POWER_PERIOD_NS) > $(CHECKS)/power/rtl_$(1).log 2>&1
+	$(CHECK_SIM) -f $(CHECKS)/power/rtl.f --top firn_tb +test=$(1) +period_ns=$(POWER_PERIOD_NS) > $(CHECKS)/power/rtl_$(1).log 2>&1
 	from=$$(sed -n 's/^FIGURE $(2)_start_ns //p' $(CHECKS)/power/rtl_$(1).log); \
 	to=$$(sed -n 's/^FIGURE $(2)_end_ns //p' $(CHECKS)/power/rtl_$(1).log); \
 	test -n "$$from" -a -n "$$to" || { echo "power: no $(2) window in the $(1) run"; exit 1; }; \
@@ -59,6 +64,7 @@ endef
 power_windows:
 	@mkdir -p $(CHECKS)/power
 	printf '%s\n' $(POWER_BENCH) > $(CHECKS)/power/netlist.f
+	sed -e '/^\/\//d' -e 's|^|$(CHECK_SRC)|' tb/files.f > $(CHECKS)/power/rtl.f
 	$(call power_window,idle,idle)
 	$(call power_window,workload,load)
 
@@ -72,16 +78,16 @@ BIST_LEVELS ?= rtl part top
 BIST_TIMEOUT ?= 3600
 BIST_PLUSARGS ?=
 BIST_SIM = $(CHECK_SIM) --build-threads $(THREADS) -nospecify
-BIST_BENCH = model/firn_fault_pkg.sv model/firn_model_pkg.sv
-BIST_TB = tb/firn_tb.sv tests/bist/bist_tb.sv
-BIST_MACROS = $(sort $(wildcard rtl/macros/*.sv))
-BIST_SPINE = $(RTL_COMMON) $(sort $(wildcard rtl/spine/*.sv)) rtl/firn_top.sv
-BIST_PART = $(sort $(wildcard rtl/part/*.sv)) rtl/firn_part.sv
+BIST_BENCH = $(CHECK_SRC)model/firn_fault_pkg.sv $(CHECK_SRC)model/firn_model_pkg.sv
+BIST_TB = $(CHECK_SRC)tb/firn_tb.sv $(CHECK_SRC)tests/bist/bist_tb.sv
+BIST_MACROS = $(sort $(wildcard $(CHECK_SRC)rtl/macros/*.sv))
+BIST_SPINE = $(CHECK_RTL_COMMON) $(sort $(wildcard $(CHECK_SRC)rtl/spine/*.sv)) $(CHECK_SRC)rtl/firn_top.sv
+BIST_PART = $(sort $(wildcard $(CHECK_SRC)rtl/part/*.sv)) $(CHECK_SRC)rtl/firn_part.sv
 
 bist_netlist:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_MODELS)
 	@mkdir -p $(CHECKS)/bist
-	printf '%s\n' $(BIST_BENCH) $(BIST_SPINE) $(BIST_PART) $(BIST_MACROS) tb/cells/ICGx2_ASAP7_75t_R.sv $(BIST_TB) \
+	printf '%s\n' $(BIST_BENCH) $(BIST_SPINE) $(BIST_PART) $(BIST_MACROS) $(CHECK_SRC)tb/cells/ICGx2_ASAP7_75t_R.sv $(BIST_TB) \
 	  > $(CHECKS)/bist/rtl.f
 	printf '%s\n' $(BIST_BENCH) $(BIST_SPINE) $(BIST_MACROS) $(CHECK_MODELS) $(CHECK_PART)/6_final.v $(BIST_TB) \
 	  > $(CHECKS)/bist/part.f

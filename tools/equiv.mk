@@ -6,6 +6,8 @@ EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_PART ?= $(BUILD)/firn_part
 EQUIV_TOP ?= $(BUILD)/firn_top
 EQUIV_PART_VIEW ?= $(EQUIV_PART)/views/firn_part_SS.lib
+EQUIV_PART_SOURCES ?= $(PART_SOURCES)
+EQUIV_TOP_SOURCES ?= $(TOP_SOURCES)
 EQUIV_WALL_S ?= 1800
 
 # the reference: the RTL as word-level cells, nothing optimised
@@ -83,9 +85,9 @@ equiv: part_equiv top_equiv
 # The partition's macros are boxes of their own Liberty, and every x of the
 # reference has to be matched by the netlist whatever it holds.
 part_equiv:
-	$(call equiv_run,firn_part,$(EQUIV_PART),$(foreach macro,$(PART_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib),$(PART_MACROS),clk_core clk_core_gated,free,$(PART_SOURCES))
+	$(call equiv_run,firn_part,$(EQUIV_PART),$(foreach macro,$(PART_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib),$(PART_MACROS),clk_core clk_core_gated,free,$(EQUIV_PART_SOURCES))
 
 # The partition is a box of its slow timing view, and every x of the
 # reference has to be matched, as in the partition's proof.
 top_equiv:
-	$(call equiv_run,firn_top,$(EQUIV_TOP),$(EQUIV_PART_VIEW),firn_part,clk_core clk_reg,free,$(TOP_SOURCES))
+	$(call equiv_run,firn_top,$(EQUIV_TOP),$(EQUIV_PART_VIEW),firn_part,clk_core clk_reg,free,$(EQUIV_TOP_SOURCES))
