@@ -25,8 +25,9 @@ endef
 
 LEVELS :=
 CLEAN_DIRS :=
-include $(sort $(filter-out flow/eco/%,$(wildcard flow/*/*.mk)))
+include $(sort $(filter-out flow/eco/% flow/handoff/%,$(wildcard flow/*/*.mk)))
 include flow/eco/eco.mk
+include flow/handoff/handoff.mk
 include signoff/signoff.mk
 include tools/checks.mk
 include scripts/checks.mk

@@ -16,7 +16,7 @@ ECO_TOP_SOURCES = $(patsubst %,$(ECO_SRC)/%,$(TOP_SOURCES))
 
 CLEAN_DIRS += $(BUILD)/eco $(PART_ECO) $(TOP_ECO)
 
-.PHONY: eco eco_src part_eco part_eco_synth part_eco_views top_eco top_eco_synth eco_equiv
+.PHONY: eco eco_src part_eco part_eco_synth part_eco_views top_eco top_eco_synth eco_equiv eco_flowcheck
 
 eco: part_eco top_eco
 eco_src: $(ECO_SRC)/applied
@@ -120,3 +120,25 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(PART_ECO)/6_final.gds flow/lib/
 $(TOP_ECO)/6_final.png: $(TOP_ECO)/6_final.def flow/firn_top/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(abspath $@) VTS="$(SYNTH_VT)" PART_LEF=$(TOP_ECO_PART_LEF) \
 	  $(VIEWER) flow/firn_top/picture.tcl > $(TOP_ECO)/logs/picture.log 2>&1
+
+# CI: both ECO stages routed with no open net and no router violation, and
+# their netlists proved equal to the patched RTL
+eco_flowcheck: part_eco top_eco
+	for sdc in $(PART_MODE_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(PART_ECO_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl STAGE=6_final MODE=$$mode MODE_SDC=$$sdc \
+	    $(PNR) flow/lib/gaps.tcl > $(PART_ECO)/logs/gaps_$$mode.log 2>&1; \
+	done
+	python3 scripts/check_flow.py --level firn_part_eco --figures $(PART_ECO)/reports/6_final.figures \
+	  $(patsubst constraints/firn_part/%.sdc,--gaps $(PART_ECO)/reports/6_final.%.gaps,$(PART_MODE_SDC)) --pending signoff/pending
+	for sdc in $(TOP_MODE_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(TOP_ECO_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl STAGE=6_final MODE=$$mode MODE_SDC=$$sdc \
+	    $(PNR) flow/lib/gaps.tcl > $(TOP_ECO)/logs/gaps_$$mode.log 2>&1; \
+	done
+	python3 scripts/check_flow.py --level firn_top_eco --figures $(TOP_ECO)/reports/6_final.figures \
+	  $(patsubst constraints/firn_top/%.sdc,--gaps $(TOP_ECO)/reports/6_final.%.gaps,$(TOP_MODE_SDC)) --pending signoff/pending
+
+eco_equiv: part_eco top_eco eco_src
+	$(MAKE) --no-print-directory part_equiv top_equiv EQUIV_DIR=$(BUILD)/equiv_eco EQUIV_PART=$(PART_ECO) EQUIV_TOP=$(TOP_ECO) \
+	  EQUIV_PART_SOURCES="$(ECO_PART_SOURCES)" EQUIV_TOP_SOURCES="$(ECO_TOP_SOURCES)"

@@ -1,11 +1,15 @@
-# Hand-off views of both levels, and the partition's budgets
-# make handoff gathers them in $(BUILD)/handoff, after make part top.
+# Hand-off views of release 1.1, from the ECO databases of both levels, and
+# the partition's budgets. make handoff gathers them in $(BUILD)/handoff.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
 PART_BUDGETS := constraints/firn_part/budgets.tcl
 PART_BUDGETS_TOML := signoff/firn_part.budgets.toml
+HANDOFF_PART := $(PART_ECO)
+HANDOFF_TOP := $(TOP_ECO)
+HANDOFF_PART_ENV := $(PART_ECO_ENV)
+HANDOFF_TOP_ENV := $(TOP_ECO_ENV)
 CLEAN_DIRS += $(HANDOFF) $(BUILD)/budgets
 
 HANDOFF_VIEWS := firn_top.gds firn_top.lef $(HANDOFF_CORNERS:%=firn_top_%.lib) firn_top.v firn_top.spef \
@@ -28,48 +32,48 @@ budgets_check:
 	  { echo "$(PART_BUDGETS_TOML) differs from $(PART_BUDGETS): run make budgets"; exit 1; }
 
 # top abstract and a timing view for each corner, from the routed database
-top_views: $(TOP)/views/firn_top.lef
+top_views: $(HANDOFF_TOP)/views/firn_top.lef
 
-$(TOP)/views.sum: $(TOP)/6_final.def FORCE
-	$(call stamp,$(TOP)/6_final.odb flow/firn_top/views.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL) $(TOP_PART_LEF) \
-	  $(HANDOFF_CORNERS:%=$(TOP_PART_VIEWS)/firn_part_%.lib),)
+$(HANDOFF_TOP)/views.sum: $(HANDOFF_TOP)/6_final.def FORCE
+	$(call stamp,$(HANDOFF_TOP)/6_final.odb flow/firn_top/views.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL) $(TOP_ECO_PART_LEF) \
+	  $(HANDOFF_CORNERS:%=$(PART_ECO)/views/firn_part_%.lib),)
 
-$(TOP)/views/firn_top.lef: $(TOP)/views.sum
-	@mkdir -p $(@D) $(TOP)/logs
-	$(TOP_ENV) VIEW_CORNER=none $(PNR) flow/firn_top/views.tcl > $(TOP)/logs/views.log 2>&1
+$(HANDOFF_TOP)/views/firn_top.lef: $(HANDOFF_TOP)/views.sum
+	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
+	$(HANDOFF_TOP_ENV) VIEW_CORNER=none $(PNR) flow/firn_top/views.tcl > $(HANDOFF_TOP)/logs/views.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(TOP_ENV) VIEW_CORNER=$$corner $(PNR) flow/firn_top/views.tcl > $(TOP)/logs/views_$$corner.log 2>&1; \
+	  $(HANDOFF_TOP_ENV) VIEW_CORNER=$$corner $(PNR) flow/firn_top/views.tcl > $(HANDOFF_TOP)/logs/views_$$corner.log 2>&1; \
 	done
 
 # each mode's constraints as read on the final database, a session each
-$(PART)/views/firn_part.%.sdc: $(PART)/6_final.def constraints/firn_part/%.sdc $(PART_SDC_FILES) flow/handoff/mode_sdc.tcl
+$(HANDOFF_PART)/views/firn_part.%.sdc: $(HANDOFF_PART)/6_final.def constraints/firn_part/%.sdc $(PART_SDC_FILES) flow/handoff/mode_sdc.tcl
 	@mkdir -p $(@D) $(dir $(@D))logs
-	$(PART_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl MODE_SDC=constraints/firn_part/$*.sdc VIEW_SDC=$@ \
-	  $(PNR) flow/handoff/mode_sdc.tcl > $(PART)/logs/sdc_$*.log 2>&1
+	$(HANDOFF_PART_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl MODE_SDC=constraints/firn_part/$*.sdc VIEW_SDC=$@ \
+	  $(PNR) flow/handoff/mode_sdc.tcl > $(HANDOFF_PART)/logs/sdc_$*.log 2>&1
 
-$(TOP)/views/firn_top.%.sdc: $(TOP)/6_final.def $(TOP_SDC_ALL) $(TOP_PART_LEF) flow/handoff/mode_sdc.tcl
+$(HANDOFF_TOP)/views/firn_top.%.sdc: $(HANDOFF_TOP)/6_final.def $(TOP_SDC_ALL) $(TOP_ECO_PART_LEF) flow/handoff/mode_sdc.tcl
 	@mkdir -p $(@D) $(dir $(@D))logs
-	$(TOP_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl MODE_SDC=constraints/firn_top/$*.sdc VIEW_SDC=$@ \
-	  $(PNR) flow/handoff/mode_sdc.tcl > $(TOP)/logs/sdc_$*.log 2>&1
+	$(HANDOFF_TOP_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl MODE_SDC=constraints/firn_top/$*.sdc VIEW_SDC=$@ \
+	  $(PNR) flow/handoff/mode_sdc.tcl > $(HANDOFF_TOP)/logs/sdc_$*.log 2>&1
 
 # pin order
-$(PART)/views/firn_part.pins: $(PART)/6_final.def flow/handoff/pin_order.tcl
+$(HANDOFF_PART)/views/firn_part.pins: $(HANDOFF_PART)/6_final.def flow/handoff/pin_order.tcl
 	@mkdir -p $(@D) $(dir $(@D))logs
-	$(PART_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl $(PNR) flow/handoff/pin_order.tcl > $(PART)/logs/pin_order.log 2>&1
+	$(HANDOFF_PART_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl $(PNR) flow/handoff/pin_order.tcl > $(HANDOFF_PART)/logs/pin_order.log 2>&1
 
-$(TOP)/views/firn_top.pins: $(TOP)/6_final.def flow/handoff/pin_order.tcl
+$(HANDOFF_TOP)/views/firn_top.pins: $(HANDOFF_TOP)/6_final.def flow/handoff/pin_order.tcl
 	@mkdir -p $(@D) $(dir $(@D))logs
-	$(TOP_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl $(PNR) flow/handoff/pin_order.tcl > $(TOP)/logs/pin_order.log 2>&1
+	$(HANDOFF_TOP_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl $(PNR) flow/handoff/pin_order.tcl > $(HANDOFF_TOP)/logs/pin_order.log 2>&1
 
 # The folder is written afresh, so that a view that was not built is seen
 # missing rather than left over from an earlier run.
-handoff: $(TOP)/6_final.gds $(TOP)/views/firn_top.lef $(HANDOFF_MODES:%=$(TOP)/views/firn_top.%.sdc) \
-  $(TOP)/views/firn_top.pins $(PART)/views/firn_part.lef $(HANDOFF_MODES:%=$(PART)/views/firn_part.%.sdc) \
-  $(PART)/views/firn_part.pins budgets_check
+handoff: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/views/firn_top.lef $(HANDOFF_MODES:%=$(HANDOFF_TOP)/views/firn_top.%.sdc) \
+  $(HANDOFF_TOP)/views/firn_top.pins $(HANDOFF_PART)/views/firn_part.lef $(HANDOFF_MODES:%=$(HANDOFF_PART)/views/firn_part.%.sdc) \
+  $(HANDOFF_PART)/views/firn_part.pins budgets_check
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/6_final.gds $(HANDOFF)/firn_top.gds
-	for level in $(TOP) $(PART); do \
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/firn_top.gds
+	for level in $(HANDOFF_TOP) $(HANDOFF_PART); do \
 	  cp $$level/6_final.v $(HANDOFF)/$$(basename $$level).v; \
 	  cp $$level/6_final.spef $(HANDOFF)/$$(basename $$level).spef; \
 	  cp $$level/views/* $(HANDOFF)/; \
