@@ -3,7 +3,9 @@
 # of the RTL, the models and the benches, which the new synthesis, the
 # proofs and the ECO configurations of sign-off read. Each level's ECO stage
 # edits its 1.0 final database and writes the ECO level's final files under
-# the same names, in a folder of its own.
+# the same names, in a folder of its own. The ECO adds no flop, so each ECO
+# level keeps its 1.0 scan chain report, which the scan check then holds the
+# ECO netlist to.
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -38,7 +40,7 @@ $(ECO_SRC)/applied: $(BUILD)/eco/src.sum
 # on the 1.0 final database, GDS, picture and views
 PART_ECO_ENV := LEVEL_DIR=$(PART_ECO) START_DIR=$(PART) PLATFORM_DIR=$(PLATFORM_DIR)
 
-part_eco: $(PART_ECO)/6_final.gds $(PART_ECO)/6_final.png part_eco_views
+part_eco: $(PART_ECO)/6_final.gds $(PART_ECO)/6_final.png $(PART_ECO)/6_final_eco.png part_eco_views
 part_eco_synth: $(PART_ECO)/synth/firn_part.v
 part_eco_views: $(PART_ECO)/views/firn_part.lef
 
@@ -58,6 +60,7 @@ $(PART_ECO)/6_final.sum: $(PART)/6_final.def FORCE
 $(PART_ECO)/6_final.def: $(PART_ECO)/6_final.sum
 	@mkdir -p $(PART_ECO)/logs
 	$(PART_ECO_ENV) $(PNR) flow/firn_part/eco.tcl > $(PART_ECO)/logs/eco.log 2>&1
+	cp $(PART)/reports/scan_chains.txt $(PART_ECO)/reports/scan_chains.txt
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.def flow/lib/merge_gds.py
 	$(GDS_MERGE) -r flow/lib/merge_gds.py -rd def_file=$< -rd out=$@ \
@@ -88,7 +91,7 @@ TOP_ECO_PART_SLOW := $(PART_ECO)/views/firn_part_SS.lib
 TOP_ECO_ENV := LEVEL_DIR=$(TOP_ECO) START_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
   PART_LEF=$(TOP_ECO_PART_LEF) PART_LIB=$(PART_ECO)/views/firn_part_CORNER.lib
 
-top_eco: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.png
+top_eco: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.png $(TOP_ECO)/6_final_eco.png
 top_eco_synth: $(TOP_ECO)/synth/firn_top.v
 
 $(TOP_ECO)/synth.sum: $(ECO_SRC)/applied $(TOP_ECO_PART_LEF) FORCE
@@ -109,6 +112,7 @@ $(TOP_ECO)/6_final.sum: $(TOP)/6_final.def $(TOP_ECO_PART_LEF) FORCE
 $(TOP_ECO)/6_final.def: $(TOP_ECO)/6_final.sum
 	@mkdir -p $(TOP_ECO)/logs
 	$(TOP_ECO_ENV) $(PNR) flow/firn_top/eco.tcl > $(TOP_ECO)/logs/eco.log 2>&1
+	cp $(TOP)/reports/scan_chains.txt $(TOP_ECO)/reports/scan_chains.txt
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(PART_ECO)/6_final.gds flow/lib/merge_gds.py
 	$(GDS_MERGE) -r flow/lib/merge_gds.py -rd def_file=$< -rd out=$@ \
@@ -141,4 +145,10 @@ eco_flowcheck: part_eco top_eco
 
 eco_equiv: part_eco top_eco eco_src
 	$(MAKE) --no-print-directory part_equiv top_equiv EQUIV_DIR=$(BUILD)/equiv_eco EQUIV_PART=$(PART_ECO) EQUIV_TOP=$(TOP_ECO) \
-	  EQUIV_PART_SOURCES="$(ECO_PART_SOURCES)" EQUIV_TOP_SOURCES="$(ECO_TOP_SOURCES)"
+	  EQUIV_PART_SOURCES="$(ECO_PART_SOURCES)" EQUIV_TOP_SOURCES="$(ECO_TOP_SOURCES)" \
+	  EQUIV_PART_STAGES=$(PART)/synth/stages EQUIV_TOP_STAGES=$(TOP)/synth/stages
+
+# the layout of each ECO level with its new cells framed in red
+%/6_final_eco.png: %/6_final.gds %/6_final.def flow/eco/picture.py
+	klayout -zz -r flow/eco/picture.py -rd gds=$*/6_final.gds -rd def_file=$*/6_final.def -rd out=$@ -rd width=700 \
+	  > $*/logs/picture_eco.log 2>&1

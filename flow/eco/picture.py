@@ -1,0 +1,46 @@
+# Layout picture of an ECO level from its GDS, each new cell (named eco_* in
+# the DEF) framed in red
+import re
+
+import pya
+
+units = None
+cells = []
+with open(def_file) as def_text:
+    for line in def_text:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        placed = re.match(r"\s*- (eco_\S+) (\S+) .*PLACED \( (-?\d+) (-?\d+) \)", line)
+        if placed:
+            cells.append((placed.group(1), int(placed.group(3)), int(placed.group(4))))
+if units is None or not cells:
+    raise RuntimeError("picture: no units or no new cells in " + def_file)
+
+view = pya.LayoutView()
+view.load_layout(gds)
+view.max_hier()
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
+
+# The frame grows with the die, so that it shows at the picture's scale.
+die = top.dbbox()
+reach = max(die.width(), die.height()) / 150.0
+marker = layout.layer(pya.LayerInfo(999, 0, "eco"))
+for name, x, y in cells:
+    centre = pya.DPoint(x / units, y / units)
+    outer = pya.DBox(centre.x - reach, centre.y - reach, centre.x + reach, centre.y + reach)
+    inner = outer.enlarged(-reach / 4, -reach / 4)
+    ring = pya.Region(pya.Box.from_dbox(outer.transformed(pya.DCplxTrans(1 / layout.dbu)))) - \
+        pya.Region(pya.Box.from_dbox(inner.transformed(pya.DCplxTrans(1 / layout.dbu))))
+    top.shapes(marker).insert(ring)
+    print("picture: %s at %.2f %.2f um" % (name, centre.x, centre.y))
+
+view.add_missing_layers()
+for layer in view.each_layer():
+    if layer.source_layer == 999:
+        layer.fill_color = 0xff0000
+        layer.frame_color = 0xff0000
+        layer.dither_pattern = 0
+view.zoom_fit()
+height = int(width) * die.height() / die.width()
+view.save_image(out, int(width), int(height))
