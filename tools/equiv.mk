@@ -8,6 +8,11 @@ EQUIV_TOP ?= $(BUILD)/firn_top
 EQUIV_PART_VIEW ?= $(EQUIV_PART)/views/firn_part_SS.lib
 EQUIV_PART_SOURCES ?= $(PART_SOURCES)
 EQUIV_TOP_SOURCES ?= $(TOP_SOURCES)
+
+# Synthesis stages that serve as hints: by default each level's own. An ECO
+# netlist comes from the 1.0 synthesis, so its proof takes the 1.0 stages.
+EQUIV_PART_STAGES ?= $(EQUIV_PART)/synth/stages
+EQUIV_TOP_STAGES ?= $(EQUIV_TOP)/synth/stages
 EQUIV_WALL_S ?= 1800
 
 # the reference: the RTL as word-level cells, nothing optimised
@@ -39,15 +44,15 @@ equiv_comma := ,
 # $(call equiv_list,WORDS): a quoted list for the job file
 equiv_list = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(patsubst %,'%',$(strip $(1))))]
 
-# $(call equiv_run,LEVEL,LEVEL_DIR,BOX_LIBS,BOXES,CLOCKS,GOLDEN_X,SOURCES)
+# $(call equiv_run,LEVEL,LEVEL_DIR,BOX_LIBS,BOXES,CLOCKS,GOLDEN_X,SOURCES,STAGES)
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with the designs copied into in/.
 define equiv_run
-	@test -f $(2)/6_final.v -a -d $(2)/synth/stages || { echo "$(1): no final netlist or stages in $(2)"; exit 1; }
+	@test -f $(2)/6_final.v -a -d $(8) || { echo "$(1): no final netlist in $(2) or no stages in $(8)"; exit 1; }
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in
 	cp $(3) $(EQUIV_DIR)/$(1)/in/
-	cp -r $(2)/synth/stages $(EQUIV_DIR)/$(1)/in/stages
+	cp -r $(8) $(EQUIV_DIR)/$(1)/in/stages
 	$(EQUIV_STRIP) $(2)/6_final.v > $(EQUIV_DIR)/$(1)/in/net.v
 	$(EQUIV_REF) --top $(1) $(addprefix --lib ,$(EQUIV_LIBS) $(addprefix $(EQUIV_DIR)/$(1)/in/,$(notdir $(3)))) \
 	  $(addprefix --blackbox ,$(4)) $(addprefix --remove-port ,$(EQUIV_REMOVED)) \
@@ -85,9 +90,9 @@ equiv: part_equiv top_equiv
 # The partition's macros are boxes of their own Liberty, and every x of the
 # reference has to be matched by the netlist whatever it holds.
 part_equiv:
-	$(call equiv_run,firn_part,$(EQUIV_PART),$(foreach macro,$(PART_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib),$(PART_MACROS),clk_core clk_core_gated,free,$(EQUIV_PART_SOURCES))
+	$(call equiv_run,firn_part,$(EQUIV_PART),$(foreach macro,$(PART_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib),$(PART_MACROS),clk_core clk_core_gated,free,$(EQUIV_PART_SOURCES),$(EQUIV_PART_STAGES))
 
 # The partition is a box of its slow timing view, and every x of the
 # reference has to be matched, as in the partition's proof.
 top_equiv:
-	$(call equiv_run,firn_top,$(EQUIV_TOP),$(EQUIV_PART_VIEW),firn_part,clk_core clk_reg,free,$(EQUIV_TOP_SOURCES))
+	$(call equiv_run,firn_top,$(EQUIV_TOP),$(EQUIV_PART_VIEW),firn_part,clk_core clk_reg,free,$(EQUIV_TOP_SOURCES),$(EQUIV_TOP_STAGES))
