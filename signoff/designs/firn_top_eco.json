@@ -71,9 +71,9 @@
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=latency",
+   "+test=latency,dirty",
    "+test=bist",
-   "+test=registers",
+   "+test=registers,requests",
    "+test=hot",
    "+test=shard",
    "+test=merge",
