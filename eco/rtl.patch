@@ -68,6 +68,35 @@ diff -ruN a/rtl/firn_part.sv b/rtl/firn_part.sv
    );
  
    // scan chains are stitched in the layout
+diff -ruN a/rtl/firn_top.sv b/rtl/firn_top.sv
+--- a/rtl/firn_top.sv
++++ b/rtl/firn_top.sv
+@@ -155,6 +155,7 @@
+   logic settling;
+   logic bist_busy;
+   logic hold;
++  logic bist_starting;
+ 
+   // resets
+   rst_sync u_rst_sync (
+@@ -305,6 +306,7 @@
+     .clk (clk_core),
+     .rst (rst_core),
+     .hold (hold),
++    .starting (bist_starting),
+     .swept_epoch (swept_seen),
+     .dirty (dirty_seen),
+     .inflight_empty (inflight_empty),
+@@ -396,7 +398,8 @@
+     .clearing (clearing),
+     .settling (settling),
+     .busy (bist_busy),
+-    .hold (hold)
++    .hold (hold),
++    .starting (bist_starting)
+   );
+ 
+   assign test_bist_done = bist_finished;
 diff -ruN a/rtl/part/part_control.sv b/rtl/part/part_control.sv
 --- a/rtl/part/part_control.sv
 +++ b/rtl/part/part_control.sv
@@ -133,7 +162,15 @@ diff -ruN a/rtl/part/total_apply.sv b/rtl/part/total_apply.sv
 diff -ruN a/rtl/spine/epoch_tracker.sv b/rtl/spine/epoch_tracker.sv
 --- a/rtl/spine/epoch_tracker.sv
 +++ b/rtl/spine/epoch_tracker.sv
-@@ -61,7 +61,6 @@
+@@ -13,6 +13,7 @@
+   input  logic clk,
+   input  logic rst,
+   input  logic hold,
++  input  logic starting,
+ 
+   // from the partitions, registered at the spine edge
+   input  logic [NUM_PARTS-1:0][EPOCH_W-1:0] swept_epoch,
+@@ -61,7 +62,6 @@
    always_ff @(posedge clk) begin
      if (rst || hold) begin
        is_open <= 1'b0;
@@ -141,7 +178,7 @@ diff -ruN a/rtl/spine/epoch_tracker.sv b/rtl/spine/epoch_tracker.sv
        epoch <= '0;
        last_closed <= '1;
        open_pulse <= 1'b0;
-@@ -76,7 +75,18 @@
+@@ -76,7 +76,20 @@
          epoch <= epoch + 1'b1;
          last_closed <= epoch;
        end
@@ -151,13 +188,36 @@ diff -ruN a/rtl/spine/epoch_tracker.sv b/rtl/spine/epoch_tracker.sv
 +
 +  // A request stays pending through a BIST run and its memory clear, which
 +  // hold the epoch state in reset, and opens an epoch once they have ended.
++  // An epoch that it opens in the cycle in which a run starts is ended by
++  // that run, so the request stays pending then too.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      pending <= 1'b0;
 +    end else if (request) begin
 +      pending <= 1'b1;
-+    end else if (open_now && !hold) begin
++    end else if (open_now && !hold && !starting) begin
 +      pending <= 1'b0;
      end
    end
  
+diff -ruN a/rtl/spine/mbist_ctrl.sv b/rtl/spine/mbist_ctrl.sv
+--- a/rtl/spine/mbist_ctrl.sv
++++ b/rtl/spine/mbist_ctrl.sv
+@@ -29,7 +29,8 @@
+   output logic clearing,
+   output logic settling,
+   output logic busy,
+-  output logic hold
++  output logic hold,
++  output logic starting
+ );
+ 
+   // the spine waits a little longer than the partitions, whose clear starts
+@@ -138,6 +139,7 @@
+   assign running = (state == DROP) | (state == RUN);
+   assign clearing = state == CLEAR;
+   assign hold = state != IDLE;
++  assign starting = start_now;
+ 
+   // the clear after a core reset, and a run with its clear
+   assign settling = clearing & ~finished;
