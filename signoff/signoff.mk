@@ -26,13 +26,15 @@ ci_function: tools_check budgets_check eco_src
 # flow at full size through detailed routing, with the flow's own checks,
 # then the last netlist of each level proved equal to the RTL; then the ECO
 # of release 1.1 on the routed levels, its own checks, and its netlists
-# proved equal to the patched RTL
+# proved equal to the patched RTL: the partition's by our proof, the top's
+# by sign-off's equiv and rtl checks
 ci_flow: tools_check
 	$(MAKE) part_final part_views part_check part_flowcheck
 	$(MAKE) top_final top_check top_flowcheck
 	$(MAKE) part_equiv top_equiv
 	$(MAKE) eco_flowcheck
-	$(MAKE) eco_equiv
+	$(MAKE) eco_equiv top_eco_synth
+	signoff run signoff/firn_top_eco.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only equiv,rtl --out $(SIGNOFF_OUT)/ci_top_eco_proof
 
 # constraints and taps of each placed level
 ci_early: ci_flow
