@@ -294,3 +294,72 @@ findings.
        add to ``wd_in[9]`` of the same macro.
      - ``make sram_slack`` (runs r09 and r13)
      - passes: 35.9 ps (run r09's build), an estimate on typical-only views
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed for function after its sign-off, by working
+concrete cases through the RTL against the interface and confirming each in
+a short directed simulation. Cases F1 to F3 are its findings. None loses a
+count, and the bench of release 1.0 passes all three. They are fixed in
+release 1.1, an engineering change on the 1.0 layouts (see the plan,
+Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 18 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - F1
+     - After a core reset, one event on port 0 to counter 2041 (bank 1, row
+       255, length 100) opens an epoch. Partition 0's sweep starts at about
+       cycle 332, and from then until the sweep reaches row 255 near cycle
+       850, PORT0 bit 18 and STATUS bit 21 read 0 while that row still holds
+       1 packet and 100 bytes. The partition cleared ``dirty`` when the sweep
+       started, before any row was read.
+     - medium
+     - The partition's ``dirty`` port is the event register or the running
+       sweep, so it stays high until the sweep has cleared its last row,
+       and stays high after the sweep when an event reached a bank during
+       it. The register itself is unchanged. At the layout, an inverter and
+       an OR beside the port buffer.
+     - ``test=dirty`` in the top bench and the partition bench (run r15)
+     - fixed in release 1.1
+   * - F2
+     - At rest, one CONTROL write of 3 starts a BIST run and loses the epoch
+       request: the tracker's pending flag is set and then cleared by the
+       run's hold one cycle later, so after the run and its clear no epoch
+       opens, EPOCHS stays 0, and no status bit shows the loss. A request
+       pending while an epoch is open is lost the same way by a BIST start.
+     - medium
+     - A pending request is kept through a BIST run and its memory clear,
+       and STATUS bit 22 shows it. Once the clear has ended, the epoch opens
+       with nothing to count, closes and is counted in EPOCHS. A request
+       that opens an epoch in the very cycle in which a run starts is kept
+       too, since the run ends that epoch (the spine bench's pin check found
+       that window, which only the asynchronous start pin can hit). The
+       interface states this, and the outcome of an epoch request in the
+       cycle in which dirty partitions open an epoch, in Where requests
+       meet. At the layout, two NANDs, an OR and an AO31 beside the pending
+       flag's register.
+     - ``test=requests`` in the top bench, and ``request_open`` and
+       ``request_pin`` in the spine bench (run r15)
+     - fixed in release 1.1
+   * - F3
+     - A delta in partition 1's apply stages (A1 to W) and a total read of
+       shard 2 (request, wait and beats) both run with ``clk_req`` at 0. Only
+       the spine's 16-cycle hold after its valid keeps the gated clock on.
+     - low
+     - ``clk_req`` also covers every apply stage, from the input register to
+       the ``apply_done`` pulse, and every read, from the request register
+       to the last beat, so the spine's hold is margin. At the layout, four
+       NANDs and an OR beside the apply and read registers, and an AO21 at
+       the clock request register.
+     - the clock request monitor of the partition bench, in every test
+       (run r15)
+     - fixed in release 1.1

@@ -11,9 +11,13 @@ time and test it.
 Deliverables
 ------------
 
-``make handoff`` builds both levels where needed and writes every view into
-one folder, ``handoff`` under the build folder. The folder is written afresh
-on each run, and the target fails when any view is missing or empty.
+``make handoff`` writes the views of release 1.1 into one folder,
+``handoff`` under the build folder. It builds the 1.0 levels and the ECO of
+release 1.1 where needed (see *Firn-CAE plan*, Release 1.1), and takes every
+view from the ECO databases. The folder is written afresh on each run, and
+the target fails when any view is missing or empty. The ports, pins, pin
+order, outline and grid are those of release 1.0, so a chip that placed
+release 1.0 takes release 1.1 in its place.
 
 ===============================  ================================================================
 file                             contents

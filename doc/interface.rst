@@ -10,6 +10,12 @@ document gives what is seen at the ports of both levels and in the registers,
 fully enough to build a testbench from. The plan gives the structure, the
 floorplan and the derivation of sizes and margins.
 
+This is the interface of release 1.1. It differs from release 1.0 in three
+places, all fixes of review findings F1 to F3 (see the design review):
+the partition's ``dirty`` stays high through its sweep, ``clk_req`` covers
+applies and register reads, and an epoch request is kept through a BIST run.
+Ports, registers and timing are otherwise those of release 1.0.
+
 Every time below is in cycles of ``clk_core`` unless a clock is named. All
 signals are active high unless their name ends in ``_n``. Multi-bit fields
 are unsigned. Port inputs are sampled at the rising edge of their clock, and
@@ -241,8 +247,13 @@ those of totals 128 to 255.
 
 CONTROL: writing 1 to bit 0 requests an epoch. It opens at once when none is
 open, and right after the current one closes otherwise. One request is
-remembered. Writing 1 to bit 1 starts a BIST run unless one is in progress.
-A write during a BIST run or its memory clear is ignored.
+remembered, and STATUS bit 22 is high while it waits. Writing 1 to bit 1
+starts a BIST run unless one is in progress. A write during a BIST run or its
+memory clear is ignored. A request that is pending when a run starts, or that
+comes in the same write as the start (CONTROL = 3), is kept through the run
+and its memory clear. So is a request that opens an epoch in the very cycle
+in which a run starts, since the run ends that epoch. Once the clear has ended, that epoch opens with nothing
+to count, closes, pulses ``epoch_done`` and is counted in EPOCHS.
 
 TOTAL, word w:
 
@@ -362,6 +373,12 @@ BIST start during a total read                      the read is acknowledged, du
 core reset during a register access                 as described under Resets
 register reset during a register access             as described under Resets
 epoch request while an epoch is open                remembered once, served after the close
+epoch request as dirty partitions open an epoch     remembered once, served after the close of the epoch that
+                                                    the dirty partitions opened
+CONTROL = 3: epoch request with a BIST start        the run starts, the request stays pending (STATUS bit 22) and
+                                                    is served once the memory clear has ended
+BIST start while an epoch request is pending        as for CONTROL = 3
+epoch request and a pin BIST start in one cycle     as for CONTROL = 3
 BIST start and total read held by a reset's clear   the run starts first, and the read waits for its clear and reads 0
 ==================================================  ====================================================================
 
@@ -372,8 +389,9 @@ The partition is hardened once and placed eight times. Its inner edge faces
 the spine, and its outer edge faces the die edge. Every data and valid input
 and output on the inner edge is registered on both sides of the boundary.
 The exceptions are ``drain_ready`` and ``apply_ready``, which come straight
-from the receiver's register into the sender's logic, the two clocks and the
-three static test signals.
+from the receiver's register into the sender's logic, ``dirty``, which is the
+OR of two registers in release 1.1, the two clocks and the three static test
+signals.
 
 ================================  ====  =====  ===========================================================
 port                              dir   edge   function
@@ -396,7 +414,7 @@ port                              dir   edge   function
 ``epoch_open``                    in    inner  one-cycle pulse: epoch ``epoch_id`` opens
 ``epoch_id[7:0]``                 in    inner  number of the epoch that opens
 ``swept_epoch[7:0]``              out   inner  last epoch swept, 0xFF after reset
-``dirty``                         out   inner  a partial is nonzero
+``dirty``                         out   inner  a partial may be nonzero, see Epoch and wake
 ``clk_req``                       out   inner  the partition needs its gated clock
 ``rd_req``                        in    inner  one-cycle read request
 ``rd_addr[8:0]``                  in    inner  bit 8 = 0: total index in 7:0; bit 8 = 1: status word
@@ -454,11 +472,22 @@ arrived is part of this sweep. Until the sweep has finished, every delta
 that the partition sends, early takes and one-event deltas included, is
 stamped ``epoch_id``, and from then on ``epoch_id + 1``. ``swept_epoch``
 becomes ``epoch_id`` once the last beat stamped ``epoch_id`` has been
-accepted by the spine. ``dirty`` is high while any partial may be nonzero.
+accepted by the spine.
+
+``dirty`` is high while any partial may be nonzero. It rises in the cycle
+after an event reaches a bank, stays high through the whole sweep that
+follows, and falls in the cycle after the sweep has cleared its last row. It
+is high during every sweep, and stays high after a sweep when an event
+reached a bank while that sweep ran. (Release 1.0 dropped it when the sweep
+started, while rows still held counts.)
 
 ``clk_req`` is high while the partition has work for its gated clock: an
 event waiting, a bank update, a sweep, a lane holding a delta, an apply or
-read in progress, a BIST run or a memory clear. The spine keeps the gated
+read in progress, a BIST run or a memory clear. It is a register on the free
+clock, one cycle behind that work. An apply is in progress from its input
+register until its ``apply_done`` pulse, and a read from its request
+register until its last beat. (Release 1.0 left applies and reads out, so
+only the spine's hold kept the clock running for them.) The spine keeps the gated
 clock running while ``clk_req`` is high, for 16 cycles after any valid that
 it sends to the partition (an apply, a read, a BIST start, an epoch open),
 during a core reset, and in test mode. Otherwise the gated clock stops. A
