@@ -73,10 +73,10 @@ handoff: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/views/firn_top.lef $(HANDOFF_
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/firn_top.gds
-	for level in $(HANDOFF_TOP) $(HANDOFF_PART); do \
-	  cp $$level/6_final.v $(HANDOFF)/$$(basename $$level).v; \
-	  cp $$level/6_final.spef $(HANDOFF)/$$(basename $$level).spef; \
-	  cp $$level/views/* $(HANDOFF)/; \
+	for level in $(HANDOFF_TOP):firn_top $(HANDOFF_PART):firn_part; do \
+	  cp $${level%%:*}/6_final.v $(HANDOFF)/$${level##*:}.v; \
+	  cp $${level%%:*}/6_final.spef $(HANDOFF)/$${level##*:}.spef; \
+	  cp $${level%%:*}/views/* $(HANDOFF)/; \
 	done
 	cp $(PART_BUDGETS_TOML) $(HANDOFF)/
 	tclsh scripts/budgets.tcl table > $(HANDOFF)/firn_part.budgets.txt
