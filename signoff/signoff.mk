@@ -13,13 +13,13 @@ tools_check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# function: the partition's budget entries against their table; the lock at
-# every configuration; design at both ECO levels; bench, mutants and
+# function: the partition's budget entries against their table; lock and
+# design at every configuration; bench, mutants and
 # coverage of release 1.1 at the top, whose bench tests every partition
 # where it stands, on the patched sources
 ci_function: tools_check budgets_check eco_src
-	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) --only lock --out $(SIGNOFF_OUT)/ci_part_lock
-	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) --only lock --out $(SIGNOFF_OUT)/ci_top_lock
+	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_1_0
+	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_top_1_0
 	signoff run signoff/firn_part_eco.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
 	signoff run signoff/firn_top_eco.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
 
