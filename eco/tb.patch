@@ -779,7 +779,39 @@ diff -ruN a/tests/unit/part_count.sh b/tests/unit/part_count.sh
 diff -ruN a/tests/unit/spine_tb.sv b/tests/unit/spine_tb.sv
 --- a/tests/unit/spine_tb.sv
 +++ b/tests/unit/spine_tb.sv
-@@ -519,6 +519,138 @@
+@@ -288,6 +288,31 @@
+     end
+   end
+ 
++  // Every valid that the spine sends toward a partition keeps its gated
++  // clock running for the 16 cycles after it.
++  int wake_left [NUM_PARTS];
++  initial begin
++    foreach (wake_left[p]) wake_left[p] = 0;
++  end
++  always @(posedge clk_core) begin
++    for (int p = 0; p < NUM_PARTS; p++) begin
++      if (!rst_core_n || dut.core_in_reset) begin
++        wake_left[p] = 0;
++      end else begin
++        if (wake_left[p] > 0) begin
++          if (!dut.clocked[p]) begin
++            fail($sformatf("partition %0d's gated clock stopped %0d cycles after a valid toward it",
++                           p, 17 - wake_left[p]));
++          end
++          wake_left[p]--;
++        end
++        if (dut.wake[p]) begin
++          wake_left[p] = 16;
++        end
++      end
++    end
++  end
++
+   // epoch_done follows done_early by one cycle, and the next open comes later
+   logic done_early_last = 1'b0;
+   always @(posedge clk_core) begin
+@@ -519,6 +544,138 @@
      end
    endtask
  
@@ -918,7 +950,7 @@ diff -ruN a/tests/unit/spine_tb.sv b/tests/unit/spine_tb.sv
    // register reset alone in the middle of an access, at every offset
    task automatic test_register_reset();
      logic [31:0] value;
-@@ -671,6 +803,8 @@
+@@ -671,6 +828,8 @@
      if (name == "all" || name == "stale") test_stale_sweep();
      if (name == "all" || name == "last_delta") test_last_delta();
      if (name == "all" || name == "registers") test_registers();
