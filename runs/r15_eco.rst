@@ -41,6 +41,23 @@ still be high, so the clock request rose where the RTL clears it. The last
 gate is now an AO21 whose AND takes the reset register's true value, and
 both checks pass.
 
+A missed window at the top
+--------------------------
+
+The spine bench's new pin-start check (``request_pin``) slides an epoch
+request against a BIST start from the test pin one cycle at a time. With the
+first patch it failed at one offset::
+
+  a request that reached the tracker -1 cycles from a pin start's edge gave 0 epochs after the run, 1 expected
+
+There the request, pending in the cycle in which the sequencer starts the
+run, opened an epoch on the same edge, and the run then ended that epoch
+without a close. The tracker now also keeps the request in the start cycle
+(the sequencer's start term, the D input of its start register at the
+layout), which takes one more OR at the top: 4 cells. ``request_pin``,
+``request_open`` and the rest of the spine bench pass, and sign-off's
+``equiv``, ``rtl`` and ``frozen`` checks pass on the new top.
+
 Sign-off of the ECO levels in the working build
 -----------------------------------------------
 
