@@ -112,7 +112,9 @@ If that slot is still occupied, the partial keeps the event, and when a
 field would pass its maximum (4,095 or 1,048,575) it stays there and the
 partition's sticky overflow flag is set. A count is then lost, and the flag
 says so. At the event rate of one port the slot is never occupied for that
-long, so the flag stays clear in normal operation.
+long, so the flag stays clear in normal operation. As with the totals, a
+partition may read a partial bank in cycles whose read data no output takes.
+Such reads show at no port.
 
 Epochs
 ~~~~~~
