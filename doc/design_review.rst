@@ -328,7 +328,8 @@ Release 1.1).
        and stays high after the sweep when an event reached a bank during
        it. The register itself is unchanged. At the layout, an inverter and
        an OR beside the port buffer.
-     - ``test=dirty`` in the top bench and the partition bench (run r15)
+     - ``test=dirty`` in the top bench and the partition bench (runs r15
+       and r17)
      - fixed in release 1.1
    * - F2
      - At rest, one CONTROL write of 3 starts a BIST run and loses the epoch
@@ -348,7 +349,7 @@ Release 1.1).
        meet. At the layout, two NANDs, an OR and an AO31 beside the pending
        flag's register.
      - ``test=requests`` in the top bench, and ``request_open`` and
-       ``request_pin`` in the spine bench (run r15)
+       ``request_pin`` in the spine bench (runs r15 and r17)
      - fixed in release 1.1
    * - F3
      - A delta in partition 1's apply stages (A1 to W) and a total read of
@@ -361,5 +362,5 @@ Release 1.1).
        NANDs and an OR beside the apply and read registers, and an AO21 at
        the clock request register.
      - the clock request monitor of the partition bench, in every test
-       (run r15)
+       (runs r15 and r17)
      - fixed in release 1.1

@@ -1,5 +1,5 @@
 r16: make signoff of release 1.1 from a clean checkout, and other draws
-======================================================================
+=======================================================================
 
 A fresh clone of commit a340fe9, with the lock beside it, ran ``make
 signoff`` once. It built both 1.0 levels from the RTL on 6 threads, applied
