@@ -119,6 +119,16 @@ seed 2          27/30, 19/20     28/30, 16/20
 seed 3          29/30, 19/20     26/30, 20/20
 ==============  ===============  ===============
 
+After run r17 had started, five more top-bench checks followed (commit
+ff0e156): the register reset drops ``reg_ack`` at once, an early take that
+finds its lane's slot still held keeps the event, a total keeps epoch N + 1
+when a delta of N arrives after it, every lane's close delay is the stated
+11 cycles, and rows swept while a hot counter skips the read reach their
+totals. They catch the top's survivors 9, 12, 27 and 93 of seed 3 and 101
+of seed 2, each seen to fail on its mutant and pass without it, and lift
+both top draws to 28 of 30 (seed 2: 16 of 20 control, seed 3: 20 of 20).
+They are not in the bench of runs r16 and r17.
+
 The survivors left have no effect that the interface defines at the ports:
 extra reads of a partial or total memory whose data nothing takes (the
 interface allows both), bit 52 of a total's packets, a reset term of the
