@@ -129,16 +129,15 @@ of seed 2, each seen to fail on its mutant and pass without it, and lift
 both top draws to 28 of 30 (seed 2: 16 of 20 control, seed 3: 20 of 20).
 They are not in the bench of runs r16 and r17.
 
-The survivors left have no effect that the interface defines at the ports:
-extra reads of a partial or total memory whose data nothing takes (the
-interface allows both), bit 52 of a total's packets, a reset term of the
-open pulse that the count reset already covers, the slot of a bank's sweep
-window, a collar write during reset that the memory clear overwrites, a
-queue entry after reset that the memory clear flushes, a lane clock gate
-held open, and a lane input register on the falling edge, which shortens
-one lane's latency where the interface gives no figure. The partition's
-overflow flag and the clock request terms survive at the top for the
-reasons above. Since the bench changed, run r17 repeats ``make signoff``
+The survivors left after both have no effect that the interface defines at
+the ports: extra reads of a partial or total memory whose data nothing takes
+(the interface allows both), bit 52 of a total's packets, a reset term of
+the open pulse that the count reset already covers, the slot of a bank's
+sweep window, a collar write during reset and a queue entry after reset
+that the memory clear overwrites, and a lane clock gate held open. The
+partition's overflow flag, which the interface keeps clear in normal
+operation, and the clock request terms, which the spine's hold masks, are
+caught at the partition's bench only. Since the bench changed, run r17 repeats ``make signoff``
 at the commit with the new checks.
 
 Not run here: the seeded draws of checks other than DRC and mutants, and
