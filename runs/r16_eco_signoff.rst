@@ -137,8 +137,8 @@ sweep window, a collar write during reset and a queue entry after reset
 that the memory clear overwrites, and a lane clock gate held open. The
 partition's overflow flag, which the interface keeps clear in normal
 operation, and the clock request terms, which the spine's hold masks, are
-caught at the partition's bench only. Since the bench changed, run r17 repeats ``make signoff``
-at the commit with the new checks.
+caught at the partition's bench only. Since the bench changed, run r17
+repeats ``make signoff`` at commit eec19fb, with the checks of a9148d2.
 
 Not run here: the seeded draws of checks other than DRC and mutants, and
 gate-level simulation of the new bench checks beyond sign-off's
