@@ -649,3 +649,7 @@ table that keeps the 1.0 placement, ports, pins, pin order, clock tree and
 outline, and goals on the size of the change. The top's ECO reads the
 partition's ECO views and GDS, and its sign-off reads the partition's ECO
 run for the levels check.
+
+Release 1.1 takes its commit once one ``make signoff`` from a clean
+checkout passes at both ECO levels with the own checks, and the release runs
+pass on it. Runs r16 and r17 record how far it has come.

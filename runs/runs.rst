@@ -35,4 +35,6 @@ r15   firn_part   ECO, whole sign-off, PASS   +42.4         0            +15.2  
 r15   firn_top    ECO, logic checks           +22.7 (flow)  0            +13.8     0           0      224.6 x 522.7       `r15_eco`
 r16   firn_part   ECO, make signoff, PASS     +42.4         0            +15.2     0           0      79.5 x 125.3        `r16_eco_signoff`
 r16   firn_top    ECO, make signoff, PASS     +30.1         0            +13.7     0           0      224.6 x 522.7       `r16_eco_signoff`
+r17   firn_part   ECO, make signoff, PASS     +42.4         0            +15.2     0           0      79.5 x 125.3        `r17_release_1_1`
+r17   firn_top    ECO, PASS; BIST check fail  +30.1         0            +13.7     0           0      224.6 x 522.7       `r17_release_1_1`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================

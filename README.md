@@ -40,9 +40,14 @@ SIGNOFF PASS at both ECO configurations, `firn_part_eco` and
 `firn_top_eco`, with our own checks passing on the ECO databases.
 `signoff/pending` is empty. Other draws of DRC windows and mutants (seeds 2
 and 3) found no DRC marker but found mutant survivors, and the top's third
-draw fell under its bar; the bench answers them now (commit a9148d2), and
-run r17 repeats `make signoff` with it. **Release 1.1 has not been judged
-with `--release` yet**: that is the next step after r17.
+draw fell under its bar; the bench now answers them (commits a9148d2 and
+ff0e156). The repeat of `make signoff` with the first of those (run r17,
+commit eec19fb) gave SIGNOFF PASS at both levels again, but our BIST check
+failed on the bench's new March direction run, which arms a fault for only
+part of a run; the check is mended and passes on the RTL and both netlists.
+`signoff run --release` passed at `firn_part_eco` on that build. **Release
+1.1 is not signed off yet**: it needs one more `make signoff` from a clean
+checkout with the mended check, and the release runs on it.
 
 `make signoff_1_0` still judges release 1.0 with its own configurations;
 run r13 last did so (SIGNOFF PASS at both levels, and r14 with `--release`).
