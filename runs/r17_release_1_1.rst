@@ -50,8 +50,13 @@ In the same clone, ``signoff run --release`` judged each ECO configuration
 with its own ``--out``, the lock compared and the record held::
 
   SIGNOFF PASS firn_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS firn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The partition's release run started once the partition's make signoff run
 had passed. The top's started while make signoff's top run was still going,
 to save an hour; its record check then read the top's rows of run r16 in
 the clone's runs/signoff.csv, which r17's run replaced with equal figures.
+
+Both release runs passed, but they judged the build of a ``make signoff``
+whose own checks failed, and a bench that has since gained checks, so they
+do not make this build release 1.1.

@@ -45,7 +45,8 @@ ff0e156). The repeat of `make signoff` with the first of those (run r17,
 commit eec19fb) gave SIGNOFF PASS at both levels again, but our BIST check
 failed on the bench's new March direction run, which arms a fault for only
 part of a run; the check is mended and passes on the RTL and both netlists.
-`signoff run --release` passed at `firn_part_eco` on that build. **Release
+`signoff run --release` passed at `firn_part_eco` and `firn_top_eco` on
+that build. **Release
 1.1 is not signed off yet**: it needs one more `make signoff` from a clean
 checkout with the mended check, and the release runs on it.
 
