@@ -4,25 +4,13 @@
 drc_windows.py LEVEL.def RUN_DIR...   (a Python with the klayout module)
 """
 import glob
-import re
+import os
 import sys
 
 import klayout.db as db
 
-
-def new_cells(def_path):
-    units = None
-    cells = []
-    with open(def_path) as def_text:
-        for line in def_text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            placed = re.match(r"\s*- (eco_\S+) (\S+) .*PLACED \( (-?\d+) (-?\d+) \)", line)
-            if placed:
-                cells.append((placed.group(1), int(placed.group(3)), int(placed.group(4))))
-    if units is None or not cells:
-        sys.exit("drc_windows: no units or no new cells in " + def_path)
-    return [(name, x / units, y / units) for name, x, y in cells]
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "eco"))
+from new_cells import new_cells
 
 
 # The deck runs on a clip of the layout, so a window is where its cells'
@@ -40,7 +28,10 @@ def window_box(path):
 
 
 def main():
-    cells = new_cells(sys.argv[1])
+    try:
+        cells = new_cells(sys.argv[1])
+    except RuntimeError as error:
+        sys.exit("drc_windows: %s" % error)
     for run in sys.argv[2:]:
         windows = sorted(glob.glob(run + "/drc/window*.gds"))
         if not windows:

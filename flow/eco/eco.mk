@@ -156,6 +156,6 @@ eco_equiv_top: top_eco eco_src
 	  EQUIV_TOP_SOURCES="$(ECO_TOP_SOURCES)" EQUIV_TOP_STAGES=$(TOP)/synth/stages
 
 # the layout of each ECO level with its new cells framed in red
-%/6_final_eco.png: %/6_final.gds %/6_final.def flow/eco/picture.py
+%/6_final_eco.png: %/6_final.gds %/6_final.def flow/eco/picture.py flow/eco/new_cells.py
 	klayout -zz -r flow/eco/picture.py -rd gds=$*/6_final.gds -rd def_file=$*/6_final.def -rd out=$@ -rd width=700 \
 	  > $*/logs/picture_eco.log 2>&1

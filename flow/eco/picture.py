@@ -1,20 +1,14 @@
 # Layout picture of an ECO level from its GDS, each new cell (named eco_* in
 # the DEF) framed in red
-import re
+import os
+import sys
 
 import pya
 
-units = None
-cells = []
-with open(def_file) as def_text:
-    for line in def_text:
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = int(line.split()[3])
-        placed = re.match(r"\s*- (eco_\S+) (\S+) .*PLACED \( (-?\d+) (-?\d+) \)", line)
-        if placed:
-            cells.append((placed.group(1), int(placed.group(3)), int(placed.group(4))))
-if units is None or not cells:
-    raise RuntimeError("picture: no units or no new cells in " + def_file)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from new_cells import new_cells
+
+cells = new_cells(def_file)
 
 view = pya.LayoutView()
 view.load_layout(gds)
@@ -27,7 +21,7 @@ die = top.dbbox()
 reach = max(die.width(), die.height()) / 150.0
 marker = layout.layer(pya.LayerInfo(999, 0, "eco"))
 for name, x, y in cells:
-    centre = pya.DPoint(x / units, y / units)
+    centre = pya.DPoint(x, y)
     outer = pya.DBox(centre.x - reach, centre.y - reach, centre.x + reach, centre.y + reach)
     inner = outer.enlarged(-reach / 4, -reach / 4)
     ring = pya.Region(pya.Box.from_dbox(outer.transformed(pya.DCplxTrans(1 / layout.dbu)))) - \
