@@ -20,7 +20,7 @@ $(CHECK_MODELS): scripts/cell_models.py
 
 scan_shift power_windows bist_netlist: $(CHECK_MODELS)
 
-.PHONY: own_checks flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power
+.PHONY: own_checks flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power unit_benches
 
 # Every check runs, and the target fails after the last if any failed.
 OWN_CHECKS := flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power
@@ -69,3 +69,31 @@ idle_power: power_windows
 	  LOAD_ACTIVITY=$(CHECKS)/power/load.activity.tcl $(PNR) scripts/idle_power.tcl > $(CHECKS)/power/idle_power.log 2>&1 \
 	  || { grep -h -e '^FIGURE' -e '^idle_power:' $(CHECKS)/power/idle_power.log; exit 1; }
 	@grep -h -e '^FIGURE' -e '^idle_power:' $(CHECKS)/power/idle_power.log
+
+# The developer benches of the partition, the spine and the memory units, on
+# the sources in CHECK_SRC, four groups side by side. A run passes only with
+# its UNIT PASS lines and no error line, so a bench that does not build fails.
+UNIT_PART_TESTS := hot bank uniform stall hotstall bist wake wakerate early overflow dirty clk_req
+UNIT_DIR = $(abspath $(CHECKS)/unit)
+UNIT_RUNS = $(foreach test,$(UNIT_PART_TESTS),part_$(test):1) spine:1 spine_system:1 memory:2
+
+unit_benches:
+	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	@{ for test in $(UNIT_PART_TESTS); do \
+	    BUILD=$(UNIT_DIR)/part_count sh $(CHECK_SRC)tests/unit/part_count.sh $$test > $(UNIT_DIR)/part_$$test.log 2>&1 || true; \
+	  done; } & \
+	{ BUILD=$(UNIT_DIR)/spine sh $(CHECK_SRC)tests/unit/spine_run.sh all > $(UNIT_DIR)/spine.log 2>&1 || true; } & \
+	{ BUILD=$(UNIT_DIR)/spine_system sh $(CHECK_SRC)tests/unit/spine_system.sh > $(UNIT_DIR)/spine_system.log 2>&1 || true; } & \
+	{ BUILD=$(UNIT_DIR)/memory sh $(CHECK_SRC)tests/unit/memory_units.sh > $(UNIT_DIR)/memory.log 2>&1 || true; } & \
+	wait
+	@status=0; \
+	for run in $(UNIT_RUNS); do \
+	  name=$${run%:*}; log=$(UNIT_DIR)/$$name.log; \
+	  found=$$(grep -c '^UNIT PASS' $$log 2>/dev/null || true); \
+	  if [ "$$found" = "$${run#*:}" ] && ! grep -q -e '^ERROR' -e 'UNIT FAIL' -e '%Error' $$log; then \
+	    echo "unit_benches: PASS $$name"; \
+	  else \
+	    echo "unit_benches: FAIL $$name, see $$log"; grep -m 5 -e '^ERROR' -e 'FAIL' -e '%Error' $$log 2>/dev/null || true; status=1; \
+	  fi; \
+	done; \
+	exit $$status

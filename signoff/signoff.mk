@@ -16,12 +16,13 @@ tools_check:
 # function: the partition's budget entries against their table; lock and
 # design at every configuration; bench, mutants and
 # coverage of release 1.1 at the top, whose bench tests every partition
-# where it stands, on the patched sources
+# where it stands, and the developer benches, on the patched sources
 ci_function: tools_check budgets_check eco_src
 	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_1_0
 	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_top_1_0
 	signoff run signoff/firn_part_eco.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
 	signoff run signoff/firn_top_eco.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
+	$(MAKE) --no-print-directory unit_benches CHECK_SRC=$(ECO_SRC)/ CHECKS=$(BUILD)/ci_checks
 
 # flow at full size through detailed routing, with the flow's own checks,
 # then the last netlist of each level proved equal to the RTL; then the ECO
@@ -61,8 +62,10 @@ signoff_part_eco: part_eco
 signoff_top_eco: top_eco top_eco_synth
 	signoff run signoff/firn_top_eco.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_top_eco
 
+# Release 1.1's own checks add the developer benches, whose scripts build
+# only against the patched sources.
 own_checks_eco: eco_src
-	$(MAKE) --no-print-directory own_checks $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory own_checks $(ECO_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) unit_benches"
 
 signoff: part top part_eco part_eco_synth top_eco top_eco_synth
 	@failed=""; \
