@@ -328,9 +328,9 @@ Release 1.1).
        and stays high after the sweep when an event reached a bank during
        it. The register itself is unchanged. At the layout, an inverter and
        an OR beside the port buffer.
-     - ``test=dirty`` in the top bench and the partition bench (runs r15
-       and r17)
-     - fixed in release 1.1
+     - ``test=dirty`` in the top bench and the partition bench (runs r15,
+       r17 and r18)
+     - fixed in release 1.1 (commit 3f0717d)
    * - F2
      - At rest, one CONTROL write of 3 starts a BIST run and loses the epoch
        request: the tracker's pending flag is set and then cleared by the
@@ -349,8 +349,8 @@ Release 1.1).
        meet. At the layout, two NANDs, an OR and an AO31 beside the pending
        flag's register.
      - ``test=requests`` in the top bench, and ``request_open`` and
-       ``request_pin`` in the spine bench (runs r15 and r17)
-     - fixed in release 1.1
+       ``request_pin`` in the spine bench (runs r15, r17 and r18)
+     - fixed in release 1.1 (commit 3f0717d)
    * - F3
      - A delta in partition 1's apply stages (A1 to W) and a total read of
        shard 2 (request, wait and beats) both run with ``clk_req`` at 0. Only
@@ -362,5 +362,14 @@ Release 1.1).
        NANDs and an OR beside the apply and read registers, and an AO21 at
        the clock request register.
      - the clock request monitor of the partition bench, in every test
-       (runs r15 and r17)
-     - fixed in release 1.1
+       (runs r15, r17 and r18)
+     - fixed in release 1.1 (commit 3f0717d)
+
+The partition and spine benches that hold the F1 to F3 checks were run by
+hand until run r18. Since then ``make unit_benches`` runs them, with the
+memory-unit benches, in CI and in ``make signoff``. Bringing them under make
+showed three bench faults and no RTL fault: the partition bench booked an
+event's drop an edge before the partition decides it, so its ``bist`` test
+failed on both releases, the apply-stage bench expected 0 from a status
+address that the interface says the partition does not decode, and two
+scripts no longer built. Release 1.1's benches fix all three.

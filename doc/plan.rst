@@ -650,6 +650,6 @@ outline, and goals on the size of the change. The top's ECO reads the
 partition's ECO views and GDS, and its sign-off reads the partition's ECO
 run for the levels check.
 
-Release 1.1 takes its commit once one ``make signoff`` from a clean
-checkout passes at both ECO levels with the own checks, and the release runs
-pass on it. Runs r16 and r17 record how far it has come.
+Release 1.1 is commit 3f0717d. One ``make signoff`` from a clean checkout
+of it passed at both ECO levels with the own checks, and the release runs
+passed on that build (run r18).

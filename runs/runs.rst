@@ -37,4 +37,6 @@ r16   firn_part   ECO, make signoff, PASS     +42.4         0            +15.2  
 r16   firn_top    ECO, make signoff, PASS     +30.1         0            +13.7     0           0      224.6 x 522.7       `r16_eco_signoff`
 r17   firn_part   ECO, make signoff, PASS     +42.4         0            +15.2     0           0      79.5 x 125.3        `r17_release_1_1`
 r17   firn_top    ECO, PASS; BIST check fail  +30.1         0            +13.7     0           0      224.6 x 522.7       `r17_release_1_1`
+r18   firn_part   release 1.1, PASS           +42.4         0            +15.2     0           0      79.5 x 125.3        `r18_release_1_1`
+r18   firn_top    release 1.1, PASS           +30.1         0            +13.7     0           0      224.6 x 522.7       `r18_release_1_1`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
