@@ -10,7 +10,7 @@ What changed since run r17
 
 The bench checks of ff0e156 joined the top bench, and the developer benches
 now run under make. Until this run nothing ran the partition's, the spine's
-and the memory units' benches but a person, and three of them had drifted:
+and the memory units' benches but a person, and three faults had crept in:
 
 - The partition bench's ``bist`` test failed on both releases with one
   counter short (``counter 462 drained 3/33671 of 2/20912``). The bench
@@ -34,7 +34,7 @@ engine, about 30 s), in CI and in release 1.1's own checks. It was seen to
 fail on an RTL that admits events an edge late (``counter 462 drained
 2/20912 of 3/33671``, 4 errors) and on the old status-read expectation. The
 benches' changes are in ``eco/tb.patch``; the 1.0 benches stay as they
-were, and their scripts still do not build against the 1.0 tree.
+were, and two of their scripts still do not build against the 1.0 tree.
 
 make signoff
 ------------
@@ -150,8 +150,9 @@ own checks::
   SIGNOFF PASS firn_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Both passed ``lock`` against the locked limits and ``record`` against
-runs/signoff.csv (21 and 22 figures), and their figures equal the make
-signoff run's. They took 30 and 109 minutes.
+runs/signoff.csv (21 and 22 figures). Every figure in their reports equals
+the make signoff run's but the bench's simulation time. They took 30 and
+109 minutes.
 
 ``make handoff`` on the same build then wrote all 23 views of release 1.1
 in 30 s without rebuilding a stage. Every view but the top's GDS equals

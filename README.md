@@ -62,10 +62,8 @@ partition, the spine and the memory units run under `make unit_benches` on
 release 1.1's sources, in CI and in `make signoff`. In release 1.0's tree
 two of their scripts do not build and the partition bench fails its `bist`
 test, a bench fault that run r18 explains and that release 1.1's benches
-fix. Mutant survivors
-whose effect the interface does not define at the ports are listed in runs
-r16 and r18.
-Release 1.0's hand-off views were read back by the timer and by OpenROAD
+fix. Mutant survivors whose effect the interface does not define at the
+ports are listed in runs r16 and r18. Release 1.0's hand-off views were read back by the timer and by OpenROAD
 (run r14); release 1.1's were not read back (run r18), and no view was used
 in a chip-level flow.
 
@@ -80,8 +78,9 @@ notes describe the views and hold the test access note.
 
 Each figure names the run that gave it and that run's commit. Figures of
 release 1.1 come from run r18 (commit 3f0717d) and are those of the ECO
-databases; they equal those of runs r16 and r17. Memory paths and memory power rest on the kit's typical-only
-macro views and on our power estimates, so those figures are estimates.
+databases; they equal those of runs r16 and r17. Memory paths and memory
+power rest on the kit's typical-only macro views and on our power
+estimates, so those figures are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
