@@ -77,6 +77,8 @@ module firn_part
   logic [ID_W-1:0] head_id;
   logic [LEN_W-1:0] head_len;
   logic gated_busy;
+  logic apply_busy;
+  logic read_busy;
   logic [15:0] drop_count;
   logic spacing_error;
 
@@ -95,7 +97,7 @@ module firn_part
     .head_valid (head_valid),
     .head_id (head_id),
     .head_len (head_len),
-    .gated_busy (gated_busy | memory_busy),
+    .gated_busy (gated_busy | memory_busy | apply_busy | read_busy),
     .clk_req (clk_req),
     .drop_count (drop_count),
     .spacing_error (spacing_error)
@@ -111,6 +113,8 @@ module firn_part
   logic event_taken;
   logic slot_busy;
   logic lanes_busy;
+  logic event_dirty;
+  logic sweeping;
 
   part_control u_part_control (
     .clk (clk_core_gated),
@@ -118,7 +122,8 @@ module firn_part
     .epoch_open (epoch_open),
     .epoch_id (epoch_id),
     .swept_epoch (swept_epoch),
-    .dirty (dirty),
+    .dirty (event_dirty),
+    .sweeping (sweeping),
     .open_pulse (open_pulse),
     .current_epoch (current_epoch),
     .sweep_start (sweep_start),
@@ -211,6 +216,11 @@ module firn_part
   );
 
   assign sweep_done = &bank_done;
+
+  // A partial found by the sweep stays nonzero until its row is cleared, so
+  // the port stays dirty while the sweep runs, and after it when an event
+  // arrived during the sweep.
+  assign dirty = event_dirty | sweeping;
 
   // memory test engine and collar bus
   logic test_request;
@@ -372,6 +382,7 @@ module firn_part
     .apply_bytes (apply_bytes),
     .apply_epoch (apply_epoch),
     .apply_done (apply_done),
+    .busy (apply_busy),
     .read_request (read_request),
     .read_index (read_index),
     .read_valid (read_valid),
@@ -425,7 +436,8 @@ module firn_part
     .total_request (read_request),
     .total_index (read_index),
     .total_valid (read_valid),
-    .total_word (read_word)
+    .total_word (read_word),
+    .busy (read_busy)
   );
 
   // scan chains are stitched in the layout

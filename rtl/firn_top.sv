@@ -155,6 +155,7 @@ module firn_top
   logic settling;
   logic bist_busy;
   logic hold;
+  logic bist_starting;
 
   // resets
   rst_sync u_rst_sync (
@@ -305,6 +306,7 @@ module firn_top
     .clk (clk_core),
     .rst (rst_core),
     .hold (hold),
+    .starting (bist_starting),
     .swept_epoch (swept_seen),
     .dirty (dirty_seen),
     .inflight_empty (inflight_empty),
@@ -396,7 +398,8 @@ module firn_top
     .clearing (clearing),
     .settling (settling),
     .busy (bist_busy),
-    .hold (hold)
+    .hold (hold),
+    .starting (bist_starting)
   );
 
   assign test_bist_done = bist_finished;

@@ -17,6 +17,7 @@ module part_control
   input  logic [EPOCH_W-1:0] epoch_id,
   output logic [EPOCH_W-1:0] swept_epoch,
   output logic dirty,
+  output logic sweeping,
 
   // sweep
   output logic open_pulse,
@@ -105,6 +106,8 @@ module part_control
       swept_epoch <= current_epoch;
     end
   end
+
+  assign sweeping = sweep_run;
 
   // dirty: an event reached a bank since the sweep started
   always_ff @(posedge clk) begin

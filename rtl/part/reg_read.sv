@@ -22,7 +22,10 @@ module reg_read
   output logic total_request,
   output logic [INDEX_W-1:0] total_index,
   input  logic total_valid,
-  input  logic [EPOCH_W+TOTAL_PKT_W+TOTAL_BYTE_W-1:0] total_word
+  input  logic [EPOCH_W+TOTAL_PKT_W+TOTAL_BYTE_W-1:0] total_word,
+
+  // a read from its request to its last beat
+  output logic busy
 );
 
   localparam int WORD_W = EPOCH_W + TOTAL_PKT_W + TOTAL_BYTE_W;
@@ -53,6 +56,7 @@ module reg_read
   end
 
   assign idle = ~request_q & ~waiting & ~rd_valid;
+  assign busy = ~idle;
   assign status_read = addr_q[RD_ADDR_W-1];
 
   // total snapshot through the apply pipeline

@@ -22,6 +22,7 @@ module total_apply
   input  logic [SUM_BYTE_W-1:0] apply_bytes,
   input  logic [EPOCH_W-1:0] apply_epoch,
   output logic apply_done,
+  output logic busy,
 
   // total reads for the register port
   input  logic read_request,
@@ -269,5 +270,8 @@ module total_apply
   assign macro_waddr = w_index[6:0];
   assign macro_wen = {w_pair_write[1], w_pair_write[1], w_pair_write[0], w_pair_write[0]};
   assign macro_wdata = {w_word[63:0], w_word[WORD_W-1:64], w_word[63:0], w_word[WORD_W-1:64]};
+
+  // a delta or a read anywhere from the input register to the done pulse
+  assign busy = head_valid | spare_valid | read_pending | a2_valid | a3_valid | w_valid | apply_done;
 
 endmodule

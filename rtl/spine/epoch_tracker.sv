@@ -13,6 +13,7 @@ module epoch_tracker
   input  logic clk,
   input  logic rst,
   input  logic hold,
+  input  logic starting,
 
   // from the partitions, registered at the spine edge
   input  logic [NUM_PARTS-1:0][EPOCH_W-1:0] swept_epoch,
@@ -61,7 +62,6 @@ module epoch_tracker
   always_ff @(posedge clk) begin
     if (rst || hold) begin
       is_open <= 1'b0;
-      pending <= 1'b0;
       epoch <= '0;
       last_closed <= '1;
       open_pulse <= 1'b0;
@@ -76,7 +76,20 @@ module epoch_tracker
         epoch <= epoch + 1'b1;
         last_closed <= epoch;
       end
-      pending <= (pending & ~open_now) | request;
+    end
+  end
+
+  // A request stays pending through a BIST run and its memory clear, which
+  // hold the epoch state in reset, and opens an epoch once they have ended.
+  // An epoch that it opens in the cycle in which a run starts is ended by
+  // that run, so the request stays pending then too.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else if (request) begin
+      pending <= 1'b1;
+    end else if (open_now && !hold && !starting) begin
+      pending <= 1'b0;
     end
   end
 

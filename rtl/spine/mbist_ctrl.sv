@@ -29,7 +29,8 @@ module mbist_ctrl
   output logic clearing,
   output logic settling,
   output logic busy,
-  output logic hold
+  output logic hold,
+  output logic starting
 );
 
   // the spine waits a little longer than the partitions, whose clear starts
@@ -138,6 +139,7 @@ module mbist_ctrl
   assign running = (state == DROP) | (state == RUN);
   assign clearing = state == CLEAR;
   assign hold = state != IDLE;
+  assign starting = start_now;
 
   // the clear after a core reset, and a run with its clear
   assign settling = clearing & ~finished;
