@@ -13,6 +13,9 @@ module firn_tb;
   localparam int EPOCH_LIMIT = 2000;
   localparam int APPLY_LIMIT = 13;
 
+  // lane output to write without contention, as the design states it
+  localparam int APPLY_CYCLES = 11;
+
   // close delay of the row 255 epoch over the row 0 one, less the latency
   localparam int LATENCY_OFFSET = 2;
   localparam int BIST_LIMIT = 20000;
@@ -45,6 +48,18 @@ module firn_tb;
 
   // edges after a core reset release clear of an edge that see the core still in reset
   localparam int IGNORED_EDGES = 5;
+
+  // A register read raised this long after an event sees its partition
+  // dirty: the wake queue, the bank write and the edge registers.
+  localparam int DIRTY_RISE = 16;
+
+  // A read acknowledged this long before the epoch_done of a sweep saw the
+  // sweep still running: the last delta's apply, the close, the epoch_done
+  // register and the acknowledge's way back.
+  localparam int DIRTY_END = 40;
+
+  // counter 2041 sits in the last row of bank 1, the last one its sweep reads
+  localparam int LAST_ROW_COUNTER = 2041;
 
   // ports
   logic clk_core;
@@ -118,6 +133,7 @@ module firn_tb;
 
   // run settings
   string test_name;
+  string tests [$];
   int seed;
   real period_ns;
   real core_high_ns;
@@ -474,6 +490,28 @@ module firn_tb;
     prev_req = reg_req;
     prev_ack = reg_ack;
     prev_rdata = reg_rdata;
+  end
+
+  // A reset asserts its synchronizer at once, so every register of the
+  // register side sees it at the first rising edge of clk_reg inside it,
+  // and reg_ack is low from that edge on. An edge within 50 ps of the
+  // assertion may fall either side of it and is not counted.
+  realtime reg_reset_at;
+  int reg_reset_edges;
+
+  always @(negedge rst_reg_n)
+    reg_reset_at = $realtime;
+
+  always @(posedge clk_reg) begin
+    if (rst_reg_n !== 1'b0)
+      reg_reset_edges = 0;
+    else if ($realtime - reg_reset_at >= 0.05)
+      reg_reset_edges++;
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_monitor_on && rst_reg_n === 1'b0 && reg_reset_edges >= 1 && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack %b after %0d rising edges of clk_reg in a register reset", reg_ack, reg_reset_edges));
   end
 
   // One access. ok is 0 when a register reset or a timeout cut it short.
@@ -1086,14 +1124,32 @@ module firn_tb;
       fail($sformatf("counter %0d epoch field 0x%02x, 0x%02x expected (%s)", id, epoch_field, number[7:0], why));
   endtask
 
+  // One epoch from rest with one event for each counter, port k % 8 for
+  // counter k, a second round two cycles later; returns its number
+  task automatic counters_from_rest(input int ids [$], output longint number);
+    longint at;
+    bit ok;
+    wait_rest(4000, "epoch from rest");
+    number = model.epochs;
+    foreach (ids[k])
+      schedule(k % PORTS, cycle + 8 + 2 * (k / PORTS), ids[k], 40 + k);
+    wait_pulse(4000, at, ok);
+    if (!ok)
+      fail($sformatf("no epoch_done after events for %0d counters from rest", ids.size()));
+    wait_rest(4000, "epoch from rest");
+  endtask
+
   // Epoch numbers past 255. Counter A is reached in epoch e and counter B in
   // e + 1, then both in e + 255. The field of A keeps e, because e equals
-  // (e + 255) + 1 modulo 256, and B takes e + 255.
+  // (e + 255) + 1 modulo 256, and B takes e + 255. Counters beside A in the
+  // same row of the other banks do the same in every other shard.
   task automatic epoch_wrap();
     int first_id;
     int second_id;
     int spare_id;
-    int kept [3];
+    int kept [$];
+    int shard_ids [$];
+    int last_ids [$];
     longint first_epoch;
     longint second_epoch;
     longint number;
@@ -1102,14 +1158,19 @@ module firn_tb;
     first_id = 'h1F4;
     second_id = 'h2F3;
     spare_id = 'h0A1;
-    epoch_from_rest(4, first_id, -1, 0, first_epoch);
+    for (int bank = 0; bank < 8; bank++)
+      shard_ids.push_back((first_id & ~7) | bank);
+    counters_from_rest(shard_ids, first_epoch);
     epoch_from_rest(3, second_id, -1, 0, second_epoch);
-    expect_epoch_field(first_id, first_epoch, "reached once");
+    foreach (shard_ids[k])
+      expect_epoch_field(shard_ids[k], first_epoch, "reached once");
     expect_epoch_field(second_id, second_epoch, "reached once");
 
     // a trickle that keeps every epoch dirty
     use_directed_counters(0);
-    kept = '{first_id, second_id, spare_id};
+    kept = shard_ids;
+    kept.push_back(second_id);
+    kept.push_back(spare_id);
     foreach (kept[k]) begin
       directed_counter.push_back(kept[k]);
       directed_length.push_back(1);
@@ -1134,14 +1195,18 @@ module firn_tb;
     r3_on = 1'b0;
     while (model.epochs < first_epoch + 255)
       epoch_from_rest(5, spare_id, -1, 0, number);
-    epoch_from_rest(4, first_id, 3, second_id, number);
+    last_ids = shard_ids;
+    last_ids.push_back(second_id);
+    counters_from_rest(last_ids, number);
     note($sformatf("idle: counters %0d and %0d reached in epochs %0d and %0d, both again in %0d", first_id, second_id,
                    first_epoch, second_epoch, number));
     if (number != first_epoch + 255)
       fail($sformatf("idle: bench reached epoch %0d, %0d intended", number, first_epoch + 255));
-    expect_epoch_field(first_id, first_epoch, "the old number equals the new one plus 1");
+    foreach (shard_ids[k])
+      expect_epoch_field(shard_ids[k], first_epoch, "the old number equals the new one plus 1");
     expect_epoch_field(second_id, number, "past the wrap");
-    total_check(first_id);
+    foreach (shard_ids[k])
+      total_check(shard_ids[k]);
     total_check(second_id);
     total_check(spare_id);
     check_random_counters(16);
@@ -1216,6 +1281,9 @@ module firn_tb;
     if (latency_sleeping != latency_awake)
       fail($sformatf("latency: %0d cycles into a sleeping shard but %0d into an awake one", latency_sleeping,
                      latency_awake));
+    if (latency_sleeping != APPLY_CYCLES || latency_awake != APPLY_CYCLES)
+      fail($sformatf("latency: %0d cycles into a sleeping shard and %0d into an awake one, %0d stated", latency_sleeping,
+                     latency_awake, APPLY_CYCLES));
     check_ports();
   endtask
 
@@ -1349,6 +1417,63 @@ module firn_tb;
         fail($sformatf("bist: partition %0d reports 0x%03x, macro %0d planted", p, found[p], 8 + p % 4));
     if (test_bist_fail !== 1'b1)
       fail("bist: test_bist_fail low after a run with planted faults");
+    bist_march_order(code);
+  endtask
+
+  // March C- takes its first r0,w1 element up the rows and its second one
+  // down, one access a cycle, and the second starts 1,024 cycles after the
+  // first. A fault armed for two cycles at the same point of both elements
+  // meets the write of row k in one bank and of row 255 - k in another. In
+  // the solid background both write ones, and in the checkerboard rows of
+  // opposite parity hold opposite bits, so exactly one of them writes a 1
+  // on the stuck bit. Banks 1 and 2 take the windows of the first
+  // background, banks 5 and 6 those of the second.
+  task automatic bist_march_order(input int code [PORTS][MACROS]);
+    logic [MACROS-1:0] found [PORTS];
+    logic [MACROS-1:0] pair_first;
+    logic [MACROS-1:0] pair_second;
+    longint cycles;
+    longint start;
+    int windows [4];
+    int banks [4];
+    logic [31:0] data;
+    bit ok;
+
+    // the March starts at most 11 cycles after the first edge that samples the pin
+    windows = '{256 + 11 + 80, 256 + 11 + 80 + 1024, 2560 + 256 + 11 + 80, 2560 + 256 + 11 + 80 + 1024};
+    banks = '{1, 2, 5, 6};
+    bist_plan = no_faults;
+    firn_fault_pkg::fault_bit = (seed * 7 + 5) % 32;
+    bist_pin_start();
+    model.bist_unknown();
+    start = bist_start_cycle;
+    for (int w = 0; w < 4; w++) begin
+      while (cycle < start + windows[w])
+        @(negedge clk_core);
+      for (int p = 0; p < PORTS; p++)
+        firn_fault_pkg::ram_faults[code[p][banks[w]]] = 1'b1;
+      wait_cycles(2);
+      firn_fault_pkg::ram_faults = '0;
+    end
+    wait_bist_done(cycles);
+    check_pin_run(cycles);
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 16);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(ADDR_BIST + 4 * p, data, ok);
+      found[p] = data[MACROS-1:0];
+    end
+    model.bist_expect(found);
+    for (int p = 0; p < PORTS; p++) begin
+      pair_first = found[p] & 12'h006;
+      pair_second = found[p] & 12'h060;
+      if (found[p] & ~12'h066)
+        fail($sformatf("bist: partition %0d reports 0x%03x with faults armed in banks 1, 2, 5 and 6 only", p,
+                       found[p]));
+      else if (!((pair_first == 12'h006 && $countones(pair_second) == 1)
+                 || (pair_second == 12'h060 && $countones(pair_first) == 1)))
+        fail($sformatf("bist: partition %0d reports 0x%03x, so its r0,w1 elements did not run up and then down the rows (one background should fault both banks of its pair, the checkerboard one of them)",
+                       p, found[p]));
+    end
   endtask
 
   task automatic test_bist();
@@ -1746,11 +1871,65 @@ module firn_tb;
     measure_epochs = 1'b0;
   endtask
 
+  // Word 3 of a total while deltas land on it. A delta is stamped with the
+  // open epoch, or the next one once its partition has finished its sweep,
+  // so the epoch field never runs ahead of the open epoch plus one.
+  task automatic epoch_field_ahead(input int id, input string where);
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    longint newest;
+    bit ok;
+    host.get(1);
+    access_raw(1'b0, ADDR_TOTAL + 16 * id + 12, '0, 0, data, access, ack_cycle, ok);
+    host.put(1);
+    snapshot_id = id;
+    newest = model.epochs + 1;
+    if (ok && !model.in_ring(data[31:24], newest - 128, newest, 8))
+      fail($sformatf("%s: counter %0d epoch field 0x%02x while epoch %0d is open, %0d at most", where, id, data[31:24],
+                     model.epochs, newest));
+  endtask
+
+  // hot_epochs, with the epoch fields of the phase's counters read meanwhile
+  task automatic hot_epochs_read(input int count, input int limit, input string where, input int ids [$]);
+    bit running;
+    running = 1'b1;
+    fork
+      begin
+        hot_epochs(count, limit, where);
+        running = 1'b0;
+      end
+      while (running) begin
+        foreach (ids[k]) begin
+          if (running)
+            epoch_field_ahead(ids[k], where);
+        end
+        wait_cycles(10);
+      end
+    join
+  endtask
+
+  // Epochs of a phase, with the totals of its counters read after each
+  // epoch_done against the events accepted before the one ahead of it
+  task automatic hot_epochs_checked(input int count, input string where, input int ids [$]);
+    longint at;
+    bit ok;
+    wait_pulse(EPOCH_STALL, at, ok);
+    for (int k = 0; k < count && ok; k++) begin
+      wait_pulse(EPOCH_STALL, at, ok);
+      foreach (ids[i])
+        total_check_quick(ids[i]);
+    end
+    if (!ok)
+      fail($sformatf("%s: epochs stopped closing", where));
+  endtask
+
   // R1: a hot counter and full-rate streams over one bank's rows
   task automatic test_hot();
     int hot;
     int bank;
     int hot_ids [$];
+    int phase_ids [$];
     hot = 'h155;
     start_up(0);
     r3_on = 1'b1;
@@ -1765,16 +1944,18 @@ module firn_tb;
     // Every port meets every bank once, as a hot counter or a stream, and
     // each bank has one port at full rate.
     for (int k = 0; k < 8; k++) begin
+      phase_ids.delete();
       for (int p = 0; p < PORTS; p++) begin
         bank = (p + k) % 8;
         if ((p < 4) == (k % 2 == 0)) begin
           hot_ids.push_back((128 + 4 * k + p % 4) * 8 + bank);
+          phase_ids.push_back((128 + 4 * k + p % 4) * 8 + bank);
           gen_set(p, bank, 128 + 4 * k + p % 4, 1, 16383 - 64 * p, 1'b0);
         end else begin
           gen_set(p, bank, 0, 64, -1, 1'b1);
         end
       end
-      hot_epochs(2, HOT_EPOCH_LIMIT, $sformatf("hot phase %0d", k));
+      hot_epochs_read(2, HOT_EPOCH_LIMIT, $sformatf("hot phase %0d", k), phase_ids);
     end
     note($sformatf("hot: longest epoch %0d cycles over the rotated phases", epoch_max));
 
@@ -1783,14 +1964,29 @@ module firn_tb;
     // for the sweep, so every epoch stays far below the bound of a stream.
     epoch_max = 0;
     for (int k = 0; k < 8; k++) begin
+      phase_ids.delete();
       for (int p = 0; p < PORTS; p++) begin
         bank = (p + k) % 8;
         hot_ids.push_back((192 + 4 * k + p % 4) * 8 + bank);
+        phase_ids.push_back((192 + 4 * k + p % 4) * 8 + bank);
         gen_set(p, bank, 192 + 4 * k + p % 4, 1, 16383 - 96 * p, 1'b0);
       end
-      hot_epochs(2, HOT_COUNTER_LIMIT, $sformatf("hot counters, phase %0d", k));
+      hot_epochs_read(2, HOT_COUNTER_LIMIT, $sformatf("hot counters, phase %0d", k), phase_ids);
     end
     note($sformatf("hot: longest epoch %0d cycles with hot counters alone", epoch_max));
+
+    // Hot counters of one byte. No take empties them, so every sweep must
+    // read and clear the hot row while its events take the forwarded value.
+    for (int k = 0; k < 8; k++) begin
+      phase_ids.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        bank = (p + k) % 8;
+        hot_ids.push_back((224 + 4 * k + p % 4) * 8 + bank);
+        phase_ids.push_back((224 + 4 * k + p % 4) * 8 + bank);
+        gen_set(p, bank, 224 + 4 * k + p % 4, 1, 1, 1'b0);
+      end
+      hot_epochs_checked(2, $sformatf("hot counters of one byte, phase %0d", k), phase_ids);
+    end
     stop_traffic();
     wait_rest(4 * EPOCH_STALL, "hot");
     r3_on = 1'b0;
@@ -1806,12 +2002,59 @@ module firn_tb;
     check_ports();
   endtask
 
+  // Takes of two banks of one lane, two cycles apart, while the lane waits
+  // at a busy shard. Every port fills the rows of a third bank of the lane
+  // from its own starting row, so that the sweeps of all ports send
+  // distinct counters to that shard at once and the lanes back up. Once the
+  // sweep of the other two banks has ended, so that none of their events
+  // meets a sweep window, two hot counters there take turns with the
+  // filling at the longest length. The second take of a pair can then find
+  // the lane's priority slot still holding the first, and its partial must
+  // keep the event. Every bank of every lane is the second one once.
+  task automatic lane_takes(input int cycles, output int ids [$]);
+    int lane;
+    int second;
+    int first;
+    int fill;
+    int fill_row;
+    int id;
+    int length;
+    longint at;
+    ids.delete();
+    for (int turn = 0; turn < 8; turn++) begin
+      lane = turn / 4;
+      second = 4 * lane + turn % 4;
+      first = 4 * lane + (turn + 3) % 4;
+      fill = 4 * lane + (turn + 2) % 4;
+      at = cycle + 10;
+      for (int p = 0; p < PORTS; p++) begin
+        fill_row = 32 * p;
+        for (int e = 0; e < cycles / 2; e++) begin
+          if (e < 300 || e % 6 < 4) begin
+            id = fill_row * 8 + fill;
+            length = random_length();
+            fill_row = (fill_row + 1) % 256;
+          end else begin
+            id = p * 8 + (e % 6 == 4 ? first : second);
+            length = 16383;
+            if (e < 306)
+              ids.push_back(id);
+          end
+          schedule(p, at + 2 * e, id, length);
+        end
+      end
+      traffic_resumes();
+      wait_cycles(cycles + 20);
+    end
+  endtask
+
   // R2: every port into one shard, so that every boundary stalls, taken
   // over each shard in turn
   task automatic test_shard();
     longint at;
     bit ok;
     int shard;
+    int taken_ids [$];
     start_up(0);
     r3_on = 1'b1;
     measure_epochs = 1'b1;
@@ -1831,9 +2074,13 @@ module firn_tb;
     end
     measure_epochs = 1'b0;
     note($sformatf("shard: longest epoch %0d cycles", epoch_max));
+    gen_stop_all();
+    lane_takes(1600, taken_ids);
     stop_traffic();
     wait_rest(4 * EPOCH_STALL, "shard");
     r3_on = 1'b0;
+    foreach (taken_ids[k])
+      total_check_quick(taken_ids[k]);
     for (int row = 0; row < 64; row++)
       total_check(row * 8 + 6);
     for (int b = 0; b < 8; b++) begin
@@ -1845,6 +2092,24 @@ module firn_tb;
     check_ports();
   endtask
 
+  // Early takes from a read of the bank: two counters of one bank in turn
+  // at the longest length, so that no event meets the word that its bank
+  // wrote last. Every port in every bank.
+  task automatic pair_takes(output int ids [$]);
+    int bank;
+    ids.delete();
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bank = (p + k) % 8;
+        gen_set(p, bank, 100 + 2 * k, 2, 16383, 1'b1);
+        ids.push_back((100 + 2 * k) * 8 + bank);
+        ids.push_back((101 + 2 * k) * 8 + bank);
+      end
+      traffic_resumes();
+      wait_cycles(300);
+    end
+  endtask
+
   // R5: same-counter deltas one, two and three cycles apart, reads against
   // the writes, in every shard
   task automatic test_merge();
@@ -1853,6 +2118,7 @@ module firn_tb;
     int second;
     int shard;
     int checked [$];
+    int pairs [$];
     longint base;
     int words [$];
     offsets = '{0, 1, 3, 6, 0, 1, 10, 13};
@@ -1887,11 +2153,15 @@ module firn_tb;
         total_check_words(second, words, 1'b0);
       end
     end
+    gen_stop_all();
+    pair_takes(pairs);
     stop_traffic();
     wait_rest(4 * EPOCH_STALL, "merge");
     r3_on = 1'b0;
     foreach (checked[k])
       total_check(checked[k]);
+    foreach (pairs[k])
+      total_check_quick(pairs[k]);
     check_ports();
   endtask
 
@@ -2465,6 +2735,642 @@ module firn_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // dirty across a sweep
+
+  typedef struct {
+    longint raised;
+    longint acknowledged;
+    bit status;
+    bit dirty;
+  } dirty_read_t;
+
+  // PORT port and STATUS read in turn until count more epochs have closed
+  task automatic dirty_reads(input int port, input int count, output dirty_read_t reads [$]);
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    longint start;
+    longint target;
+    bit ok;
+    int address;
+    dirty_read_t read;
+    reads.delete();
+    start = cycle;
+    target = pulse_count + count;
+    read.status = 1'b0;
+    host.get(1);
+    while (pulse_count < target) begin
+      address = read.status ? ADDR_STATUS : ADDR_PORT + 4 * port;
+      access_raw(1'b0, address, '0, 0, data, access, ack_cycle, ok);
+      if (!ok)
+        break;
+      check(model.check_register(address, access, data, ack_cycle, 1'b0));
+      read.raised = access.cycle;
+      read.acknowledged = ack_cycle;
+      read.dirty = read.status ? data[21] : data[18];
+      reads.push_back(read);
+      read.status = !read.status;
+      if (cycle - start > 4000 * count) begin
+        fail($sformatf("dirty: %0d epochs did not close within %0d cycles (%0d did)", count, 4000 * count,
+                       count - (target - pulse_count)));
+        break;
+      end
+    end
+    host.put(1);
+  endtask
+
+  // every read between the event and the end of the last sweep shows the port dirty
+  function void check_dirty_reads(dirty_read_t reads [$], int port, longint event_at, longint closed_at,
+                                  string what);
+    int judged;
+    judged = 0;
+    foreach (reads[k]) begin
+      if (reads[k].raised < event_at + DIRTY_RISE || reads[k].acknowledged > closed_at - DIRTY_END)
+        continue;
+      judged++;
+      if (!reads[k].dirty)
+        fail($sformatf("dirty: %s reads clean %0d cycles after the event and %0d before the epoch_done at cycle %0d, with a sweep still to finish (%s)",
+                       reads[k].status ? "STATUS bit 21" : $sformatf("PORT %0d bit 18", port),
+                       reads[k].raised - event_at, closed_at - reads[k].acknowledged, closed_at, what));
+    end
+    if (judged < 8)
+      fail($sformatf("dirty: bench judged only %0d reads inside the sweep (%s)", judged, what));
+  endfunction
+
+  // the port is clean and no epoch is open once its last sweep has closed
+  task automatic expect_clean(input int port, input string what);
+    logic [31:0] data;
+    bit ok;
+    reg_read(ADDR_PORT + 4 * port, data, ok);
+    if (ok && data[18] !== 1'b0)
+      fail($sformatf("dirty: PORT %0d reads 0x%08x after its sweep closed with nothing more sent, bit 18 clear expected (%s)",
+                     port, data, what));
+    reg_read(ADDR_STATUS, data, ok);
+    if (ok && (data[21] !== 1'b0 || data[16] !== 1'b0))
+      fail($sformatf("dirty: STATUS 0x%08x after the sweep closed with nothing more sent, bits 21 and 16 clear expected (%s)",
+                     data, what));
+  endtask
+
+  // One event in the last row that the sweep reads, and optionally a
+  // second one on the same port while that sweep runs. Every read of the
+  // port and of STATUS shows dirty until the last sweep, and clean after it.
+  task automatic dirty_sweep(input int late_id, input int late_delay, input string what);
+    dirty_read_t reads [$];
+    longint event_at;
+    longint first_epoch;
+    int sweeps;
+    sweeps = late_id < 0 ? 1 : 2;
+    first_epoch = model.epochs;
+    event_at = cycle + 8;
+    schedule(0, event_at, LAST_ROW_COUNTER, 100);
+    if (late_id >= 0)
+      schedule(0, event_at + late_delay, late_id, 77);
+    traffic_resumes();
+    dirty_reads(0, sweeps, reads);
+    check_dirty_reads(reads, 0, event_at, last_pulse, what);
+    wait_cycles(16);
+    expect_clean(0, what);
+    wait_rest(4000, "dirty");
+    total_check(LAST_ROW_COUNTER);
+    if (late_id >= 0) begin
+      total_check(late_id);
+      if (late_id / 8 < 128)
+        expect_epoch_field(late_id, first_epoch + 1, "an event behind the sweep waits for the next one");
+    end
+  endtask
+
+  // Eight events on every port into the last rows of one bank, then eight
+  // into another bank of the other lane, early in a sweep. Every fourth
+  // event of a bank meets the bank's sweep window and goes to its lane as a
+  // one-event delta, the others wait in the bank until the sweep reaches
+  // their rows. All leave in this sweep, stamped with its epoch, which the
+  // totals read at rest.
+  task automatic displaced_events();
+    longint number;
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    bit ok;
+    int ids [$];
+    int id;
+    longint start;
+    wait_rest(4000, "dirty");
+    number = model.epochs;
+    start = cycle + 8;
+    schedule(0, start, 200 * 8 + 7, 10);
+    ids.push_back(200 * 8 + 7);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        id = (k < 8 ? 240 + k : 224 + k) * 8 + (k < 8 ? p : p + 4) % 8;
+        schedule(p, start + 100 + 2 * k, id, 20 + k);
+        ids.push_back(id);
+      end
+    end
+    traffic_resumes();
+    wait_cycles(150);
+    wait_rest(4000, "dirty");
+    foreach (ids[k]) begin
+      host.get(1);
+      access_raw(1'b0, ADDR_TOTAL + 16 * ids[k] + 12, '0, 0, data, access, ack_cycle, ok);
+      host.put(1);
+      snapshot_id = ids[k];
+      if (ok && data[31:24] != number[7:0])
+        fail($sformatf("dirty: counter %0d epoch field 0x%02x, 0x%02x expected: its one event reached it early in the sweep of that epoch",
+                       ids[k], data[31:24], number[7:0]));
+    end
+    for (int k = 0; k < ids.size(); k += 5)
+      total_check(ids[k]);
+  endtask
+
+  // One event in every bank of every partition, swept in one epoch, then
+  // the same counters in the next epoch, and again after a core reset. The
+  // sweep clears each row after the event that wrote it last, and the reset
+  // clears every row, so no count from before may come back.
+  task automatic same_counters_again();
+    int ids [$];
+    wait_rest(4000, "dirty");
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        between_edges();
+        core_reset(CORE_RESET_CYCLES * period_ns);
+        wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+      end
+      ids.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          schedule(p, cycle + 10 + 2 * bank, (48 + p) * 8 + bank, 30 + bank);
+          ids.push_back((48 + p) * 8 + bank);
+        end
+      end
+      traffic_resumes();
+      wait_cycles(40);
+      wait_rest(4000, "dirty");
+      if (round > 0) begin
+        foreach (ids[k])
+          total_check_quick(ids[k]);
+      end
+    end
+  endtask
+
+  // F1: a partition stays dirty through every sweep, and after it when an
+  // event came in during the sweep
+  task automatic test_dirty();
+    start_up(0);
+    r3_on = 1'b0;
+
+    // the partial in row 255 of bank 1
+    dirty_sweep(-1, 0, "one event in the last row");
+
+    // an event behind the sweep (bank 3, row 0), and one still ahead of it (bank 2, row 255)
+    dirty_sweep(3, 300, "an event during the sweep into a row already swept");
+    dirty_sweep(255 * 8 + 2, 300, "an event during the sweep into a row still ahead");
+
+    displaced_events();
+    same_counters_again();
+    reg_check(ADDR_EPOCHS);
+    check_ports();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // epoch requests against BIST starts
+
+  // Waits through a BIST run that a remembered epoch request must outlast.
+  // The request reads pending in the run and its clear, and one epoch opens
+  // and closes once the clear has ended.
+  task automatic request_through_run(input longint epochs_before, input string what);
+    logic [31:0] data;
+    longint cycles;
+    longint start;
+    longint pulses;
+    longint clear_end;
+    bit ok;
+    pulses = pulse_count;
+    settled = 1'b0;
+    reg_read(ADDR_STATUS, data, ok);
+    if (ok && (data[18] !== 1'b1 || data[22] !== 1'b1))
+      fail($sformatf("requests: STATUS 0x%08x in the BIST run, bits 18 and 22 expected (%s)", data, what));
+    wait_bist_done(cycles);
+
+    // the request outlasts the clear
+    start = cycle;
+    clear_end = -1;
+    while (clear_end < 0) begin
+      reg_read(ADDR_STATUS, data, ok);
+      if (ok && data[17] !== 1'b1)
+        clear_end = cycle;
+      else if (ok && data[22] !== 1'b1)
+        fail($sformatf("requests: STATUS 0x%08x in the memory clear after the run, bit 22 expected (%s)", data, what));
+      if (cycle - start > 2 * CLEAR_CYCLES) begin
+        fail($sformatf("requests: STATUS bit 17 still set %0d cycles after test_bist_done (%s)", cycle - start, what));
+        return;
+      end
+    end
+    if (pulse_count != pulses)
+      fail($sformatf("requests: epoch_done before the memory clear after the run had ended (%s)", what));
+
+    // then one epoch of its own
+    start = cycle;
+    while (pulse_count == pulses && cycle - start < 4000)
+      wait_cycles(1);
+    if (pulse_count == pulses)
+      fail($sformatf("requests: no epoch_done within 4000 cycles of the memory clear's end, the request was lost (%s)",
+                     what));
+    wait_rest(4000, "requests");
+    if (pulse_count - pulses > 1)
+      fail($sformatf("requests: %0d epochs closed after the run, 1 expected (%s)", pulse_count - pulses, what));
+    reg_read(ADDR_EPOCHS, data, ok);
+    if (ok && data != epochs_before + 1)
+      fail($sformatf("requests: EPOCHS reads %0d after the run, %0d expected (%s)", data, epochs_before + 1, what));
+  endtask
+
+  // reads EPOCHS as it stands
+  task automatic epochs_now(output longint count);
+    logic [31:0] data;
+    bit ok;
+    reg_read(ADDR_EPOCHS, data, ok);
+    count = data;
+  endtask
+
+  // F2: an epoch request that meets a BIST start is served after the run
+  // and its clear; CONTROL writes in the run or its clear stay ignored
+  task automatic test_requests();
+    logic [31:0] data;
+    longint epochs_before;
+    longint pulses;
+    longint cycles;
+    longint start;
+    bit ok;
+    start_up(0);
+    r3_on = 1'b0;
+    bist_plan = no_faults;
+
+    // both bits at rest
+    epochs_now(epochs_before);
+    if (epochs_before != 0)
+      fail($sformatf("requests: EPOCHS reads %0d after the core reset", epochs_before));
+    reg_write(ADDR_CONTROL, 32'h3);
+    request_through_run(epochs_before, "CONTROL = 3 at rest");
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCHS);
+
+    // a request remembered while an epoch is open, then a BIST start before it closes
+    epochs_now(epochs_before);
+    pulses = pulse_count;
+    schedule(0, cycle + 8, LAST_ROW_COUNTER, 100);
+    traffic_resumes();
+    start = cycle;
+    data = '0;
+    while (data[16] !== 1'b1 && cycle - start < 400)
+      reg_read(ADDR_STATUS, data, ok);
+    if (data[16] !== 1'b1)
+      fail("requests: an event in the last row opened no epoch");
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_read(ADDR_STATUS, data, ok);
+    if (ok && (data[16] !== 1'b1 || data[22] !== 1'b1))
+      fail($sformatf("requests: STATUS 0x%08x after a request while an epoch is open, bits 16 and 22 expected", data));
+    reg_write(ADDR_CONTROL, 32'h2);
+    if (pulse_count != pulses)
+      fail("requests: bench's epoch closed before the BIST start");
+    request_through_run(epochs_before, "CONTROL = 1 in an open epoch, then CONTROL = 2");
+    total_check(LAST_ROW_COUNTER);
+    reg_check(ADDR_STATUS);
+
+    // requests in a run and in its clear are ignored
+    epochs_now(epochs_before);
+    pulses = pulse_count;
+    reg_write(ADDR_CONTROL, 32'h2);
+    settled = 1'b0;
+    wait_cycles(200);
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_read(ADDR_STATUS, data, ok);
+    if (ok && (data[18] !== 1'b1 || data[22] !== 1'b0))
+      fail($sformatf("requests: STATUS 0x%08x after a request in a BIST run, bit 18 and no pending request expected", data));
+    wait_bist_done(cycles);
+    wait_cycles(40);
+    reg_write(ADDR_CONTROL, 32'h3);
+    reg_read(ADDR_STATUS, data, ok);
+    if (ok && (data[17] !== 1'b1 || data[22] !== 1'b0))
+      fail($sformatf("requests: STATUS 0x%08x after a request in the memory clear, bit 17 and no pending request expected",
+                     data));
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 1000);
+    if (pulse_count != pulses)
+      fail($sformatf("requests: %0d epochs closed after requests in a BIST run and its clear, none expected",
+                     pulse_count - pulses));
+    settled = 1'b1;
+    reg_read(ADDR_EPOCHS, data, ok);
+    if (ok && data != epochs_before)
+      fail($sformatf("requests: EPOCHS reads %0d after requests in a BIST run and its clear, %0d expected", data,
+                     epochs_before));
+    reg_check(ADDR_STATUS);
+    check_ports();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // lane latency of every partition, held priority slots, neighbouring
+  // epochs, rows beside a hot counter, and a register reset under an
+  // acknowledge
+
+  // Lane-to-write latency of lane 1 of every partition, from the close
+  // delays of two epochs from rest as in the latency test. Partition 7 owns
+  // the totals of bank 7, so its deltas go to bank 6, the next bank of the
+  // same lane. The close of an epoch from rest moves by a cycle with the
+  // slot phase at which each partition's gated clock stopped, so every
+  // pair of epochs follows a core reset, and both take the same path.
+  task automatic test_lanes();
+    int bank;
+    longint row0;
+    longint row255;
+    longint latency;
+    start_up(0);
+    r3_on = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p > 0) begin
+        between_edges();
+        core_reset(CORE_RESET_CYCLES * period_ns);
+        wait_cycles(CLEAR_CYCLES + CLEAR_LATE + 8);
+      end
+      wait_cycles(200);
+      bank = p == 7 ? 6 : 7;
+      latency_epoch(p, bank, -1, 0, row0);
+      latency_epoch(p, 255 * 8 + bank, -1, 0, row255);
+      latency = row255 - row0 - LATENCY_OFFSET;
+      note($sformatf("lanes: port %0d, bank %0d: close %0d cycles after the event in row 0, %0d in row 255, latency %0d",
+                     p, bank, row0, row255, latency));
+      if (latency != APPLY_CYCLES)
+        fail($sformatf("lanes: %0d cycles from lane 1 of partition %0d to the write in shard %0d, %0d stated", latency,
+                       p, bank, APPLY_CYCLES));
+    end
+    check_ports();
+  endtask
+
+  // Early takes of two counters in two banks of one lane, two cycles apart,
+  // while the lane waits for its shard. From rest, every port sends 300
+  // events to a third bank of the lane, each port from a row of its own, so
+  // that no two partitions sweep the same counter at once and their deltas
+  // cannot merge. The epoch that they open sweeps the other banks in about
+  // 550 cycles, while the events hold the third bank's sweep to its windows.
+  // Then every port sends row 250 of the first and the second bank in turn,
+  // 33 events each of the longest length, and the same for rows 251 to 255.
+  // Both banks have finished their sweep and forward every event, so both
+  // partials reach half range of bytes on their 33rd event, the second two
+  // cycles after the first. Meanwhile the third bank's sweep sends all eight
+  // partitions' deltas to one shard and backs up every lane, so the second
+  // take mostly finds the priority slot still held by the first, and its
+  // partial must keep the event. Every bank of every lane is the second one
+  // once.
+  task automatic held_slot_takes(output int ids [$]);
+    int lane;
+    int first;
+    int second;
+    int fill;
+    longint start;
+    longint at;
+    ids.delete();
+    for (int turn = 0; turn < 8; turn++) begin
+      lane = turn / 4;
+      second = 4 * lane + turn % 4;
+      first = 4 * lane + (turn + 3) % 4;
+      fill = 4 * lane + (turn + 2) % 4;
+      wait_rest(4000, "takes");
+      start = cycle + 8;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int e = 0; e < 300; e++)
+          schedule(p, start + 2 * e, ((32 * p + e) % 256) * 8 + fill, random_length());
+        at = start + 600;
+        for (int row = 250; row < 256; row++) begin
+          for (int e = 0; e < 33; e++) begin
+            schedule(p, at, row * 8 + first, 16383);
+            schedule(p, at + 2, row * 8 + second, 16383);
+            at += 4;
+          end
+        end
+      end
+      for (int row = 250; row < 256; row++) begin
+        ids.push_back(row * 8 + first);
+        ids.push_back(row * 8 + second);
+      end
+      traffic_resumes();
+      wait_cycles(1500);
+    end
+  endtask
+
+  task automatic test_takes();
+    int ids [$];
+    start_up(0);
+    r3_on = 1'b1;
+    held_slot_takes(ids);
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "takes");
+    r3_on = 1'b0;
+    foreach (ids[k])
+      total_check_quick(ids[k]);
+    check_random_counters(16);
+    check_ports();
+  endtask
+
+  // Deltas of two neighbouring epochs in one total, the newer one first.
+  // Port a sends one event to row 255 of bank s and then keeps bank s busy
+  // with events to other rows, so that its sweep reaches row 255 only after
+  // about 1,800 cycles. Port b has nothing to sweep and has finished long
+  // before, when it sends that counter 33 events of the longest length. The
+  // last one takes the partial early, stamped with the next epoch, and the
+  // delta of port a, stamped with the open epoch, is applied after it. The
+  // epoch field must keep the newer number.
+  task automatic test_neighbours();
+    longint number;
+    int ids [$];
+    int shard;
+    int slow;
+    int quick;
+    int id;
+    longint start;
+    start_up(0);
+    r3_on = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      wait_rest(4000, "neighbours");
+      number = model.epochs;
+      start = cycle + 8;
+      ids.delete();
+      for (int k = 0; k < 4; k++) begin
+        shard = 4 * round + k;
+        slow = round == 0 ? k : k + 4;
+        quick = round == 0 ? k + 4 : k;
+        id = 255 * 8 + shard;
+        ids.push_back(id);
+        schedule(slow, start, id, 40 + shard);
+        for (int e = 1; e < 900; e++)
+          schedule(slow, start + 2 * e, (1 + e % 127) * 8 + shard, random_length());
+        for (int e = 0; e < 33; e++)
+          schedule(quick, start + 800 + 2 * e, id, 16383);
+      end
+      traffic_resumes();
+      wait_cycles(1900);
+      wait_rest(4 * EPOCH_STALL, "neighbours");
+      foreach (ids[k]) begin
+        expect_epoch_field(ids[k], number + 1, "a delta of the open epoch applied after one of the next");
+        total_check(ids[k]);
+      end
+    end
+    check_random_counters(16);
+    check_ports();
+  endtask
+
+  // The sweep of a bank whose port sends a hot counter at full rate. Every
+  // port sends one event to each of rows 254 and 255 of a bank, then events
+  // to row 20 of that bank in every slot. Those take the word that their
+  // bank wrote last, so the bank's read of every slot is left to the sweep,
+  // but a nonzero row found there must wait for the bank's window to be
+  // cleared. Rows 254 and 255 must still be swept in the epoch that these
+  // events opened, so its epoch_done finds both in their totals. From that
+  // pulse on the ports send a stream of distinct rows instead, which slows
+  // the next sweep of the bank, so the reads end before it comes near.
+  task automatic hot_rows(input int turn);
+    int bank;
+    int ids [$];
+    int hot_ids [$];
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    longint phase;
+    longint start;
+    longint at;
+    bit ok;
+    wait_rest(4000, "hot rows");
+    start = cycle + 8;
+    ids.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      bank = (p + turn) % 8;
+      schedule(p, start, 254 * 8 + bank, 10 + p);
+      schedule(p, start + 2, 255 * 8 + bank, 20 + p);
+      ids.push_back(254 * 8 + bank);
+      ids.push_back(255 * 8 + bank);
+      hot_ids.push_back(20 * 8 + bank);
+      gen_set(p, bank, 20, 1, 1, 1'b0);
+      gen_phase[p] = start + 4;
+    end
+    traffic_resumes();
+    wait_pulse(4000, at, ok);
+    if (!ok) begin
+      fail($sformatf("hot rows: no epoch_done with hot counters, turn %0d", turn));
+      return;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      phase = gen_phase[p];
+      gen_set(p, (p + turn) % 8, 100, 64, 1, 1'b1);
+      gen_phase[p] = phase;
+    end
+    host.get(1);
+    foreach (ids[k]) begin
+      access_raw(1'b0, ADDR_TOTAL + 16 * ids[k] + 8, '0, 0, data, access, ack_cycle, ok);
+      snapshot_id = ids[k];
+      if (ok && data != model.sure_pkts[ids[k]])
+        fail($sformatf("hot rows: counter %0d holds %0d packets %0d cycles after the epoch_done of the sweep that its last event opened, %0d expected (port %0d sends a hot counter of the same bank)",
+                       ids[k], data, ack_cycle - at, model.sure_pkts[ids[k]], k / 2));
+    end
+    host.put(1);
+    stop_traffic();
+    wait_rest(4 * EPOCH_STALL, "hot rows");
+    foreach (ids[k])
+      total_check_quick(ids[k]);
+    foreach (hot_ids[k])
+      total_check_quick(hot_ids[k]);
+  endtask
+
+  task automatic test_hot_rows();
+    start_up(0);
+    r3_on = 1'b0;
+    for (int turn = 0; turn < 8; turn++)
+      hot_rows(turn);
+    check_random_counters(16);
+    check_ports();
+  endtask
+
+  // A register reset while an access is acknowledged and its request is
+  // still high. The reset acts at once, so reg_ack is low from the first
+  // rising edge of clk_reg inside it, request or not. The register side
+  // then takes the held request as a new access once the core is idle.
+  task automatic reset_under_acknowledge(input int address, input int delay);
+    logic [31:0] data;
+    realtime asserted;
+    int waited;
+    host.get(1);
+    @(negedge clk_reg);
+    while (reg_ack !== 1'b0)
+      @(negedge clk_reg);
+    host_abort = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = address[15:0];
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < host_timeout) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail($sformatf("handshake: no reg_ack for a read of 0x%04x", address));
+    repeat (delay) @(negedge clk_reg);
+    #(REG_PERIOD_NS * (0.05 + 0.35 * ($urandom % 1000) / 1000.0));
+    asserted = $realtime;
+    rst_reg_n = 1'b0;
+    @(posedge clk_reg);
+    @(negedge clk_reg);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("handshake: reg_ack %b after the first rising edge of clk_reg in a register reset, request of 0x%04x held high %0d clk_reg cycles after its acknowledge",
+                     reg_ack, address, delay));
+    #(asserted + REG_RESET_CYCLES * REG_PERIOD_NS - $realtime);
+    rst_reg_n = 1'b1;
+
+    // the held request comes back as a new access
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < host_timeout) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    data = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail($sformatf("handshake: no reg_ack for the request of 0x%04x held through a register reset", address));
+    else if (address == ADDR_ID && data != ID_VALUE)
+      fail($sformatf("handshake: ID read 0x%08x with its request held through a register reset", data));
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0)
+      @(negedge clk_reg);
+    host.put(1);
+    snapshot_id = -2;
+  endtask
+
+  task automatic test_handshake();
+    int addresses [$];
+    start_up(0);
+    r3_on = 1'b0;
+    addresses = '{ADDR_ID, ADDR_STATUS, ADDR_TOTAL + 16 * 77, ADDR_PORT + 12};
+    for (int k = 0; k < 12; k++)
+      reset_under_acknowledge(addresses[k % addresses.size()], k % 3);
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STATUS);
+    check_ports();
+  endtask
+
+  // bench state back to its start between the tests of one run; the next
+  // test's start-up resets the design
+  task automatic next_test();
+    gen_stop_all();
+    use_directed_counters(0);
+    directed_share = 0;
+    redirect_uncertain = 1'b0;
+    r3_on = 1'b0;
+    measure_epochs = 1'b0;
+    epoch_max = 0;
+    epoch_limit = EPOCH_STALL;
+    tight_host = 1'b0;
+    settled = 1'b0;
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++)
+      directed[p].delete();
+    core_reset_assert();
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   initial begin
@@ -2553,20 +3459,46 @@ module firn_tb;
     test_scan_in = '0;
 
     $display("NOTE [%s] seed %0d, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, seed, period_ns, REG_PERIOD_NS);
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "latency": test_latency();
-      "bist": test_bist();
-      "registers": test_registers();
-      "hot": test_hot();
-      "shard": test_shard();
-      "merge": test_merge();
-      "resets": test_resets();
-      "sweep": test_sweep();
-      "wake": test_wake();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas. Each one resets
+    // the design at its start, so the run keeps to the sign-off's count of
+    // runs.
+    tests.delete();
+    begin
+      int from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          tests.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
+    end
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      if (k > 0)
+        next_test();
+      case (test_name)
+        "workload": test_workload();
+        "idle": test_idle();
+        "latency": test_latency();
+        "bist": test_bist();
+        "registers": test_registers();
+        "hot": test_hot();
+        "shard": test_shard();
+        "merge": test_merge();
+        "resets": test_resets();
+        "sweep": test_sweep();
+        "wake": test_wake();
+        "dirty": test_dirty();
+        "requests": test_requests();
+        "lanes": test_lanes();
+        "takes": test_takes();
+        "neighbours": test_neighbours();
+        "hot_rows": test_hot_rows();
+        "handshake": test_handshake();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     $display("NOTE [%s] %0d cycles, %0d events, %0d epochs, %0d sampled totals at epoch_done", test_name, cycle,
              events_sent, pulse_count, r3_checks);
     finish_run();

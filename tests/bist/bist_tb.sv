@@ -19,6 +19,9 @@ module bist_tb;
   logic [MACROS-1:0] found [RUNS_MAX][PORTS];
   bit [PORTS-1:0] read [RUNS_MAX];
   int armed_now;
+  int armed_least;
+  int armed_most;
+  bit transient [RUNS_MAX];
 
   int reads_checked;
   int reads_learned;
@@ -71,8 +74,14 @@ module bist_tb;
   always @(posedge bench.clk_core) begin
     if (stray >= 0)
       firn_fault_pkg::ram_faults[stray] = 1'b1;
-    if (bench.model != null && bench.model.bist_running)
+    if (bench.model != null && bench.model.bist_running) begin
       armed_now = armed_count();
+      armed_least = (armed_now < armed_least) ? armed_now : armed_least;
+      armed_most = (armed_now > armed_most) ? armed_now : armed_most;
+    end else begin
+      armed_least = MACROS * PORTS;
+      armed_most = 0;
+    end
   end
 
   // end of a run
@@ -80,6 +89,7 @@ module bist_tb;
     if (runs < RUNS_MAX) begin
       length[runs] = bench.bist_done_cycle - bench.bist_start_cycle;
       armed[runs] = armed_now;
+      transient[runs] = armed_least != armed_most;
       read[runs] = '0;
       for (int p = 0; p < PORTS; p++)
         found[runs][p] = '0;
@@ -146,7 +156,11 @@ module bist_tb;
         for (int p = 0; p < PORTS; p++)
           line = {line, $sformatf(" %03x", found[k][p])};
         runs_read++;
-        if (count != armed[k])
+        // Faults armed for part of a run test the March's order, and the
+        // bench itself judges what they report.
+        if (transient[k])
+          line = {line, " (armed for part of the run, judged by the bench)"};
+        else if (count != armed[k])
           count_errors++;
       end else begin
         line = {line, ", results not read"};

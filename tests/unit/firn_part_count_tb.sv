@@ -5,6 +5,14 @@ module firn_part_count_tb;
   import firn_pkg::*;
 
   localparam int COUNTERS = 1 << ID_W;
+  localparam int TOTALS = 1 << INDEX_W;
+
+  // row 255 of bank 1, the last row that its bank's sweep reads
+  localparam int LAST_ROW_COUNTER = 2041;
+
+  // An event sets dirty within this many cycles: the wake of a stopped
+  // gated clock, the queue, the bank's read and write and the flag.
+  localparam int DIRTY_RISE = 12;
 
   // clocks and the spine's clock gate
   logic clk_core = 1'b0;
@@ -29,7 +37,12 @@ module firn_part_count_tb;
   logic [DRAIN_LANES-1:0] drain_valid;
   logic [DRAIN_LANES-1:0] drain_ready;
   logic [DRAIN_LANES*DELTA_W-1:0] drain_data;
+  logic apply_valid = 1'b0;
   logic apply_ready;
+  logic [INDEX_W-1:0] apply_index = '0;
+  logic [SUM_PKT_W-1:0] apply_pkts = '0;
+  logic [SUM_BYTE_W-1:0] apply_bytes = '0;
+  logic [EPOCH_W-1:0] apply_epoch = '0;
   logic apply_done;
   logic epoch_open;
   logic [EPOCH_W-1:0] epoch_id;
@@ -55,12 +68,12 @@ module firn_part_count_tb;
     .drain_valid (drain_valid),
     .drain_ready (drain_ready),
     .drain_data (drain_data),
-    .apply_valid (1'b0),
+    .apply_valid (apply_valid),
     .apply_ready (apply_ready),
-    .apply_index ('0),
-    .apply_pkts ('0),
-    .apply_bytes ('0),
-    .apply_epoch ('0),
+    .apply_index (apply_index),
+    .apply_pkts (apply_pkts),
+    .apply_bytes (apply_bytes),
+    .apply_epoch (apply_epoch),
     .apply_done (apply_done),
     .epoch_open (epoch_open),
     .epoch_id (epoch_id),
@@ -112,8 +125,14 @@ module firn_part_count_tb;
   bit epoch_pending = 1'b0;
   bit stop_epochs = 1'b0;
   logic prev_event = 1'b0;
+  logic captured_valid = 1'b0;
+  logic captured_prev = 1'b0;
+  logic captured_open = 1'b0;
+  logic [ID_W-1:0] captured_id;
+  logic [LEN_W-1:0] captured_len;
   int ready_percent = 70;
   bit stall_bursts = 1'b0;
+  bit lanes_stalled = 1'b0;
   string test_name;
 
   task automatic fail(input string message);
@@ -142,21 +161,28 @@ module firn_part_count_tb;
         drained_bytes[counter] = 0;
       end
     end
-    if (rst_n && evt_valid) begin
-      if (prev_event || dut.memory_busy) begin
+    // the partition admits an event at its capture register, an edge after
+    // the port sampled it, so the drop decision follows that edge
+    if (captured_valid) begin
+      if (captured_prev || dut.memory_busy) begin
         expected_drops++;
-        spacing_seen |= prev_event;
+        spacing_seen |= captured_prev;
       end else begin
-        accepted_packets[evt_id] += 1;
-        accepted_bytes[evt_id] += longint'(evt_len);
+        accepted_packets[captured_id] += 1;
+        accepted_bytes[captured_id] += longint'(captured_len);
       end
     end
     // events sampled on the same edge as epoch_open belong to the epoch
-    if (epoch_open) begin
+    if (captured_open) begin
       for (int counter = 0; counter < COUNTERS; counter++) begin
         snapshot_packets[counter] = accepted_packets[counter];
       end
     end
+    captured_valid <= rst_n & evt_valid;
+    captured_prev <= prev_event;
+    captured_id <= evt_id;
+    captured_len <= evt_len;
+    captured_open <= epoch_open;
     prev_event <= rst_n & evt_valid;
   end
 
@@ -168,6 +194,11 @@ module firn_part_count_tb;
     for (int lane = 0; lane < DRAIN_LANES; lane++) begin
       delta_t beat;
       beat = drain_data[lane * DELTA_W +: DELTA_W];
+      // a reset or a BIST run empties the lanes
+      if (!rst_n || dut.memory_busy) begin
+        held_valid[lane] <= 1'b0;
+        continue;
+      end
       if (held_valid[lane] && !drain_valid[lane]) begin
         fail($sformatf("lane %0d dropped valid before the transfer", lane));
       end
@@ -205,7 +236,9 @@ module firn_part_count_tb;
 
   always @(negedge clk_core) begin
     for (int lane = 0; lane < DRAIN_LANES; lane++) begin
-      if (stall_bursts) begin
+      if (lanes_stalled) begin
+        drain_ready[lane] <= 1'b0;
+      end else if (stall_bursts) begin
         drain_ready[lane] <= (cycle % 100) >= 45;
       end else begin
         drain_ready[lane] <= ($urandom_range(99) < ready_percent);
@@ -250,14 +283,130 @@ module firn_part_count_tb;
     forever begin
       @(negedge clk_core);
       if (!stop_epochs && rst_n && cycle > 400 && (dirty || epoch_pending)) begin
-        epoch_pending = 1'b0;
+        // the request stays up until the epoch number has moved, so that the
+        // drain at the end never sees a pending epoch as done
         open_next();
+        epoch_pending = 1'b0;
         while (swept_epoch != EPOCH_W'(open_epoch)) begin
           @(negedge clk_core);
         end
         check_swept();
         repeat ($urandom_range(20, 4)) @(negedge clk_core);
       end
+    end
+  end
+
+  // clk_req is a register on the free clock, so it follows the work by one
+  // cycle. From the second rising edge after a delta is taken or a read is
+  // requested, through the edge after that delta's apply_done or that
+  // read's last beat, every edge must sample it high.
+  int applies_open = 0;
+  int reads_open = 0;
+  int beats_seen = 0;
+  bit work_before = 1'b0;
+  bit apply_taken = 1'b0;
+
+  int low_from = -1;
+
+  always @(posedge clk_core) begin
+    if (rst_n && work_before && clk_req !== 1'b1) begin
+      if (low_from < 0) begin
+        fail($sformatf("clk_req low with %0d deltas in the apply path and %0d reads in progress a cycle earlier",
+                       applies_open, reads_open));
+        low_from = cycle;
+      end
+    end else if (low_from >= 0) begin
+      $display("  clk_req stayed low for %0d cycles, to cycle %0d", cycle - low_from, cycle);
+      low_from = -1;
+    end
+    work_before = rst_n & ((applies_open > 0) | (reads_open > 0));
+    apply_taken = apply_valid & apply_ready;
+    if (apply_taken && !gate_latch) begin
+      fail("bench: an apply was offered while the gated clock was stopped");
+    end
+    if (apply_taken) begin
+      applies_open++;
+    end
+    if (apply_done) begin
+      if (applies_open == 0) begin
+        fail("apply_done with no delta taken");
+      end else begin
+        applies_open--;
+      end
+    end
+    if (rd_req) begin
+      reads_open++;
+      beats_seen = 0;
+    end
+    if (rd_valid) begin
+      beats_seen++;
+      if (beats_seen == RD_BEATS) begin
+        reads_open--;
+      end
+    end
+  end
+
+  // A reset clears clk_req with every other register. Its free-clock
+  // reset flop follows rst_n by one edge, so from the third edge of a reset
+  // on, every edge must sample it low.
+  int reset_edges = 0;
+  bit reset_failed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (reset_edges >= 2 && clk_req !== 1'b0 && !reset_failed) begin
+      fail($sformatf("clk_req %b %0d cycles into a reset", clk_req, reset_edges));
+      reset_failed = 1'b1;
+    end
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    reset_failed &= !rst_n;
+  end
+
+  // dirty as the test expects it (1 or 0, or -1 for either) in every
+  // cycle. While a counter is watched, a cycle counts only if it lies
+  // LANE_CYCLES or more before the counter's delta is first valid on its
+  // lane, because the row is cleared that much ahead of the lane's output.
+  localparam int LANE_CYCLES = 2;
+  int dirty_expect = -1;
+  string dirty_case = "";
+  int watch_id = -1;
+  int watch_left = -1;
+  int wrong_from = -1;
+  int expect_history [LANE_CYCLES + 1];
+  logic dirty_history [LANE_CYCLES + 1];
+
+  initial begin
+    for (int k = 0; k <= LANE_CYCLES; k++) begin
+      expect_history[k] = -1;
+      dirty_history[k] = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    for (int lane = 0; lane < DRAIN_LANES; lane++) begin
+      delta_t beat;
+      beat = drain_data[lane * DELTA_W +: DELTA_W];
+      if (drain_valid[lane] && int'(beat.id) == watch_id && watch_left < 0) begin
+        watch_left = cycle;
+      end
+    end
+    for (int k = LANE_CYCLES; k > 0; k--) begin
+      expect_history[k] = expect_history[k - 1];
+      dirty_history[k] = dirty_history[k - 1];
+    end
+    expect_history[0] = rst_n ? dirty_expect : -1;
+    dirty_history[0] = dirty;
+
+    // judged LANE_CYCLES late
+    if (expect_history[LANE_CYCLES] >= 0 && watch_left < 0 && dirty_history[LANE_CYCLES] !== 1'(expect_history[LANE_CYCLES])) begin
+      if (wrong_from < 0) begin
+        fail($sformatf("dirty %b at cycle %0d, %0d expected (%s)", dirty_history[LANE_CYCLES], cycle - LANE_CYCLES,
+                       expect_history[LANE_CYCLES], dirty_case));
+        wrong_from = cycle - LANE_CYCLES;
+      end
+    end else if (wrong_from >= 0) begin
+      $display("  dirty stayed wrong for %0d cycles, to cycle %0d", cycle - LANE_CYCLES - wrong_from,
+               cycle - LANE_CYCLES);
+      wrong_from = -1;
     end
   end
 
@@ -334,6 +483,166 @@ module firn_part_count_tb;
     status = word[17:0];
   endtask
 
+  // A core reset of the partition in mid-work, then its memory clear.
+  // The counts and the epoch state start again from zero.
+  task automatic part_reset();
+    rst_n = 1'b0;
+    idle(8);
+    rst_n = 1'b1;
+    idle(300);
+    open_epoch = -1;
+  endtask
+
+  // Two counters of one bank in turn, or one counter alone, at the
+  // longest length while the spine takes nothing. Two takes fill the
+  // lane's output register and its priority slot, and from then on a
+  // partial keeps every event and saturates 65 events after its last take.
+  // A pair is read from the bank at every event, and a single counter takes
+  // the forwarded value.
+  task automatic saturate(input int bank, input bit pair, input string what);
+    logic [17:0] status;
+    int first;
+    first = (20 << BANK_W) | bank;
+    read_status(status);
+    if (status[16]) begin
+      fail($sformatf("overflow flag set before %s", what));
+    end
+    lanes_stalled = 1'b1;
+    idle(4);
+    if (pair) begin
+      hot_pair(first, first + NUM_BANKS, 240);
+    end else begin
+      hot(first, 160, 16383);
+    end
+    idle(8);
+    read_status(status);
+    if (!status[16]) begin
+      fail($sformatf("overflow flag clear after %s saturated with the lane stalled", what));
+    end
+  endtask
+
+  // apply lane and total reads of the stand-in spine
+  typedef struct {
+    int index;
+    int pkts;
+    int bytes;
+    int epoch;
+  } apply_t;
+
+  typedef logic [RD_DATA_W*RD_BEATS-1:0] total_word_t;
+
+  longint total_pkts [TOTALS];
+  longint total_bytes [TOTALS];
+  int total_epoch [TOTALS];
+
+  function automatic total_word_t expected_total(input int index);
+    return {8'(total_epoch[index]), 56'(total_pkts[index]), 64'(total_bytes[index])};
+  endfunction
+
+  // The gated clock is opened a cycle ahead of each valid and held after
+  // it, as the spine's hold does, so that the stand-in never offers a
+  // transfer to a stopped clock.
+  task automatic apply_deltas(input apply_t deltas [$]);
+    hold_cycles = 16;
+    @(negedge clk_core);
+    foreach (deltas[k]) begin
+      apply_valid = 1'b1;
+      apply_index = INDEX_W'(deltas[k].index);
+      apply_pkts = SUM_PKT_W'(deltas[k].pkts);
+      apply_bytes = SUM_BYTE_W'(deltas[k].bytes);
+      apply_epoch = EPOCH_W'(deltas[k].epoch);
+      hold_cycles = 16;
+      @(negedge clk_core);
+      while (!apply_taken) begin
+        hold_cycles = 16;
+        @(negedge clk_core);
+      end
+      total_pkts[deltas[k].index] += deltas[k].pkts;
+      total_bytes[deltas[k].index] += deltas[k].bytes;
+      if (total_epoch[deltas[k].index] != (deltas[k].epoch + 1) % 256) begin
+        total_epoch[deltas[k].index] = deltas[k].epoch;
+      end
+    end
+    apply_valid = 1'b0;
+    while (applies_open > 0) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic read_total(input int index, output total_word_t word);
+    int beat;
+    hold_cycles = 16;
+    @(negedge clk_core);
+    rd_req = 1'b1;
+    rd_addr = RD_ADDR_W'(index);
+    hold_cycles = 16;
+    @(negedge clk_core);
+    rd_req = 1'b0;
+    beat = 0;
+    while (beat < RD_BEATS) begin
+      @(posedge clk_core);
+      if (rd_valid) begin
+        word[beat * RD_DATA_W +: RD_DATA_W] = rd_data;
+        beat++;
+      end
+    end
+  endtask
+
+  task automatic check_total(input int index);
+    total_word_t word;
+    read_total(index, word);
+    if (word != expected_total(index)) begin
+      fail($sformatf("total %0d reads %h, %h expected", index, word, expected_total(index)));
+    end
+  endtask
+
+  // One event in the last row that its sweep reads, and optionally one
+  // more on the same port 300 cycles into the sweep. dirty is sampled in
+  // every cycle: high until the counter's delta is on its lane, then after
+  // the sweep low, or high when the second event came.
+  task automatic dirty_sweep(input int late_id, input string what);
+    int event_cycle;
+    dirty_case = what;
+    watch_id = LAST_ROW_COUNTER;
+    watch_left = -1;
+    send(LAST_ROW_COUNTER, 100);
+    event_cycle = cycle;
+    idle(DIRTY_RISE);
+    dirty_expect = 1;
+    idle(2);
+    open_next();
+    if (late_id >= 0) begin
+      idle(300 - (cycle - open_cycle));
+      send(late_id, 77);
+    end
+    while (watch_left < 0) begin
+      idle(1);
+    end
+    dirty_expect = -1;
+    idle(LANE_CYCLES + 1);
+    watch_left = -1;
+    watch_id = -1;
+    while (swept_epoch != EPOCH_W'(open_epoch)) begin
+      idle(1);
+    end
+    check_swept();
+    dirty_case = {what, ", after the sweep"};
+    dirty_expect = late_id < 0 ? 0 : 1;
+    idle(200);
+    dirty_expect = -1;
+    if (late_id >= 0) begin
+      open_next();
+      while (swept_epoch != EPOCH_W'(open_epoch)) begin
+        idle(1);
+      end
+      check_swept();
+      dirty_case = {what, ", after the next sweep"};
+      dirty_expect = 0;
+      idle(200);
+      dirty_expect = -1;
+    end
+  endtask
+
   initial begin
     logic [17:0] status;
     int drain_wait;
@@ -348,6 +657,11 @@ module firn_part_count_tb;
       drained_bytes[counter] = 0;
       next_packets[counter] = 0;
       snapshot_packets[counter] = 0;
+    end
+    for (int index = 0; index < TOTALS; index++) begin
+      total_pkts[index] = 0;
+      total_bytes[index] = 0;
+      total_epoch[index] = 0;
     end
     rst_n = 1'b0;
     evt_valid = 1'b0;
@@ -457,6 +771,119 @@ module firn_part_count_tb;
             idle(1);
           end
           check_swept();
+        end
+        stop_epochs = 1'b0;
+      end
+      "overflow": begin
+        // every bank saturated through a read and through the forward path,
+        // the flag kept through a BIST run and cleared by a core reset
+        logic [17:0] flags;
+        stop_epochs = 1'b1;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          for (int path = 0; path < 2; path++) begin
+            if (path == 0) begin
+              saturate(bank, 1'b1, $sformatf("a pair of bank %0d", bank));
+            end else begin
+              saturate(bank, 1'b0, $sformatf("a counter of bank %0d", bank));
+            end
+            if (bank == 0 && path == 0) begin
+              bist_start = 1'b1;
+              hold_cycles = 16;
+              idle(1);
+              bist_start = 1'b0;
+              while (!bist_done) begin
+                idle(1);
+              end
+              idle(300);
+              open_epoch = -1;
+              read_status(flags);
+              if (!flags[16]) begin
+                fail("overflow flag lost in a BIST run");
+              end
+            end
+            lanes_stalled = 1'b0;
+            part_reset();
+            read_status(flags);
+            if (flags[16]) begin
+              fail($sformatf("overflow flag still set after a core reset (bank %0d)", bank));
+            end
+          end
+        end
+        stop_epochs = 1'b0;
+      end
+      "dirty": begin
+        // dirty through a sweep with a partial in its last row
+        stop_epochs = 1'b1;
+        dirty_sweep(-1, "one event in the last row");
+        dirty_sweep(3, "an event during the sweep into a row already swept");
+        dirty_sweep(255 * NUM_BANKS + 2, "an event during the sweep into a row still ahead");
+        stop_epochs = 1'b0;
+      end
+      "clk_req": begin
+        // applies and reads into a partition at rest, with the spine's hold only
+        apply_t deltas [$];
+        apply_t delta;
+        total_word_t word;
+        total_word_t seen [$];
+        longint pkts;
+        longint bytes;
+        int epoch;
+        bit matched;
+        stop_epochs = 1'b1;
+        while (clk_req || gate_latch) begin
+          idle(1);
+        end
+        idle(5);
+        delta = '{index: 5, pkts: 3, bytes: 1000, epoch: 0};
+        deltas.push_back(delta);
+        apply_deltas(deltas);
+        idle(30);
+        check_total(5);
+        idle(30);
+
+        // back to back, one total one, two and three deltas apart, and a read among them
+        deltas.delete();
+        for (int k = 0; k < 40; k++) begin
+          delta.index = (k % 4 == 3) ? 9 : (k % 5 == 0 ? 9 : 200 + k % 7);
+          delta.pkts = $urandom_range(65535, 1);
+          delta.bytes = $urandom_range(16777215);
+          delta.epoch = k / 20;
+          deltas.push_back(delta);
+        end
+
+        // every value that total 9 passes through
+        pkts = total_pkts[9];
+        bytes = total_bytes[9];
+        epoch = total_epoch[9];
+        seen.push_back({8'(epoch), 56'(pkts), 64'(bytes)});
+        foreach (deltas[k]) begin
+          if (deltas[k].index == 9) begin
+            pkts += deltas[k].pkts;
+            bytes += deltas[k].bytes;
+            epoch = epoch == (deltas[k].epoch + 1) % 256 ? epoch : deltas[k].epoch;
+            seen.push_back({8'(epoch), 56'(pkts), 64'(bytes)});
+          end
+        end
+        fork
+          apply_deltas(deltas);
+          begin
+            idle(12);
+            read_total(9, word);
+          end
+        join
+        matched = 1'b0;
+        foreach (seen[k]) begin
+          matched |= word == seen[k];
+        end
+        if (!matched) begin
+          fail($sformatf("total 9 read among its applies gave %h, none of the %0d totals that it passed through",
+                         word, seen.size()));
+        end
+        idle(30);
+        check_total(5);
+        check_total(9);
+        for (int index = 200; index < 207; index++) begin
+          check_total(index);
         end
         stop_epochs = 1'b0;
       end

@@ -2,7 +2,7 @@
 # Builds and runs the spine's unit testbench: run.sh [test] [plusargs]
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-/var/cache/firn/sp/unit}
+build=${BUILD:-$root/build/unit/spine}
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ps/1ps --top-module spine_tb -Mdir "$build" -o spine_tb \

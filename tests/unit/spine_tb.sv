@@ -288,6 +288,31 @@ module spine_tb;
     end
   end
 
+  // Every valid that the spine sends toward a partition keeps its gated
+  // clock running for the 16 cycles after it.
+  int wake_left [NUM_PARTS];
+  initial begin
+    foreach (wake_left[p]) wake_left[p] = 0;
+  end
+  always @(posedge clk_core) begin
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      if (!rst_core_n || dut.core_in_reset) begin
+        wake_left[p] = 0;
+      end else begin
+        if (wake_left[p] > 0) begin
+          if (!dut.clocked[p]) begin
+            fail($sformatf("partition %0d's gated clock stopped %0d cycles after a valid toward it",
+                           p, 17 - wake_left[p]));
+          end
+          wake_left[p]--;
+        end
+        if (dut.wake[p]) begin
+          wake_left[p] = 16;
+        end
+      end
+    end
+  end
+
   // epoch_done follows done_early by one cycle, and the next open comes later
   logic done_early_last = 1'b0;
   always @(posedge clk_core) begin
@@ -519,6 +544,138 @@ module spine_tb;
     end
   endtask
 
+  // An epoch request that reaches the tracker in the cycle in which a dirty
+  // partition opens an epoch is remembered, and one more epoch follows.
+  // The register port cannot place a write on a given core cycle, so the
+  // event is moved against the write one cycle at a time, and the tracker's
+  // inputs tell which trials met.
+  int request_at_open = 0;
+  always @(posedge clk_core) begin
+    if (rst_core_n && dut.u_epoch_tracker.request && !dut.u_epoch_tracker.hold && !dut.u_epoch_tracker.is_open
+        && !dut.u_epoch_tracker.pending && (|dut.u_epoch_tracker.dirty)) begin
+      request_at_open++;
+    end
+  end
+
+  task automatic test_request_open();
+    logic [31:0] value;
+    int met;
+    int seen_before;
+    int epochs;
+    int id;
+    set_knobs(0, 0);
+    met = 0;
+    id = 8 * 40 + 2;
+    for (int offset = 0; offset < 48; offset++) begin
+      wait_rest("request at open");
+      reg_read(16'h000C, value);
+      epochs = int'(value);
+      seen_before = request_at_open;
+      fork
+        reg_write(16'h0008, 32'h1);
+        begin
+          cycles(offset);
+          @(negedge clk_core);
+          add_event(2, id, 1, 64);
+        end
+      join
+      wait_rest("request at open");
+      reg_read(16'h000C, value);
+      epochs = int'(value) - epochs;
+      if (request_at_open != seen_before) begin
+        met++;
+        if (epochs != 2) begin
+          fail($sformatf("a request in the cycle of an open by a dirty partition gave %0d epochs, 2 expected", epochs));
+        end
+      end else if (epochs < 1 || epochs > 2) begin
+        fail($sformatf("a request and an event %0d cycles apart gave %0d epochs, 1 or 2 expected", offset, epochs));
+      end
+    end
+    $display("request at open: %0d of 48 trials met the open", met);
+    if (met == 0) begin
+      fail("no trial put the request on the open");
+    end
+    check_totals("request at open");
+  endtask
+
+  // An epoch request against a BIST start from the pin. A request that is
+  // pending, or reaches the tracker, in the cycle in which the run starts is
+  // kept through the run and its clear, and then opens one epoch. One that
+  // comes earlier has opened its epoch, which the run ends without a close,
+  // and one that comes later is a write in the run, which is ignored. The
+  // pin is moved against the write one cycle at a time, and the tracker's
+  // and the BIST controller's inputs tell how far apart the two landed.
+  longint spine_cycle = 0;
+  longint request_cycle = -1;
+  longint start_cycle = -1;
+  always @(posedge clk_core) begin
+    spine_cycle <= spine_cycle + 1;
+    if (dut.u_epoch_tracker.request) begin
+      request_cycle = spine_cycle;
+    end
+    if (dut.u_mbist_ctrl.start_now) begin
+      start_cycle = spine_cycle;
+    end
+  end
+
+  task automatic test_request_pin();
+    logic [31:0] value;
+    int epochs;
+    int waited;
+    int expected;
+    int met;
+    longint apart;
+    set_knobs(0, 0);
+    met = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      wait_rest("request and pin");
+      reg_read(16'h000C, value);
+      epochs = int'(value);
+      request_cycle = -1;
+      start_cycle = -1;
+      fork
+        reg_write(16'h0008, 32'h1);
+        begin
+          cycles(offset);
+          @(negedge clk_core);
+          test_bist_start = 1'b1;
+          cycles(8);
+          test_bist_start = 1'b0;
+        end
+      join
+      waited = 0;
+      while ((!test_bist_done || dut.u_mbist_ctrl.hold) && waited < 20000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      cycles(1200);
+      wait_rest("request and pin");
+      reg_read(16'h000C, value);
+      epochs = int'(value) - epochs;
+      clear_counts();
+      clear_expect();
+      if (start_cycle < 0) begin
+        fail($sformatf("request and pin, offset %0d: no BIST run started", offset));
+        continue;
+      end
+
+      // a write that the run ignored never reaches the tracker
+      apart = request_cycle < 0 ? 2 : request_cycle - start_cycle;
+      expected = (apart >= -1 && apart <= 1) ? 1 : 0;
+      if (apart >= -1 && apart <= 1) begin
+        met++;
+      end
+      if (epochs != expected) begin
+        fail($sformatf("a request that reached the tracker %0d cycles from a pin start's edge gave %0d epochs after the run, %0d expected",
+                       apart, epochs, expected));
+      end
+    end
+    $display("request and pin: %0d of 40 trials within a cycle of the start", met);
+    if (met == 0) begin
+      fail("no trial put the request within a cycle of the pin start");
+    end
+  endtask
+
   // register reset alone in the middle of an access, at every offset
   task automatic test_register_reset();
     logic [31:0] value;
@@ -671,6 +828,8 @@ module spine_tb;
     if (name == "all" || name == "stale") test_stale_sweep();
     if (name == "all" || name == "last_delta") test_last_delta();
     if (name == "all" || name == "registers") test_registers();
+    if (name == "all" || name == "request_open") test_request_open();
+    if (name == "all" || name == "request_pin") test_request_pin();
     if (name == "all" || name == "register_reset") test_register_reset();
     if (name == "all" || name == "core_reset") test_core_reset();
     if (name == "all" || name == "bist") test_bist();
