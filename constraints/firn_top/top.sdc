@@ -17,9 +17,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
+# The timing views are written without driving cells, because a driving
+# cell would be counted into every arc of the view.
 set data_inputs [get_ports -filter "direction == input" {evt* reg_* rst_* test_*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg}]
+if {![info exists no_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg}]
+}
 set_load 4 [all_outputs]
 
 # Port budgets count from the spine registers' mean clock arrival, which

@@ -1,5 +1,6 @@
-# Layout picture of an ECO level from its GDS, each new cell (named eco_* in
-# the DEF) framed in red
+# Layout picture of a level from its GDS, with the cells of one name prefix
+# in the DEF framed in red: a change's new cells (eco_*, the default) or the
+# spare cells (spare_*)
 import os
 import sys
 
@@ -8,7 +9,7 @@ import pya
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from new_cells import new_cells
 
-cells = new_cells(def_file)
+cells = new_cells(def_file, globals().get("prefix", "eco_"))
 
 view = pya.LayoutView()
 view.load_layout(gds)

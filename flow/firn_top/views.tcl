@@ -1,7 +1,7 @@
 # firn_top abstract and timing views
 # Each corner's Liberty is written in a session of its own, from the
-# functional constraints: with several corners loaded, every view would get
-# the slow clock-to-output. The partitions are timed through their own
+# functional constraints without driving cells: with several corners loaded,
+# every view would get the slow clock-to-output. The partitions are timed through their own
 # Liberty views.
 
 source flow/firn_top/setup.tcl
@@ -33,10 +33,7 @@ if {$corner eq "none"} {
 } else {
   read_kit_libraries [list $corner]
   read_kit_settings
-
-  # A driving cell on the clock port would be counted into every arc of the
-  # model, so the driving cells of top.sdc are left out in this session.
-  proc set_driving_cell {args} {}
+  set no_driving_cell 1
   read_constraints constraints/firn_top/func.sdc 1
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_timing_model -corner $corner -library_name firn_top_$corner $level_dir/views/firn_top_$corner.lib

@@ -1,15 +1,14 @@
-# Hand-off views of release 1.1, from the ECO databases of both levels, and
-# the partition's budgets. make handoff gathers them in $(BUILD)/handoff.
+# Hand-off views of both routed levels, and the partition's budgets. make handoff gathers them in $(BUILD)/handoff.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
 PART_BUDGETS := constraints/firn_part/budgets.tcl
 PART_BUDGETS_TOML := signoff/firn_part.budgets.toml
-HANDOFF_PART := $(PART_ECO)
-HANDOFF_TOP := $(TOP_ECO)
-HANDOFF_PART_ENV := $(PART_ECO_ENV)
-HANDOFF_TOP_ENV := $(TOP_ECO_ENV)
+HANDOFF_PART := $(PART)
+HANDOFF_TOP := $(TOP)
+HANDOFF_PART_ENV := $(PART_ENV)
+HANDOFF_TOP_ENV := $(TOP_ENV)
 CLEAN_DIRS += $(HANDOFF) $(BUILD)/budgets
 
 HANDOFF_VIEWS := firn_top.gds firn_top.lef $(HANDOFF_CORNERS:%=firn_top_%.lib) firn_top.v firn_top.spef \
@@ -35,8 +34,8 @@ budgets_check:
 top_views: $(HANDOFF_TOP)/views/firn_top.lef
 
 $(HANDOFF_TOP)/views.sum: $(HANDOFF_TOP)/6_final.def FORCE
-	$(call stamp,$(HANDOFF_TOP)/6_final.odb flow/firn_top/views.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL) $(TOP_ECO_PART_LEF) \
-	  $(HANDOFF_CORNERS:%=$(PART_ECO)/views/firn_part_%.lib),)
+	$(call stamp,$(HANDOFF_TOP)/6_final.odb flow/firn_top/views.tcl $(TOP_LIBRARY) $(TOP_SDC_ALL) $(TOP_PART_LEF) \
+	  $(HANDOFF_CORNERS:%=$(TOP_PART_VIEWS)/firn_part_%.lib),)
 
 $(HANDOFF_TOP)/views/firn_top.lef: $(HANDOFF_TOP)/views.sum
 	@mkdir -p $(@D) $(HANDOFF_TOP)/logs
@@ -51,7 +50,7 @@ $(HANDOFF_PART)/views/firn_part.%.sdc: $(HANDOFF_PART)/6_final.def constraints/f
 	$(HANDOFF_PART_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl MODE_SDC=constraints/firn_part/$*.sdc VIEW_SDC=$@ \
 	  $(PNR) flow/handoff/mode_sdc.tcl > $(HANDOFF_PART)/logs/sdc_$*.log 2>&1
 
-$(HANDOFF_TOP)/views/firn_top.%.sdc: $(HANDOFF_TOP)/6_final.def $(TOP_SDC_ALL) $(TOP_ECO_PART_LEF) flow/handoff/mode_sdc.tcl
+$(HANDOFF_TOP)/views/firn_top.%.sdc: $(HANDOFF_TOP)/6_final.def $(TOP_SDC_ALL) $(TOP_PART_LEF) flow/handoff/mode_sdc.tcl
 	@mkdir -p $(@D) $(dir $(@D))logs
 	$(HANDOFF_TOP_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl MODE_SDC=constraints/firn_top/$*.sdc VIEW_SDC=$@ \
 	  $(PNR) flow/handoff/mode_sdc.tcl > $(HANDOFF_TOP)/logs/sdc_$*.log 2>&1

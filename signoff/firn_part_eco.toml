@@ -1,88 +1,0 @@
-# Port partition, release 1.1: the engineering change on the 1.0 layout
-include = ["signoff/firn_part.limits.toml", "signoff/firn_part.budgets.toml"]
-design = "signoff/designs/firn_part_eco.json"
-
-# both clocks leave the top's one root: the free branch and the branch behind
-# the root clock gate, balanced to within 20 ps
-related_clocks = [["clk_core", "clk_core_gated"]]
-
-# a build folder of one's own: -D build=DIR
-[vars]
-build = "build"
-
-[files]
-synth = "$build/firn_part_eco/synth/firn_part.v"
-def = "$build/firn_part_eco/6_final.def"
-gds = "$build/firn_part_eco/6_final.gds"
-
-# The 1.0 layout stays: no start cell moves or goes, and the ports, pins,
-# clock tree and outline are the 1.0 ones.
-[frozen]
-start = "$build/firn_part/6_final.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-
-# the change itself: a few gates beside the registers they serve
-[[goal]]
-figure = "cells_added"
-max = 12
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/firn_part/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/firn_part/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/firn_part/bist.sdc"]
-
-# drivers and loads of every port; the port budgets come from the
-# partition's budget table (make budgets)
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# memories, with our own behavioural models
-[[macro]]
-name = "fakeram7_256x32"
-model = ["model/firn_fault_pkg.sv", "rtl/macros/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["model/firn_fault_pkg.sv", "rtl/macros/fakeregfile_128x64.sv"]
-
-# scan is stitched in the layout
-[[inserted]]
-hold = { test_scan_en = 0, test_mode = 0 }
-ports = ["test_scan_in*", "test_scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-# the partition's clock gates sit at the spine root, so nothing inside reads
-# test_mode; it stays in the fixed port list for the partition's test access
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no clock gate of its own; its branches are gated at the spine root"
-
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
