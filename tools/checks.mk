@@ -5,7 +5,7 @@
 CHECK_SIM = $(SIM) --seed 1 --threads $(THREADS)
 
 # CHECK_SRC is the folder that holds the RTL, benches and models, with its
-# trailing slash: empty for the project's own, or the ECO's patched copy.
+# trailing slash: empty for the project's own, or another copy of them.
 CHECK_SRC ?=
 CHECK_RTL_COMMON = $(CHECK_SRC)rtl/firn_pkg.sv $(sort $(wildcard $(CHECK_SRC)rtl/lib/*.sv))
 

@@ -9,8 +9,9 @@ EQUIV_PART_VIEW ?= $(EQUIV_PART)/views/firn_part_SS.lib
 EQUIV_PART_SOURCES ?= $(PART_SOURCES)
 EQUIV_TOP_SOURCES ?= $(TOP_SOURCES)
 
-# Synthesis stages that serve as hints: by default each level's own. An ECO
-# netlist comes from the 1.0 synthesis, so its proof takes the 1.0 stages.
+# Synthesis stages that serve as hints: by default each level's own. A
+# netlist changed on a routed database takes the stages of the synthesis
+# that it came from.
 EQUIV_PART_STAGES ?= $(EQUIV_PART)/synth/stages
 EQUIV_TOP_STAGES ?= $(EQUIV_TOP)/synth/stages
 EQUIV_WALL_S ?= 1800
