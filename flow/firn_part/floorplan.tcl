@@ -134,10 +134,23 @@ tapcell -distance $tap_distance \
 # pins
 # Events enter on the outer (right) edge; everything else faces the spine
 # on the inner (left) edge, where the mirrored copy meets it at the same
-# heights.
-pins_on_side right {evt_*}
-pins_on_side left {clk_core clk_core_gated rst_n drain_* apply_* epoch_* swept_epoch* dirty clk_req rd_* bist_* test_*}
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# heights. Every pin stands where release 1.1 had it, from the pin table
+# of that release, so the abstract drops into the chip unchanged.
+set pin_table [open flow/firn_part/pins.txt]
+set tabled {}
+foreach line [split [read $pin_table] "\n"] {
+  if {[regexp {^(#|edge |\s*$)} $line]} continue
+  lassign $line edge order name direction layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.084 0.024}
+  lappend tabled $name
+}
+close $pin_table
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $tabled} {
+    error "pin [$bterm getName] is not in flow/firn_part/pins.txt"
+  }
+}
 
 source flow/firn_part/pdn.tcl
 

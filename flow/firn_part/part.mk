@@ -47,7 +47,7 @@ $(PART)/synth/firn_part.v: $(PART)/synth.sum
 
 # floorplan, scan flops and power grid
 $(PART)/1_floorplan.sum: $(PART)/synth/firn_part.v FORCE
-	$(call stamp,$< flow/firn_part/floorplan.tcl flow/firn_part/pdn.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
+	$(call stamp,$< flow/firn_part/floorplan.tcl flow/firn_part/pdn.tcl flow/firn_part/pins.txt $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/1_floorplan.odb: $(PART)/1_floorplan.sum
 	$(call part_layout,floorplan)

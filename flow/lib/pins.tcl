@@ -1,19 +1,4 @@
-# Pin placement by side, for both levels
-
-# Ports that match the patterns go on one side (left, right, top or bottom).
-proc pins_on_side {side patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_name $port]
-    }
-  }
-  if {![llength $names]} {
-    error "no ports match $patterns"
-  }
-  set_io_pin_constraint -pin_names $names -region $side:*
-  return [llength $names]
-}
+# Pin edges of the memories
 
 # A blockage on one layer along the pin edge of each macro, halfway in and
 # halfway out, broken where supply straps cross it. Only straps that run
