@@ -31,4 +31,5 @@ check_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $level_dir/reports/3_cts.skew.rpt
 report_stage 3_cts
+report_spares 3_cts $spare_pitch $spare_dense
 save_stage 3_cts

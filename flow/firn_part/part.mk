@@ -8,7 +8,7 @@ PART_SDC := constraints/firn_part/part.sdc
 PART_SDC_FILES := $(PART_SDC) constraints/firn_part/budgets.tcl
 PART_MODE_SDC := constraints/firn_part/func.sdc constraints/firn_part/shift.sdc constraints/firn_part/bist.sdc
 PART_LIBRARY := flow/firn_part/setup.tcl flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl \
-  flow/lib/reroute.tcl
+  flow/lib/reroute.tcl flow/lib/spares.tcl
 PART_ENV := LEVEL_DIR=$(PART) NETLIST=$(PART)/synth/firn_part.v PLATFORM_DIR=$(PLATFORM_DIR)
 
 LEVELS += part

@@ -13,11 +13,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # inputs have loads.
 buffer_ports -outputs
 
+# quick placement
+global_placement -density $place_density -skip_io
+
+# spare cells
+# The groups take their places from the quick placement, and their flops
+# join the chains below like any other scan flop.
+insert_spares $spare_pitch $spare_dense test_scan_en
+
 # scan chains
-# Chains are cut by location from a quick placement, at most 800 flops
+# Chains are cut by location from the quick placement, at most 800 flops
 # each, one clock to a chain.
 set scan_chain_length 800
-global_placement -density $place_density -skip_io
 set scan_in [lsort -dictionary [lmap port [get_ports test_scan_in*] { get_name $port }]]
 set scan_out [lsort -dictionary [lmap port [get_ports test_scan_out*] { get_name $port }]]
 stitch_scan_chains $scan_in $scan_out $scan_chain_length $level_dir/reports/scan_chains.txt
@@ -41,5 +48,6 @@ check_placement
 
 estimate_parasitics -placement
 report_stage 2_place
+report_spares 2_place $spare_pitch $spare_dense
 save_stage 2_place
 write_def $level_dir/2_place.def

@@ -23,3 +23,10 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
 source flow/lib/pins.tcl
+source flow/lib/spares.tcl
+
+# spare cells
+# The grid pitch is the longest change wire that timing at SS accepts, and
+# the dense areas hold the registers of the likeliest fixes.
+set spare_pitch 40.0
+set spare_dense {u_part_control.* u_evt_in.* u_total_apply.* u_reg_read.*}

@@ -1,13 +1,15 @@
 # Stage reports for both levels
 
-# Counts of macros, registers and other cells, with taps, fill and
-# clock-tree cells told apart.
+# Counts of macros, registers and other cells, with taps, fill and spare
+# cells told apart.
 proc cell_counts {} {
-  set counts {macros 0 flops 0 logic 0 taps 0 fill 0}
+  set counts {macros 0 flops 0 logic 0 taps 0 fill 0 spare 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spare
+    } elseif {[$master isBlock]} {
       dict incr counts macros
     } elseif {[string match TAPCELL* $name]} {
       dict incr counts taps
@@ -22,8 +24,8 @@ proc cell_counts {} {
   return $counts
 }
 
-# Cells, taps and macros over the core
-proc core_utilization {} {
+# Cells, taps and macros over the core, with or without the spare cells
+proc core_utilization {{with_spares 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -32,6 +34,9 @@ proc core_utilization {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    if {!$with_spares && [string match spare_* [$inst getName]]} {
       continue
     }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -125,6 +130,7 @@ proc report_stage {stage {drc_report ""}} {
   file mkdir $report_dir
   set figures [dict create stage $stage]
   dict set figures utilization [format %.3f [core_utilization]]
+  dict set figures utilization_functional [format %.3f [core_utilization 0]]
   dict for {kind count} [cell_counts] {
     dict set figures cells_$kind $count
   }
