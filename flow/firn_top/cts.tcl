@@ -448,4 +448,5 @@ puts $file [format "boundary registers %.1f ps, partition leaves %.1f ps" [mean_
 close $file
 report_clock_latency -include_internal_latency -digits 1 > $level_dir/reports/3_cts.latency.rpt
 report_stage 3_cts
+report_spares 3_cts $spare_pitch $spare_dense
 save_stage 3_cts

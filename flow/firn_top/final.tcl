@@ -20,3 +20,4 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $level_dir/6_final.spef
 read_spef $level_dir/6_final.spef
 report_stage 6_final
+report_spares 6_final $spare_pitch $spare_dense

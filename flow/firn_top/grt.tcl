@@ -46,5 +46,6 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage 4_grt
+report_spares 4_grt $spare_pitch $spare_dense
 save_stage 4_grt
 write_def $level_dir/4_grt.def

@@ -41,13 +41,20 @@ odb::dbBox_create $region [expr {[$pin_box xMin] - $reach}] 0 [expr {[$pin_box x
 [odb::dbGroup_create $region epoch_done_launch] addInst $launch
 puts "place: [$launch getName] kept within 4 um of epoch_done"
 
-# scan chains
-# A quick placement orders the spine's chains by location, at most 800 flops
-# each and one clock to a chain. The partitions' chains take the first 64
-# scan ports.
+# quick placement
 set place_density 0.40
-set scan_chain_length 800
 global_placement -density $place_density
+
+# spare cells
+# The groups take their places from the quick placement, and their flops
+# join the spine's chains below like any other scan flop.
+insert_spares $spare_pitch $spare_dense test_scan_en
+
+# scan chains
+# The quick placement orders the spine's chains by location, at most 800
+# flops each and one clock to a chain. The partitions' chains take the first
+# 64 scan ports.
+set scan_chain_length 800
 set scan_in {}
 set scan_out {}
 for {set bit 64} {$bit < 80} {incr bit} {
@@ -81,5 +88,6 @@ check_placement
 
 estimate_parasitics -placement
 report_stage 2_place
+report_spares 2_place $spare_pitch $spare_dense
 save_stage 2_place
 write_def $level_dir/2_place.def

@@ -26,6 +26,15 @@ set clock_layers M4-M7
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
+
+# spare cells
+# The grid pitch is the longest change wire that timing at SS accepts, and
+# the dense areas hold the registers of the likeliest fixes: the epoch
+# tracker, the BIST controller, the register port, and the merge tree with
+# the crossbar.
+set spare_pitch 40.0
+set spare_dense {u_epoch_tracker.* u_mbist_ctrl.* {u_reg_core.* u_reg_if.*} u_merge_xbar.*}
 
 # partition instances by index, from the trailing number of their names
 proc partitions {} {
