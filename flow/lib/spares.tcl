@@ -92,7 +92,8 @@ proc register_box {registers} {
 }
 
 # Group places: a grid of twice the density (the pitch over root 2) over
-# the registers of each dense area, then a grid at the pitch over the core.
+# the registers of each dense area, then a grid at the pitch over the core,
+# then points for any register that the grids leave out of reach.
 # Each grid point moves onto the nearest register of its area, so groups
 # stand among the logic and not over memories or in empty corners. A point
 # is dropped if that register is more than a pitch away, or if a point kept
@@ -126,7 +127,26 @@ proc spare_points {pitch dense} {
       set dense_count [llength $points]
     }
   }
-  puts "spares: [llength $points] group places, $dense_count of them in the dense areas"
+
+  # Moving and dropping points can leave a register more than a pitch from
+  # every point, so the farthest such register gets a point of its own until
+  # none is left.
+  set grid_count [llength $points]
+  set centres [lmap inst [registers_matching *] { inst_centre $inst }]
+  while 1 {
+    set farthest 0.0
+    foreach centre $centres {
+      set distance [nearest_distance $centre $points]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set far_centre $centre
+      }
+    }
+    if {$farthest <= $pitch} break
+    lappend points $far_centre
+  }
+  puts "spares: [llength $points] group places, $dense_count of them in the dense areas,\
+    [expr {[llength $points] - $grid_count}] for registers out of reach"
   return $points
 }
 
