@@ -653,3 +653,202 @@ run for the levels check.
 Release 1.1 is commit 3f0717d. One ``make signoff`` from a clean checkout
 of it passed at both ECO levels with the own checks, and the release runs
 passed on that build (run r18).
+
+Spare cells
+-----------
+
+Release 2.0 is a base-layer respin. Both levels are rebuilt from the RTL with
+release 1.1's floorplan, macro places, pins, pin order, outline, power grid
+and clock structure, and each level carries groups of spare cells, so that
+the next fix can be made in metal alone. The partition is hardened once and
+placed eight times, so its one set of groups serves all eight instances, the
+mirrored ones included, and a metal-only change of the partition changes
+every instance alike.
+
+Mix
+~~~
+
+The release 1.1 change used INV, OR2, NAND2, NAND3, OR4 and AO21. A fix of a
+counter, a compare or a state machine also needs NOR, AND, XOR, AOI and OAI
+gates, a mux, a buffer and flops. The kit has no two-input mux, so an AO22
+with one of the inverters stands in for one. Every group holds the same 16
+cells, 6.80 um of row (1.84 um2) laid out in two rows. All are RVT, the
+flavour of most of the logic.
+
+==================  =====  ==============================================
+cell                count  use
+==================  =====  ==============================================
+``INVx2``           2      inversions, the select of a mux
+``BUFx2``           1      a buffer on a long or loaded net
+``NAND2x1``         1      gating (the 1.1 clock request terms)
+``NAND3x1``         1      three-input gating (the same)
+``NOR2x1``          1      gating, zero detection
+``AND2x2``          1      counter carries
+``OR2x2``           1      set terms (the 1.1 ``dirty`` fix)
+``OR4x1``           1      wide set and busy terms
+``AO21x1``          1      next state with a set term
+``AOI21x1``         1      next state, inverted
+``OAI21x1``         1      next state, inverted
+``AO22x1``          1      a two-input mux with an inverter
+``XOR2x1``          1      counter bits and compares
+``SDFHx1``          1      a new register, already on scan
+``TIELOx1``         1      holds every spare input low
+==================  =====  ==============================================
+
+An unused input of a used gate stays tied low (an OR4 serves as an OR3), or
+joins a used input where low would block the gate (a NAND3 serves as a NAND2
+with two inputs joined).
+
+Pitch
+~~~~~
+
+A fix wires a spare into a path and back out of it, so it adds two wires. We
+accept 50 ps of wire at SS on each, 100 ps for the fix. The registers where
+fixes are likely can spare that. At global route every register of
+``part_control`` and ``evt_in`` keeps at least 115 ps of setup slack at SS,
+and nine in ten of the registers of ``reg_read`` and ``total_apply`` keep at
+least 97 ps. At the top nine in ten of the registers of each dense area
+below keep at least 136 ps. A fix on one of the few tighter paths needs
+its spare nearer than the grid promises.
+
+The wire that matters is driven by an x1 gate. The slow corner Liberty gives
+``NAND2x1`` (RVT) an output rise of 6.4 ps/fF, which is 6.4 kohm. The kit's
+wire estimate is 32.3 ohm/um and 0.173 fF/um. A wire of length L um then
+takes
+
+   6.4 x 0.173 L + 0.5 x 0.0323 x 0.173 L^2 = 1.11 L + 0.0028 L^2 ps
+
+which is 44 + 4.5 = 49 ps at L = 40 um, so a spare may stand 40 um from the
+logic that it joins. This is the grid pitch, the same at both levels.
+
+The groups stand on a staggered grid: rows one pitch apart, points two
+pitches apart along a row, every other row shifted by one pitch. Each place
+is then at most one pitch (Manhattan) from a grid point, with half the
+points of a square grid of the same reach. Where fixes are most likely, a
+grid of twice the density (pitch 40 / 1.41 = 28.3 um) covers the middle 90%
+of the registers of each dense area:
+
+=========  =============================================================
+level      dense areas
+=========  =============================================================
+partition  ``part_control``, ``evt_in``, ``total_apply``, ``reg_read``
+top        ``epoch_tracker``, ``mbist_ctrl``, the register port
+           (``reg_core`` with ``reg_if``), the merge tree and crossbar
+           (``merge_xbar`` with its ``spine_sum8`` adders)
+=========  =============================================================
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+The spare step (``flow/lib/spares.tcl``) runs in each level's placement
+script after the quick global placement and before the scan chains are
+stitched. It finds the dense areas by query, from the placed registers of
+those modules. The dense grids are laid first and then the level's grid over
+the core. Each grid point moves onto the nearest register of its area, so
+that groups stand among the logic and not over memories or in empty corners.
+A point is dropped when that register is more than its pitch away, or when a
+group already stands within half the level's pitch (20 um). Moving and
+dropping points can leave a register more than a pitch from every group, so
+the farthest such register then gets a group of its own, until none is
+left.
+
+Each group takes the free sites nearest its point, in two rows, clear of
+taps, end caps and other groups, and every cell is placed FIXED, so later
+placement, repair, the clock tree and fill leave the groups where they are.
+Every gate input and the flop's D go to the group's one TIELO, and gate
+outputs stay open. The gates, the tie cell and the tie net are dont_touch,
+so repair, buffer removal and the tree builder leave them alone. The flop is
+not dont_touch, because a dont_touch flop stops the tree builder. It is a
+scan flop from the start, with SE on the scan enable and its clock pin on
+the clock net of the nearest functional scan flop, so the chains order it
+with the rest and the tree puts it on its local branch. With the scan enable
+held low, its D holds it at a constant and its output reaches only the next
+flop's scan input, so it is unobservable in function and the equivalence
+proofs pass with it. No other spare pin is on a clock net.
+
+Every stage from placement on writes ``reports/spares.txt`` from the
+database: the count of each kind, each group's centre and its flop's clock
+net, the pitch, the area and its share of the standard cells, utilization
+with and without the spares, and the farthest register from its nearest
+group, over all registers and over each dense area. The stage fails if it
+finds no spares, or a spare that was moved, lost its dont_touch or its tie,
+had an output connected or was resized. The stage figures add
+``utilization_functional`` (spares left out) and ``cells_spare``.
+
+Size
+~~~~
+
+The spares must take about 1% of a level's standard-cell area (cells
+without macros, taps and fill), and at most 2%. The 62% utilization of the
+partition is judged on the functional cells, as in release 1.0. The
+figures below are from the build of commit c9dfa08, read from
+``reports/spares.txt`` and the stage figures of each level's final stage,
+with utilization at placement from ``2_place``.
+
+==================================================  ==============  ==============
+figure                                              partition       top
+==================================================  ==============  ==============
+groups                                              13              34
+of them in the dense areas                          8               21
+of them for registers out of the grids' reach       0               2
+spare cells (flops)                                 208 (13)        544 (34)
+spare area                                          23.9 um2        62.5 um2
+standard-cell area without spares                   2,020 um2       7,588 um2
+share                                               1.18%           0.82%
+utilization at placement, functional / with spares  61.5% / 61.8%   74.2% / 74.3%
+utilization at the final stage                      63.4% / 63.6%   74.6% / 74.7%
+farthest register from its nearest group            29.5 um         40.4 um
+scan chains, longest                                316 flops       693 flops
+==================================================  ==============  ==============
+
+A top register can stand a little more than a pitch from the centre of its
+group, because the group takes the free sites beside its point. The
+farthest registers of the dense areas are:
+
+==============================================  ========
+dense area                                      farthest
+==============================================  ========
+``part_control``                                24.0 um
+``evt_in``                                      13.9 um
+``total_apply``                                 20.6 um
+``reg_read``                                    17.9 um
+``epoch_tracker``                               17.1 um
+``mbist_ctrl``                                  16.4 um
+register port (``reg_core``, ``reg_if``)        21.3 um
+``merge_xbar``                                  36.9 um
+==============================================  ========
+
+The farthest register of ``merge_xbar`` is one of its lane heads, which
+stand along the spine's edges beside their lanes, away from the crossbar at
+the centre.
+
+Metal-only change on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change to 2.0 is an ECO as in release 1.1, with its own sign-off
+configuration for each level. Its ``[frozen]`` table starts from the 2.0
+final database and keeps every base layer:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "$build/firn_part/6_final.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+The new RTL is synthesized, and the gates of the changed cones are found as
+in release 1.1. Each new gate is mapped onto the nearest free spare of its
+kind, measured from the mean place of the pins that it will join. A spare is
+free while its inputs are still on its group's tie net. Its inputs then
+leave the tie net for the new nets and its output drives the new net. A
+spare flop keeps its clock, its scan enable and its place in the chain, and
+only its D leaves the tie. Gates that the change takes out of the logic stay
+in place, with their inputs moved to a tie net, and become spares. Only the
+touched nets lose their wires and are routed again, and fill stays where it
+is.
+
+A metal-only change cannot add more flops, or more gates of one kind near
+one place, than the spares within reach hold. It cannot resize a cell or
+change its flavour, so a path that needs a stronger or faster gate than an
+x1 RVT spare needs a base-layer change. It cannot add ports, pins, clock
+gates or a clock, and a spare flop stays on the clock branch that it was
+placed on.
