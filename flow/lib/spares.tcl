@@ -273,12 +273,16 @@ proc group_site {point widths segments taken} {
   error "spares: no free sites near ([join $point {, }]) um"
 }
 
-# The clock net of the functional scan flop nearest a point
+# The clock net of the nearest functional scan flop that a clock port drives
+# directly. Behind a clock gate a spare flop would take data only while the
+# gate is open, and with its D tied the equivalence check could not settle
+# its state, so flops on gated branches are passed over.
 proc nearest_clock_net {point} {
   set best ""
   set best_distance 1e9
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
+    if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} continue
     set distance [manhattan $point [inst_centre $inst]]
     if {$distance < $best_distance} {
       set best $inst
