@@ -760,8 +760,10 @@ outputs stay open. The gates, the tie cell and the tie net are dont_touch,
 so repair, buffer removal and the tree builder leave them alone. The flop is
 not dont_touch, because a dont_touch flop stops the tree builder. It is a
 scan flop from the start, with SE on the scan enable and its clock pin on
-the clock net of the nearest functional scan flop, so the chains order it
-with the rest and the tree puts it on its local branch. With the scan enable
+the clock net of the nearest functional scan flop that a clock port drives
+directly, so the chains order it with the rest and the tree puts it on its
+local branch. A flop on a gated branch of the spine is passed over, because
+a spare behind a clock gate would take data only while that gate is open. With the scan enable
 held low, its D holds it at a constant and its output reaches only the next
 flop's scan input, so it is unobservable in function and the equivalence
 proofs pass with it. No other spare pin is on a clock net.
@@ -781,7 +783,7 @@ Size
 The spares must take about 1% of a level's standard-cell area (cells
 without macros, taps and fill), and at most 2%. The 62% utilization of the
 partition is judged on the functional cells, as in release 1.0. The
-figures below are from the build of commit c9dfa08, read from
+figures below are from the build of commit db3fd75, read from
 ``reports/spares.txt`` and the stage figures of each level's final stage,
 with utilization at placement from ``2_place``.
 
@@ -793,11 +795,11 @@ of them in the dense areas                          8               21
 of them for registers out of the grids' reach       0               2
 spare cells (flops)                                 208 (13)        544 (34)
 spare area                                          23.9 um2        62.5 um2
-standard-cell area without spares                   2,020 um2       7,588 um2
+standard-cell area without spares                   2,020 um2       7,641 um2
 share                                               1.18%           0.82%
-utilization at placement, functional / with spares  61.5% / 61.8%   74.2% / 74.3%
-utilization at the final stage                      63.4% / 63.6%   74.6% / 74.7%
-farthest register from its nearest group            29.5 um         40.4 um
+utilization at placement, functional / with spares  61.5% / 61.8%   74.2% / 74.2%
+utilization at the final stage                      63.4% / 63.6%   74.7% / 74.7%
+farthest register from its nearest group            29.5 um         40.5 um
 scan chains, longest                                316 flops       693 flops
 ==================================================  ==============  ==============
 
@@ -813,9 +815,9 @@ dense area                                      farthest
 ``total_apply``                                 20.6 um
 ``reg_read``                                    17.9 um
 ``epoch_tracker``                               17.1 um
-``mbist_ctrl``                                  16.4 um
-register port (``reg_core``, ``reg_if``)        21.3 um
-``merge_xbar``                                  36.9 um
+``mbist_ctrl``                                  17.1 um
+register port (``reg_core``, ``reg_if``)        21.9 um
+``merge_xbar``                                  36.0 um
 ==============================================  ========
 
 The farthest register of ``merge_xbar`` is one of its lane heads, which
