@@ -607,52 +607,51 @@ levels. The hand-off views come from ``make handoff`` on that build.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 fixes the three faults that a functional review of release 1.0
-found (*Firn-CAE design review*, Review of release 1.0, cases F1 to F3). It
-is an engineering change on the routed 1.0 databases, so the 1.0 layout,
-floorplan, clock trees, grid and pins stay exactly as they are.
-
-The 1.0 RTL, benches and scripts are left unchanged, and ``make`` still
-rebuilds the 1.0 databases from them. The change to the RTL is the patch
-``eco/rtl.patch`` and the change to the benches ``eco/tb.patch``. ``make``
-applies both to a copy of the sources in ``eco/src`` under the build folder,
-and synthesizes the patched RTL of each level as the reference of the proofs.
-
-Each level's ECO script (``flow/firn_part/eco.tcl`` and
-``flow/firn_top/eco.tcl``, with the shared procedures in
-``flow/eco/eco.tcl``) opens the 1.0 final database and runs the level's
-edits from ``eco/<level>/``. The edits find the registers, ports and gates
-that they change by name, and add their gates beside the registers that
-they serve. Only the new cells are legalized, with every 1.0 cell locked in
-place, and fill cells make way for them. The nets whose pins changed are
-routed again, the free sites are filled, and the ECO level's final files
-are written under the usual stage names in ``firn_part_eco`` and
-``firn_top_eco`` under the build folder.
-
-=================  ===========  =====================================================================
-level              new cells    change
-=================  ===========  =====================================================================
-``firn_part``      8            ``dirty`` port: an inverter of the sweep register and an OR beside
-                                the port buffer (F1). Clock request: four NANDs and an OR4 of the
-                                apply and read registers on the inner edge, and an AO21 at the clock
-                                request register, gated by the free clock's reset register (F3)
-``firn_top``       4            the epoch tracker's pending flag: a NAND of the BIST sequencer's
-                                state (out of IDLE), an OR of it with the sequencer's start term, a
-                                NAND of the flag and the request, and an AO31 that adds them to the
-                                1.0 next state (F2)
-=================  ===========  =====================================================================
-
-No flop was added, so the scan chains are those of release 1.0. Each level
-has its own sign-off configuration (``signoff/firn_part_eco.toml`` and
-``signoff/firn_top_eco.toml``) with the same locked limits, a ``[frozen]``
-table that keeps the 1.0 placement, ports, pins, pin order, clock tree and
-outline, and goals on the size of the change. The top's ECO reads the
-partition's ECO views and GDS, and its sign-off reads the partition's ECO
-run for the levels check.
-
-Release 1.1 is commit 3f0717d. One ``make signoff`` from a clean checkout
-of it passed at both ECO levels with the own checks, and the release runs
+Release 1.1 is commit 3f0717d. It fixed the three faults that a functional
+review of release 1.0 found (*Firn-CAE design review*, Review of release
+1.0, cases F1 to F3) as an engineering change on the routed 1.0 databases,
+so the 1.0 layout, floorplan, clock trees, grid and pins stayed exactly as
+they were. In that commit the RTL and bench changes are patches in ``eco/``,
+which ``make`` applies to a copy of the sources, and each level's ECO script
+opens the 1.0 final database and adds the new gates beside the registers
+that they serve, 8 in the partition and 4 in the top, with no flop added
+and no 1.0 cell moved. Each ECO level has its own sign-off configuration
+with a ``[frozen]`` table. One ``make signoff`` from a clean checkout of that
+commit passed at both ECO levels with the own checks, and the release runs
 passed on that build (run r18).
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a base-layer respin. Its sources are release 1.1's, with the
+patches applied as ordinary commits, and the findings of a functional review
+of release 1.1 fixed in the RTL (*Firn-CAE design review*, Review of
+release 1.1, cases G1 to G6). Both levels are rebuilt from the RTL by the
+normal flow with release 1.1's outline, macro places, power grid, clock
+structure and pins. The partition's floorplan places every signal pin from
+release 1.1's pin table (``flow/firn_part/pins.txt``, written by the
+hand-off's pin-order script on the 1.1 database), since the pin placer
+would move pins when the logic behind them changes. The top places its own
+pins from the partitions' pins and from its fixed bottom-edge order, so
+both levels hand off the abstracts and pin orders of release 1.1.
+
+Each level carries spare cells for metal-only changes (see Spare cells).
+The ECO configurations and patches of release 1.1 have left the tree, and
+``flow/eco`` keeps the procedures that a change on a routed database uses.
+``make signoff`` builds and judges ``firn_part`` and ``firn_top`` with
+``signoff/firn_part.toml`` and ``signoff/firn_top.toml``.
+
+Releases 1.0 and 1.1 are rebuilt and judged from a checkout of their
+commits:
+
+=========  ========  ==================================================================
+release    commit    commands
+=========  ========  ==================================================================
+1.0        18ed51e   ``make signoff``, then ``signoff run signoff/firn_part.toml --release``
+                     and ``signoff run signoff/firn_top.toml --release``
+1.1        3f0717d   ``make signoff``, then ``signoff run signoff/firn_part_eco.toml --release``
+                     and ``signoff run signoff/firn_top_eco.toml --release``
+=========  ========  ==================================================================
 
 Spare cells
 -----------
