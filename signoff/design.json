@@ -71,12 +71,12 @@
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=latency",
+   "+test=latency,dirty,lanes",
    "+test=bist",
-   "+test=registers",
-   "+test=hot",
-   "+test=shard",
-   "+test=merge",
+   "+test=registers,requests,handshake",
+   "+test=hot,hot_rows",
+   "+test=shard,takes",
+   "+test=merge,neighbours",
    "+test=resets",
    "+test=sweep",
    "+test=wake",
