@@ -2991,8 +2991,55 @@ module firn_tb;
     count = data;
   endtask
 
-  // F2: an epoch request that meets a BIST start is served after the run
-  // and its clear; CONTROL writes in the run or its clear stay ignored
+  // An epoch that a request opened at rest, ended by a BIST run. The
+  // epoch is timed once from the write to its epoch_done, and runs then
+  // start from the pin right after the write, halfway and 30 cycles before
+  // that close, and from a CONTROL write that follows the request at once.
+  // The run must hand the request back, so it reads pending and opens one
+  // epoch after the clear.
+  task automatic request_epoch_ended();
+    longint epochs_before;
+    longint pulses;
+    longint start;
+    longint span;
+    longint at;
+    int delays [$];
+    bit ok;
+    wait_rest(4000, "requests");
+    reg_write(ADDR_CONTROL, 32'h1);
+    start = cycle;
+    wait_pulse(4000, at, ok);
+    if (!ok) begin
+      fail("requests: no epoch_done for a request at rest");
+      return;
+    end
+    span = at - start;
+    note($sformatf("requests: a requested epoch at rest closes %0d cycles after the write", span));
+    delays = '{0, int'(span / 2), int'(span - 30)};
+    foreach (delays[k]) begin
+      wait_rest(4000, "requests");
+      epochs_now(epochs_before);
+      pulses = pulse_count;
+      reg_write(ADDR_CONTROL, 32'h1);
+      wait_cycles(delays[k]);
+      bist_pin_start();
+      if (pulse_count != pulses)
+        fail($sformatf("requests: bench's requested epoch closed before a pin start %0d cycles after the write",
+                       delays[k]));
+      request_through_run(epochs_before, $sformatf("CONTROL = 1 at rest, pin start %0d cycles later", delays[k]));
+    end
+    wait_rest(4000, "requests");
+    epochs_now(epochs_before);
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(ADDR_CONTROL, 32'h2);
+    request_through_run(epochs_before, "CONTROL = 1 at rest, then CONTROL = 2");
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCHS);
+  endtask
+
+  // An epoch request that meets a BIST start, or whose epoch a run ends, is
+  // served after the run and its clear. CONTROL writes in the run or its
+  // clear stay ignored.
   task automatic test_requests();
     logic [31:0] data;
     longint epochs_before;
@@ -3035,6 +3082,9 @@ module firn_tb;
     total_check(LAST_ROW_COUNTER);
     reg_check(ADDR_STATUS);
 
+    // a run that ends the epoch that a request opened, early, halfway and late in it
+    request_epoch_ended();
+
     // requests in a run and in its clear are ignored
     epochs_now(epochs_before);
     pulses = pulse_count;
@@ -3061,6 +3111,7 @@ module firn_tb;
     if (ok && data != epochs_before)
       fail($sformatf("requests: EPOCHS reads %0d after requests in a BIST run and its clear, %0d expected", data,
                      epochs_before));
+
     reg_check(ADDR_STATUS);
     check_ports();
   endtask

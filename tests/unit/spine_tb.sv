@@ -601,8 +601,9 @@ module spine_tb;
   // An epoch request against a BIST start from the pin. A request that is
   // pending, or reaches the tracker, in the cycle in which the run starts is
   // kept through the run and its clear, and then opens one epoch. One that
-  // comes earlier has opened its epoch, which the run ends without a close,
-  // and one that comes later is a write in the run, which is ignored. The
+  // comes earlier has opened its epoch, and the run that ends that epoch
+  // hands the request back, so it too gives one epoch after the run. One
+  // that comes later is a write in the run, which is ignored. The
   // pin is moved against the write one cycle at a time, and the tracker's
   // and the BIST controller's inputs tell how far apart the two landed.
   longint spine_cycle = 0;
@@ -661,7 +662,7 @@ module spine_tb;
 
       // a write that the run ignored never reaches the tracker
       apart = request_cycle < 0 ? 2 : request_cycle - start_cycle;
-      expected = (apart >= -1 && apart <= 1) ? 1 : 0;
+      expected = apart <= 1 ? 1 : 0;
       if (apart >= -1 && apart <= 1) begin
         met++;
       end
@@ -673,6 +674,92 @@ module spine_tb;
     $display("request and pin: %0d of 40 trials within a cycle of the start", met);
     if (met == 0) begin
       fail("no trial put the request within a cycle of the pin start");
+    end
+  endtask
+
+  // An epoch that a request opened, ended by a pin start at offsets from
+  // its open to past its close. The request outlives the run: the epoch
+  // either closed before the run started or opens again once the run's
+  // clear has ended, so EPOCHS moves on by exactly one either way, and
+  // STATUS shows the request pending while the run holds it.
+  longint open_cycle = -1;
+  logic open_at_start = 1'b0;
+  always @(posedge clk_core) begin
+    if (dut.u_epoch_tracker.open_pulse) begin
+      open_cycle = spine_cycle;
+    end
+    if (dut.u_mbist_ctrl.start_now) begin
+      open_at_start = dut.u_epoch_tracker.is_open;
+    end
+  end
+
+  task automatic test_request_run();
+    logic [31:0] value;
+    int offsets [$];
+    int epochs;
+    int waited;
+    int met;
+    set_knobs(0, 0);
+    met = 0;
+    for (int k = 0; k < 8; k++) begin
+      offsets.push_back(k);
+    end
+    for (int k = 10; k <= 300; k += 10) begin
+      offsets.push_back(k);
+    end
+    foreach (offsets[n]) begin
+      wait_rest("request and run");
+      reg_read(16'h000C, value);
+      epochs = int'(value);
+      open_cycle = -1;
+      start_cycle = -1;
+      fork
+        reg_write(16'h0008, 32'h1);
+        begin
+          waited = 0;
+          while (open_cycle < 0 && waited < 1000) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          cycles(offsets[n]);
+          @(negedge clk_core);
+          test_bist_start = 1'b1;
+          cycles(8);
+          test_bist_start = 1'b0;
+        end
+      join
+      if (open_cycle < 0) begin
+        fail("request and run: the request opened no epoch");
+      end
+      if (start_cycle >= 0 && open_at_start) begin
+        met++;
+        reg_read(16'h0004, value);
+        if (!value[18] || !value[22]) begin
+          fail($sformatf("request and run, start %0d cycles after the open: STATUS %h in the run, bits 18 and 22 expected",
+                         start_cycle - open_cycle, value));
+        end
+      end
+      waited = 0;
+      while ((!test_bist_done || dut.u_mbist_ctrl.hold) && waited < 20000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      cycles(1200);
+      wait_rest("request and run");
+      reg_read(16'h000C, value);
+      epochs = int'(value) - epochs;
+      clear_counts();
+      clear_expect();
+      if (start_cycle < 0) begin
+        fail($sformatf("request and run, offset %0d: no BIST run started", offsets[n]));
+      end else if (epochs != 1) begin
+        fail($sformatf("request and run: a run that started %0d cycles after the requested epoch opened (epoch open %b) gave %0d epochs, 1 expected",
+                       start_cycle - open_cycle, open_at_start, epochs));
+      end
+    end
+    $display("request and run: %0d of %0d trials started the run in the open epoch", met, offsets.size());
+    if (met < 20) begin
+      fail("fewer than 20 trials started the run in the open epoch");
     end
   endtask
 
@@ -830,6 +917,7 @@ module spine_tb;
     if (name == "all" || name == "registers") test_registers();
     if (name == "all" || name == "request_open") test_request_open();
     if (name == "all" || name == "request_pin") test_request_pin();
+    if (name == "all" || name == "request_run") test_request_run();
     if (name == "all" || name == "register_reset") test_register_reset();
     if (name == "all" || name == "core_reset") test_core_reset();
     if (name == "all" || name == "bist") test_bist();
