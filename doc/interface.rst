@@ -253,9 +253,14 @@ remembered, and STATUS bit 22 is high while it waits. Writing 1 to bit 1
 starts a BIST run unless one is in progress. A write during a BIST run or its
 memory clear is ignored. A request that is pending when a run starts, or that
 comes in the same write as the start (CONTROL = 3), is kept through the run
-and its memory clear. So is a request that opens an epoch in the very cycle
-in which a run starts, since the run ends that epoch. Once the clear has ended, that epoch opens with nothing
-to count, closes, pulses ``epoch_done`` and is counted in EPOCHS.
+and its memory clear. So is a request whose epoch is still open when a run
+starts, from the cycle in which it opens up to its close, because the run
+ends that epoch without ``epoch_done``. STATUS bit 22 then reads 1 through
+the run and its clear. Once the clear has ended, the epoch opens
+with nothing to count, closes, pulses ``epoch_done`` and is counted in
+EPOCHS. An epoch that closed before the run started has served its request.
+Two requests that meet a run this way (one open, one pending) are
+remembered as one, and one epoch follows the run.
 
 TOTAL, word w:
 
@@ -380,6 +385,10 @@ epoch request as dirty partitions open an epoch     remembered once, served afte
 CONTROL = 3: epoch request with a BIST start        the run starts, the request stays pending (STATUS bit 22) and
                                                     is served once the memory clear has ended
 BIST start while an epoch request is pending        as for CONTROL = 3
+BIST start while a requested epoch is open          the run ends the epoch without ``epoch_done``, the request is
+                                                    pending again (STATUS bit 22) and is served as for CONTROL = 3
+BIST start in an epoch opened by dirty partitions   the run ends the epoch without ``epoch_done``, and no epoch
+                                                    follows it unless a request was pending
 epoch request and a pin BIST start in one cycle     as for CONTROL = 3
 BIST start and total read held by a reset's clear   the run starts first, and the read waits for its clear and reads 0
 ==================================================  ====================================================================

@@ -39,6 +39,7 @@ module epoch_tracker
   logic all_swept;
   logic open_now;
   logic close_now;
+  logic for_request;
 
   always_ff @(posedge clk) begin
     if (rst || hold) begin
@@ -79,14 +80,26 @@ module epoch_tracker
     end
   end
 
+  // the open epoch serves a request
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      for_request <= 1'b0;
+    end else if (open_now && pending) begin
+      for_request <= 1'b1;
+    end else if (close_now) begin
+      for_request <= 1'b0;
+    end
+  end
+
   // A request stays pending through a BIST run and its memory clear, which
   // hold the epoch state in reset, and opens an epoch once they have ended.
-  // An epoch that it opens in the cycle in which a run starts is ended by
-  // that run, so the request stays pending then too.
+  // A run that ends an epoch opened for a request hands the request back,
+  // whether it starts in the cycle of the open or in any later one before
+  // the close.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
-    end else if (request) begin
+    end else if (request || (hold && for_request)) begin
       pending <= 1'b1;
     end else if (open_now && !hold && !starting) begin
       pending <= 1'b0;
