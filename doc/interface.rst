@@ -219,7 +219,8 @@ STATUS:
 bits     meaning
 =======  ==============================================================
 7:0      number of the open epoch, or of the next one when none is open
-15:8     number of the last closed epoch, 0xFF before the first
+15:8     number of the last closed epoch, 0xFF before the first after
+         a core reset or a BIST run
 16       an epoch is open
 17       a memory clear is in progress
 18       a BIST run is in progress
@@ -292,7 +293,13 @@ to each of 256 rows for each background, which takes 5,120 cycles, and
 clear is in progress. The run destroys the counters, so from its start until
 the memory clear after it has ended, every partial, lane, spine stage, apply
 stage, in-flight count and the epoch state are held in reset. The epoch
-number returns to 0 with no epoch open. The drop counts, the sticky flags,
+number returns to 0 with no epoch open, and the epoch numbers start again
+as after a core reset, so STATUS bits 15:8 and bits 31:24 of every PORT
+register read 0xFF until epoch 0 has closed. EPOCHS is not cleared and
+goes on counting the closed epochs since the core reset. For example, after
+five epochs and a run, STATUS reads 0x00 in bits 7:0 and 0xFF in bits 15:8
+while EPOCHS reads 5. An epoch that the run ends is not closed and not
+counted. The drop counts, the sticky flags,
 the BIST results and the register handshake are kept. ``test_bist_done`` and
 STATUS bit 19 rise when the last macro has finished, and the fault bits are
 then valid. The memory clear follows, and the engine takes events again when

@@ -80,7 +80,6 @@ package firn_model_pkg;
     longint unsigned wiped_pkts [COUNTERS];
     longint unsigned wiped_bytes [COUNTERS];
     int wiped_drops_high [PORTS];
-    longint wiped_epochs;
     longint wiped_epochs_since_reset;
     int generation;
 
@@ -193,7 +192,6 @@ package firn_model_pkg;
     endfunction
 
     function void wipe_epochs(bit core);
-      wiped_epochs = epochs;
       wiped_epochs_since_reset = epochs_since_reset;
       epochs = 0;
       if (core)
@@ -674,17 +672,15 @@ package firn_model_pkg;
       return "";
     endfunction
 
+    // EPOCHS counts from the core reset alone and goes on through BIST runs
     function string check_epochs(access_t access, logic [31:0] data, longint cycle);
       if (access.generation != generation) begin
-        if (data == 0 || data == wiped_epochs_since_reset || data == wiped_epochs)
+        if (data == 0 || data == wiped_epochs_since_reset)
           return "";
       end
       if (data >= access.epochs_since_reset && data <= epochs_since_reset)
         return "";
-      if (data >= access.epochs && data <= epochs)
-        return "";
-      return $sformatf("EPOCHS %0d, expected %0d..%0d (or %0d..%0d counted from the last BIST run)", data,
-                       access.epochs_since_reset, epochs_since_reset, access.epochs, epochs);
+      return $sformatf("EPOCHS %0d, expected %0d..%0d", data, access.epochs_since_reset, epochs_since_reset);
     endfunction
 
     // any read but a total

@@ -3112,6 +3112,16 @@ module firn_tb;
       fail($sformatf("requests: EPOCHS reads %0d after requests in a BIST run and its clear, %0d expected", data,
                      epochs_before));
 
+    // the run restarts the epoch numbers, and EPOCHS counts on
+    reg_read(ADDR_STATUS, data, ok);
+    if (ok && (data[7:0] !== 8'h00 || data[15:8] !== 8'hFF))
+      fail($sformatf("requests: STATUS 0x%08x after a BIST run with %0d epochs closed before it, next 0x00 and last closed 0xFF expected",
+                     data, epochs_before));
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(ADDR_PORT + 4 * p, data, ok);
+      if (ok && data[31:24] !== 8'hFF)
+        fail($sformatf("requests: PORT %0d reads 0x%08x after a BIST run, last swept epoch 0xFF expected", p, data));
+    end
     reg_check(ADDR_STATUS);
     check_ports();
   endtask
