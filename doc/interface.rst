@@ -219,7 +219,8 @@ STATUS:
 bits     meaning
 =======  ==============================================================
 7:0      number of the open epoch, or of the next one when none is open
-15:8     number of the last closed epoch, 0xFF before the first
+15:8     number of the last closed epoch, 0xFF before the first after
+         a core reset or a BIST run
 16       an epoch is open
 17       a memory clear is in progress
 18       a BIST run is in progress
@@ -253,9 +254,14 @@ remembered, and STATUS bit 22 is high while it waits. Writing 1 to bit 1
 starts a BIST run unless one is in progress. A write during a BIST run or its
 memory clear is ignored. A request that is pending when a run starts, or that
 comes in the same write as the start (CONTROL = 3), is kept through the run
-and its memory clear. So is a request that opens an epoch in the very cycle
-in which a run starts, since the run ends that epoch. Once the clear has ended, that epoch opens with nothing
-to count, closes, pulses ``epoch_done`` and is counted in EPOCHS.
+and its memory clear. So is a request whose epoch is still open when a run
+starts, from the cycle in which it opens up to its close, because the run
+ends that epoch without ``epoch_done``. STATUS bit 22 then reads 1 through
+the run and its clear. Once the clear has ended, the epoch opens
+with nothing to count, closes, pulses ``epoch_done`` and is counted in
+EPOCHS. An epoch that closed before the run started has served its request.
+Two requests that meet a run this way (one open, one pending) are
+remembered as one, and one epoch follows the run.
 
 TOTAL, word w:
 
@@ -287,7 +293,13 @@ to each of 256 rows for each background, which takes 5,120 cycles, and
 clear is in progress. The run destroys the counters, so from its start until
 the memory clear after it has ended, every partial, lane, spine stage, apply
 stage, in-flight count and the epoch state are held in reset. The epoch
-number returns to 0 with no epoch open. The drop counts, the sticky flags,
+number returns to 0 with no epoch open, and the epoch numbers start again
+as after a core reset, so STATUS bits 15:8 and bits 31:24 of every PORT
+register read 0xFF until epoch 0 has closed. EPOCHS is not cleared and
+goes on counting the closed epochs since the core reset. For example, after
+five epochs and a run, STATUS reads 0x00 in bits 7:0 and 0xFF in bits 15:8
+while EPOCHS reads 5. An epoch that the run ends is not closed and not
+counted. The drop counts, the sticky flags,
 the BIST results and the register handshake are kept. ``test_bist_done`` and
 STATUS bit 19 rise when the last macro has finished, and the fault bits are
 then valid. The memory clear follows, and the engine takes events again when
@@ -380,6 +392,10 @@ epoch request as dirty partitions open an epoch     remembered once, served afte
 CONTROL = 3: epoch request with a BIST start        the run starts, the request stays pending (STATUS bit 22) and
                                                     is served once the memory clear has ended
 BIST start while an epoch request is pending        as for CONTROL = 3
+BIST start while a requested epoch is open          the run ends the epoch without ``epoch_done``, the request is
+                                                    pending again (STATUS bit 22) and is served as for CONTROL = 3
+BIST start in an epoch opened by dirty partitions   the run ends the epoch without ``epoch_done``, and no epoch
+                                                    follows it unless a request was pending
 epoch request and a pin BIST start in one cycle     as for CONTROL = 3
 BIST start and total read held by a reset's clear   the run starts first, and the read waits for its clear and reads 0
 ==================================================  ====================================================================
