@@ -486,7 +486,13 @@ started, while rows still held counts.)
 ``clk_req`` is high while the partition has work for its gated clock: an
 event waiting, a bank update, a sweep, a lane holding a delta, an apply or
 read in progress, a BIST run or a memory clear. It is a register on the free
-clock, one cycle behind that work. An apply is in progress from its input
+clock. It follows an event at the port, an apply, a read, a BIST run and a
+memory clear one cycle behind. It follows a bank update, the epoch from
+``epoch_open`` until ``swept_epoch`` moves, and the lanes two cycles behind,
+because that work passes a register on the gated clock first. The second
+cycle lies inside the spine's hold after ``epoch_open``, and when an event
+moves from the queue to its bank, ``clk_req`` may be low for one cycle, which
+pauses the gated clock for a cycle. An apply is in progress from its input
 register until its ``apply_done`` pulse, and a read from its request
 register until its last beat. (Release 1.0 left applies and reads out, so
 only the spine's hold kept the clock running for them.) The spine keeps the gated

@@ -346,6 +346,44 @@ module firn_part_count_tb;
     end
   end
 
+  // clk_req in every cycle, both ways: one cycle behind an event in the
+  // queue or being admitted, an apply or read, a BIST run or a memory clear,
+  // and two behind a bank update, an epoch from its open until its swept
+  // report and a lane holding a delta, which first pass a register on the
+  // gated clock
+  logic work_direct;
+  logic work_gated;
+  logic gated_seen = 1'b0;
+  logic direct_last = 1'b0;
+  logic gated_last = 1'b0;
+  int follow_edges = 0;
+  int follow_from = -1;
+
+  assign work_direct = dut.u_evt_in.accept | dut.u_evt_in.head_valid | dut.memory_busy | dut.apply_busy
+                     | dut.read_busy;
+  assign work_gated = dut.open_pulse | dut.u_part_control.epoch_active | dut.event_taken | dut.slot_busy
+                    | dut.lanes_busy;
+
+  always @(posedge clk_core_gated) begin
+    gated_seen <= dut.core_rst_n & dut.count_rst_n & work_gated;
+  end
+
+  always @(posedge clk_core) begin
+    if (follow_edges >= 3 && clk_req !== (direct_last | gated_last)) begin
+      if (follow_from < 0) begin
+        fail($sformatf("clk_req %b, but the work a cycle earlier was %b, and %b for the gated clock's register",
+                       clk_req, direct_last, gated_last));
+        follow_from = cycle;
+      end
+    end else if (follow_from >= 0) begin
+      $display("  clk_req differed from the work for %0d cycles, to cycle %0d", cycle - follow_from, cycle);
+      follow_from = -1;
+    end
+    follow_edges = rst_n ? follow_edges + 1 : 0;
+    direct_last = work_direct;
+    gated_last = gated_seen;
+  end
+
   // A reset clears clk_req with every other register. Its free-clock
   // reset flop follows rst_n by one edge, so from the third edge of a reset
   // on, every edge must sample it low.
