@@ -26,11 +26,17 @@ package firn_model_pkg;
   // either way.
   localparam int CLEAR_LATE = 12;
   localparam int RELEASE_EDGES = 6;
-  localparam int BIST_CLEAR_EARLY = 16;
   localparam int BIST_CLEAR_LATE = 16;
   localparam int BIST_PIN_LATE = 12;
   localparam int BIST_WRITE_LATE = 6;
   localparam int STATUS_MARGIN = 10;
+
+  // A BIST run drops the events sampled from BIST_START_LEAD edges before
+  // test_bist_done rises up to the edge BIST_RESUME_EDGES after it, where
+  // STATUS bit 17 falls. The bench learns the first of these edges only at
+  // test_bist_done, so events in the start window wait for it.
+  localparam int BIST_START_LEAD = 5125;
+  localparam int BIST_RESUME_EDGES = 255;
 
   // far in the future
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
@@ -43,6 +49,13 @@ package firn_model_pkg;
     FATE_DROPPED_OR_LOST,
     FATE_IGNORED_OR_DROPPED
   } fate_t;
+
+  // an event in a BIST start window
+  typedef struct {
+    int port;
+    longint cycle;
+    bit either;
+  } start_event_t;
 
   // state captured when a register request is raised
   typedef struct {
@@ -111,6 +124,7 @@ package firn_model_pkg;
     longint bist_first;
     longint bist_last;
     longint bist_done_cycle;
+    start_event_t start_events [$];
     logic [MACROS-1:0] bist_expected [PORTS];
     logic [MACROS-1:0] bist_previous [PORTS];
     bit bist_previous_known;
@@ -234,6 +248,7 @@ package firn_model_pkg;
       bist_first = first;
       bist_last = last;
       bist_done_cycle = NEVER;
+      start_events.delete();
       bist_fault_previous = bist_fault_expected;
       bist_fault_expected = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
@@ -260,9 +275,31 @@ package firn_model_pkg;
       bist_expected_known = 1'b1;
     endfunction
 
-    function void bist_finished(longint cycle);
+    // The run dropped every event of the start window from its first edge
+    // on. An accepted event before it went with the counters, and one that
+    // the end of a reset's clear may have dropped stays uncertain.
+    function string bist_finished(longint cycle);
+      longint run_start;
+      string message;
       bist_running = 1'b0;
       bist_done_cycle = cycle;
+      run_start = cycle - BIST_START_LEAD;
+      message = "";
+      if (run_start < bist_first || run_start > bist_last)
+        message = $sformatf("BIST run started at cycle %0d, outside its start window %0d..%0d", run_start,
+                            bist_first, bist_last);
+      foreach (start_events[k]) begin
+        if (start_events[k].cycle >= run_start) begin
+          drops_maybe[start_events[k].port]--;
+          drops_sure[start_events[k].port]++;
+          lost_events[start_events[k].port]--;
+        end else if (!start_events[k].either) begin
+          drops_maybe[start_events[k].port]--;
+          lost_events[start_events[k].port]--;
+        end
+      end
+      start_events.delete();
+      return message;
     endfunction
 
     function void mbist_set(bit value);
@@ -289,20 +326,17 @@ package firn_model_pkg;
       else if (cycle < clear_end + CLEAR_LATE)
         fate = FATE_EITHER;
 
-      // BIST run and the clear after it
-      if (bist_first != NEVER) begin
-        if (cycle >= bist_first && cycle <= bist_last)
-          fate = FATE_DROPPED_OR_LOST;
-        else if (cycle > bist_last && cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
-          fate = FATE_DROPPED;
-        else if (cycle >= bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY
-                 && cycle < bist_done_cycle + CLEAR_CYCLES + BIST_CLEAR_LATE && fate == FATE_ACCEPTED)
-          fate = FATE_EITHER;
-      end
-
       // memory BIST mode
       if (mbist && (fate == FATE_ACCEPTED || fate == FATE_EITHER))
         fate = FATE_DROPPED;
+
+      // BIST run and the clear after it
+      if (bist_first != NEVER) begin
+        if (cycle >= bist_first && cycle <= bist_last && fate != FATE_DROPPED)
+          fate = FATE_DROPPED_OR_LOST;
+        else if (cycle > bist_last && cycle < bist_done_cycle + BIST_RESUME_EDGES)
+          fate = FATE_DROPPED;
+      end
       return fate;
     endfunction
 
@@ -363,6 +397,7 @@ package firn_model_pkg;
         FATE_DROPPED_OR_LOST: begin
           count_drop(port, 1'b0);
           lost_events[port]++;
+          start_events.push_back('{port: port, cycle: cycle, either: cycle < clear_end + CLEAR_LATE});
         end
         FATE_IGNORED_OR_DROPPED: begin
           count_drop(port, 1'b0);
@@ -443,10 +478,11 @@ package firn_model_pkg;
       clear_on_high = clear_end - STATUS_MARGIN;
       clear_off = clear_end + CLEAR_LATE + STATUS_MARGIN;
       if (bist_first != NEVER) begin
+        // after a run exactly, since the access samples at one of its own cycles
         if (bist_done_cycle != NEVER) begin
-          clear_on_low = bist_done_cycle + STATUS_MARGIN;
-          clear_on_high = bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY - STATUS_MARGIN;
-          clear_off = bist_done_cycle + CLEAR_CYCLES + BIST_CLEAR_LATE + STATUS_MARGIN;
+          clear_on_low = bist_done_cycle + 1;
+          clear_on_high = bist_done_cycle + BIST_RESUME_EDGES;
+          clear_off = bist_done_cycle + BIST_RESUME_EDGES + 1;
         end else begin
           clear_on_low = NEVER;
           clear_on_high = -NEVER;

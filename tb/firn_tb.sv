@@ -411,7 +411,7 @@ module firn_tb;
       else if (cycle <= model.bist_last)
         fail("test_bist_done rose inside the start window");
       else begin
-        model.bist_finished(cycle);
+        check(model.bist_finished(cycle));
         bist_done_seen = 1'b1;
         bist_done_cycle = cycle;
       end
@@ -1508,7 +1508,7 @@ module firn_tb;
     reg_check(ADDR_PORT + 4 * 3);
     bist_pin_start();
     total_value(ids[0], pkts, bytes, epoch_field, ack_cycle, ok);
-    if (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
+    if (!bist_done_seen || ack_cycle < bist_done_cycle + BIST_RESUME_EDGES)
       fail("bist: a total read was served before the run and its memory clear had ended");
     if (pkts != 0 || bytes != 0 || epoch_field != 0)
       fail($sformatf("bist: counter %0d reads %0d packets, %0d bytes after a run", ids[0], pkts, bytes));
@@ -1525,6 +1525,7 @@ module firn_tb;
       reg_check(ADDR_BIST + 4 * p);
     for (int p = 0; p < PORTS; p++)
       total_check(ids[p]);
+    bist_edges();
 
     // run from the register with a fault planted in one bank and one total macro, during traffic
     if (firn_fault_pkg::ram_count != 8 * PORTS || firn_fault_pkg::regfile_count != 4 * PORTS)
@@ -1576,6 +1577,43 @@ module firn_tb;
     check_ports();
 
     bist_against_reads();
+  endtask
+
+  // Events at the edges where a run from the pin stops and resumes counting:
+  // port p sends one at edge p after the edge that first samples the pin,
+  // and one at edge 251 + p after test_bist_done rises. STATUS is read
+  // across the end of the clear. The model holds each drop count exactly.
+  task automatic bist_edges();
+    longint cycles;
+    int ids [PORTS];
+    wait_rest(4000, "bist");
+    for (int p = 0; p < PORTS; p++)
+      reg_check(ADDR_PORT + 4 * p);
+    for (int p = 0; p < PORTS; p++)
+      ids[p] = 8 * (40 + p) + p;
+    @(negedge clk_core);
+    for (int p = 0; p < PORTS; p++)
+      schedule(p, cycle + 2 + p, ids[p], 100 + p);
+    bist_plan = no_faults;
+    bist_pin_start();
+    if (bist_start_cycle != cycle - 7)
+      fail("bench: the pin of the edge test rose out of step with its events");
+    settled = 1'b0;
+    wait_bist_done(cycles);
+    check_pin_run(cycles);
+    for (int p = 0; p < PORTS; p++)
+      schedule(p, bist_done_cycle + BIST_RESUME_EDGES - 4 + p, ids[p], 200 + p);
+    for (int k = 0; k < 4; k++) begin
+      while (cycle < bist_done_cycle + BIST_RESUME_EDGES - 24 + 8 * k)
+        @(negedge clk_core);
+      reg_check(ADDR_STATUS);
+    end
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE);
+    wait_rest(4000, "bist");
+    for (int p = 0; p < PORTS; p++)
+      reg_check(ADDR_PORT + 4 * p);
+    for (int p = 0; p < PORTS; p++)
+      total_check(ids[p]);
   endtask
 
   // A BIST start from the pin at each position of a total read and of a PORT
@@ -1637,7 +1675,7 @@ module firn_tb;
       // The run drops a snapshot taken before it or during it, and one taken
       // after its clear stays. One new event then tells them apart in word 2.
       if (total) begin
-        kept = ok && data == 0 && ack_cycle >= bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY;
+        kept = ok && data == 0 && ack_cycle >= bist_done_cycle + BIST_RESUME_EDGES;
         schedule(5, cycle + 10, counter, 500);
         wait_cycles(20);
         wait_rest(4000, "bist");
@@ -1660,7 +1698,7 @@ module firn_tb;
     host.get(1);
     access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
     host.put(1);
-    if (ok && (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY))
+    if (ok && (!bist_done_seen || ack_cycle < bist_done_cycle + BIST_RESUME_EDGES))
       fail($sformatf("bist: total read raised %0d cycles after the BIST pin was acknowledged in the run or its clear",
                      access.cycle - bist_start_cycle + 1));
     if (ok && data != 0)
@@ -2248,7 +2286,8 @@ module firn_tb;
       reg_check(ADDR_BIST + 4 * p);
 
     core_reset_with_pin(IGNORED_EDGES + 1, released);
-    model.bist_started(released + IGNORED_EDGES + 1, released + CLEAR_CYCLES + CLEAR_LATE, bist_plan);
+    // the run starts a few edges after the clear, once the spine's own clear count has ended
+    model.bist_started(released + IGNORED_EDGES + 1, released + CLEAR_CYCLES + CLEAR_LATE + 8, bist_plan);
     bist_start_cycle = released + IGNORED_EDGES + 1;
     wait_cycles(60);
     host.get(1);
@@ -2256,7 +2295,7 @@ module firn_tb;
     host.put(1);
     if (!ok)
       fail("resets: a total read raised in the memory clear with a BIST start waiting did not finish");
-    else if (!bist_done_seen || ack_cycle < bist_done_cycle + CLEAR_CYCLES - BIST_CLEAR_EARLY)
+    else if (!bist_done_seen || ack_cycle < bist_done_cycle + BIST_RESUME_EDGES)
       fail($sformatf("resets: a total read raised in the memory clear with a BIST start waiting was acknowledged %0d cycles after the release, before the run%s and its clear had ended",
                      ack_cycle - released, bist_done_seen ? "" : " (not yet done)"));
     else if (data != 0)

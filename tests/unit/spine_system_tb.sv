@@ -1,6 +1,7 @@
 // Developer test of the spine with the real partitions: the lane-to-write
 // latency through internal probes, the close delay of the two epochs of the
-// specification at the ports, and totals after random traffic
+// specification at the ports, totals after random traffic, and the edges at
+// which a BIST run stops and resumes counting
 module spine_system_tb;
   import firn_pkg::*;
 
@@ -8,6 +9,12 @@ module spine_system_tb;
   localparam int REG_PS = 4000;
   localparam int X = 7;
   localparam int Y = 2047;
+
+  // BIST edges: the first dropped event after the pin, the pin to
+  // test_bist_done, and test_bist_done to the first event taken again
+  localparam int BIST_DROP_EDGE = 6;
+  localparam int BIST_PIN_CYCLES = 5131;
+  localparam int BIST_RESUME_EDGE = 255;
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -21,6 +28,7 @@ module spine_system_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic epoch_done;
+  logic test_bist_start = 1'b0;
   logic test_bist_done;
   logic test_bist_fail;
   logic [TOP_SCAN_CHAINS-1:0] test_scan_out;
@@ -53,7 +61,7 @@ module spine_system_tb;
     .test_mode (1'b0),
     .test_scan_en (1'b0),
     .test_mbist (1'b0),
-    .test_bist_start (1'b0),
+    .test_bist_start (test_bist_start),
     .test_bist_done (test_bist_done),
     .test_bist_fail (test_bist_fail),
     .test_scan_in ('0),
@@ -141,6 +149,85 @@ module spine_system_tb;
     close_cycle = cycle;
   endtask
 
+  // STATUS bit 17 is the spine's clear flag, taken after each edge
+  longint clear_fall = -1;
+  logic clear_last = 1'b0;
+
+  always @(posedge clk_core) begin
+    #1;
+    if (clear_last && !dut.clearing) begin
+      clear_fall = cycle;
+    end
+    clear_last = dut.clearing;
+  end
+
+  task automatic port_drops(output int drops [NUM_PARTS]);
+    logic [31:0] value;
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      reg_read(16'(16'h0020 + 4 * p), value);
+      drops[p] = int'(value[15:0]);
+    end
+  endtask
+
+  // One event on port k at the k-th edge after the one that first samples
+  // the pin, and one on port k at edge 251 + k after test_bist_done rises.
+  // Events are dropped from the sixth edge after the pin, and taken again
+  // from edge 255 after test_bist_done, where STATUS bit 17 falls.
+  task automatic bist_edges();
+    int drops_before [NUM_PARTS];
+    int drops_after [NUM_PARTS];
+    int expected;
+    longint start_edge;
+    longint done_edge;
+    port_drops(drops_before);
+    @(negedge clk_core);
+    #(CORE_PS / 4);
+    test_bist_start = 1'b1;
+    start_edge = cycle + 1;
+    evt_id = ID_W'(X);
+    evt_len = 14'd64;
+    for (int k = 0; k < NUM_PARTS; k++) begin
+      evt_valid = NUM_PARTS'(1) << k;
+      @(negedge clk_core);
+    end
+    evt_valid = '0;
+    test_bist_start = 1'b0;
+    while (test_bist_done !== 1'b1) begin
+      @(negedge clk_core);
+    end
+    done_edge = cycle;
+    if (done_edge - start_edge != BIST_PIN_CYCLES) begin
+      $display("FAIL test_bist_done rose %0d cycles after the pin, %0d expected", done_edge - start_edge,
+               BIST_PIN_CYCLES);
+      errors++;
+    end
+    while (cycle < done_edge + BIST_RESUME_EDGE - 5) begin
+      @(negedge clk_core);
+    end
+    for (int k = 0; k < NUM_PARTS; k++) begin
+      evt_valid = NUM_PARTS'(1) << k;
+      @(negedge clk_core);
+    end
+    evt_valid = '0;
+    repeat (300) @(negedge clk_core);
+    $display("BIST: pin at edge %0d, test_bist_done at %0d, STATUS bit 17 fell at %0d", start_edge, done_edge,
+             clear_fall);
+    if (clear_fall != done_edge + BIST_RESUME_EDGE) begin
+      $display("FAIL STATUS bit 17 fell %0d cycles after test_bist_done, %0d expected", clear_fall - done_edge,
+               BIST_RESUME_EDGE);
+      errors++;
+    end
+    port_drops(drops_after);
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      expected = drops_before[p] + (p >= BIST_DROP_EDGE ? 1 : 0) + (done_edge + BIST_RESUME_EDGE - 4 + p < clear_fall ? 1 : 0);
+      if (drops_after[p] != expected) begin
+        $display("FAIL port %0d: %0d drops, %0d expected (events at pin + %0d, and %0d cycles from the fall of STATUS bit 17)", p,
+                 drops_after[p], expected, p, done_edge + BIST_RESUME_EDGE - 4 + p - clear_fall);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     longint event_x;
     longint close_x;
@@ -199,6 +286,8 @@ module spine_system_tb;
       end
     end
     $display("epochs closed %0d", dut.u_epoch_tracker.closed_count);
+
+    bist_edges();
     if (latency == 11 && errors == 0) begin
       $display("UNIT PASS");
     end else begin
