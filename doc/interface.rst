@@ -71,10 +71,11 @@ consecutive cycles, the first is counted and the other two are dropped.
 
 An event is also dropped and counted while its partition clears its memories
 (256 cycles after the end of a core reset, and after every BIST run) and from
-the start of a BIST run until its memory clear has ended. While ``test_mbist``
-is high all events are dropped and counted. Events during a core reset are
-neither accepted nor counted. Every other event is counted exactly once in
-its total. The port has no back-pressure: an accepted event is never lost.
+the start of a BIST run until its memory clear has ended, at the edges given
+under BIST. While ``test_mbist`` is high all events are dropped and counted.
+Events during a core reset are neither accepted nor counted. Every other
+event is counted exactly once in its total. The port has no back-pressure: an
+accepted event is never lost.
 
 Counters and totals
 ~~~~~~~~~~~~~~~~~~~
@@ -291,9 +292,25 @@ number returns to 0 with no epoch open. The drop counts, the sticky flags,
 the BIST results and the register handshake are kept. ``test_bist_done`` and
 STATUS bit 19 rise when the last macro has finished, and the fault bits are
 then valid. The memory clear follows, and the engine takes events again when
-STATUS bit 17 falls. A start during a run or during the memory clear after
-it is ignored. A pin start during the memory clear after a core reset is
-kept, and its run starts when that clear ends.
+STATUS bit 17 falls.
+
+Events are dropped and counted at exact edges of ``clk_core``. Call the
+rising edge after which ``test_bist_done`` is high edge D. The run starts at
+edge D - 5,125, which for a pin start is the sixth edge after the one that
+first samples ``test_bist_start`` high. Every event sampled from edge
+D - 5,125 to edge D + 254 is dropped and counted. An event sampled before
+D - 5,125 may already have been accepted, and the run then destroys it with
+the counters, so it shows in no total and in no drop count. STATUS bit 17 is
+high from edge D and falls at edge D + 255, and an event sampled at that edge
+or later is taken again. A start by a CONTROL write shows its first edge at
+no port, but it lies 5,125 edges before D all the same. For example, with
+the pin first sampled at edge 1,000, test_bist_done rises at edge 6,131,
+events from edge 1,006 to edge 6,385 are dropped, and one at edge 6,386 is
+counted.
+
+A start during a run or during the memory clear after it is ignored. A pin
+start during the memory clear after a core reset is kept, and its run starts
+when that clear ends.
 
 ``test_mbist`` high keeps the memories on their BIST side and drops all
 events. It is the ``bist`` mode of timing, and a run still needs a start.
@@ -369,7 +386,8 @@ same-counter deltas at the merge                    deltas of one counter and on
 same-counter deltas at the apply stage              each is added; deltas one, two or three cycles apart all count
 a total read while an apply writes it               the read returns the total before or after that apply, never a mix
 two register requests                               impossible: the handshake allows one access at a time
-BIST start during traffic                           events are dropped and counted until the clear ends; totals read 0
+BIST start during traffic                           events are dropped and counted from the run's first edge until the
+                                                    clear ends, as given under BIST; totals read 0
 BIST start during a total read                      the read is acknowledged, during or after the run, with the total
                                                     as it was before the run or with 0
 core reset during a register access                 as described under Resets

@@ -38,6 +38,12 @@ module mbist_ctrl
   localparam int CLEAR_WAIT = CLEAR_CYCLES + 4;
   localparam int CLEAR_COUNT_W = $clog2(CLEAR_WAIT + 1);
 
+  // After a run the partitions leave their clear CLEAR_CYCLES - 1 edges
+  // after the spine sees the last done flag. The count starts ahead by the
+  // difference, so STATUS bit 17 falls at the edge from which they take
+  // events again.
+  localparam int RUN_CLEAR_START = CLEAR_WAIT - CLEAR_CYCLES + 1;
+
   typedef enum logic [1:0] {
     IDLE,
     DROP,
@@ -107,7 +113,7 @@ module mbist_ctrl
         RUN: begin
           if (&bist_done) begin
             state <= CLEAR;
-            clear_count <= '0;
+            clear_count <= CLEAR_COUNT_W'(RUN_CLEAR_START);
           end
         end
 
