@@ -373,3 +373,97 @@ event's drop an edge before the partition decides it, so its ``bist`` test
 failed on both releases, the apply-stage bench expected 0 from a status
 address that the interface says the partition does not decode, and two
 scripts no longer built. Release 1.1's benches fix all three.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed for function in the same way, by working cases at
+limits, errors and mode changes through its sources against the interface.
+Cases G1 to G6 are its findings; G1 to G3 were confirmed in directed
+simulation first, and G6 was found by reading. Release 2.0 fixes them in the
+RTL or states the behaviour in the interface. Each new check passes on
+release 2.0's sources and was seen to fail once: on the 1.1 sources (commit
+bdb933c holds them) where the behaviour changed, and on a deliberately
+changed RTL where the interface now states 1.1's behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 18 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - G1
+     - ``test_bist_start`` is first sampled at edge S, and one event per
+       port arrives at S + k. For k = 0 to 5 the event is accepted and then
+       destroyed by the run, and the drop count stays 0; from k = 6 it is
+       dropped and counted, although the interface counted drops from S.
+       A CONTROL start takes the same path. At the end of the run the
+       partitions take events again at D + 255 (D is the edge at which
+       ``test_bist_done`` rises), and STATUS bit 17 fell only at D + 260.
+     - medium
+     - The run's first edge is D - 5,125 (S + 6 for a pin start), and the
+       interface says so, with a worked example: events from that edge to
+       D + 254 are dropped and counted, and an event accepted before it is
+       destroyed with the counters. ``mbist_ctrl`` starts the clear count
+       after a run 5 cycles further on, so bit 17 and the spine's hold fall
+       at D + 255, the edge from which events are taken again.
+     - ``test=bist`` of the top bench sends port p at S + p and at
+       D + 251 + p and checks PORT p and the totals exactly; the model books
+       the drops at these edges. The spine-system bench checks that bit 17
+       falls at the first edge that takes events. On 1.1: ``FAIL STATUS bit
+       17 fell 260 cycles after test_bist_done, 255 expected``, and with the
+       1.1 text's edges ``PORT 0 drops 0, expected 2..2`` (39 errors).
+     - fixed in release 2.0
+   * - G3
+     - CONTROL = 1 at rest opens an epoch, and a BIST start 1 to about 540
+       cycles later ends it: no ``epoch_done``, EPOCHS unchanged, STATUS bit
+       22 low. Release 1.1 kept the request only when the run started in
+       the very cycle of the open.
+     - medium
+     - The epoch tracker remembers that the open epoch was opened for a
+       request (one flop, cleared by the close, the run's hold or a reset),
+       and a run that ends such an epoch sets the request pending again.
+       Bit 22 reads 1 through the run and its clear, and one epoch opens
+       after the clear. Where requests meet states it, and the outcome of a
+       run in an epoch that dirty partitions opened.
+     - ``test=requests`` of the top bench (pin starts 0, 257 and 484 cycles
+       after the write, and a CONTROL start), and ``request_run`` of the
+       spine bench (starts 4 to 254 cycles after the open). On 1.1:
+       ``STATUS 0x0004ff00 in the BIST run, bits 18 and 22 expected`` and
+       ``EPOCHS reads 3 after the run, 4 expected`` (40 errors), and
+       ``gave 0 epochs, 1 expected`` in the spine bench.
+     - fixed in release 2.0
+   * - G4
+     - After a BIST run STATUS bits 15:8 read 0xFF while EPOCHS keeps
+       counting. The interface said only that the epoch number returns to
+       0.
+     - low
+     - Stated, with no change to the RTL: the epoch numbers start again
+       after a run as after a core reset, so STATUS bits 15:8 and PORT bits
+       31:24 read 0xFF until epoch 0 closes, and EPOCHS counts the closed
+       epochs since the core reset. The interface gives an example.
+     - ``test=requests`` reads STATUS and every PORT after a run that
+       followed closed epochs, and the model no longer accepts an EPOCHS
+       count restarted by a run. The check passes on 1.1, whose behaviour
+       is now the stated one; on a tracker that clears EPOCHS at a run it
+       failed with ``EPOCHS 2, expected 3..3``.
+     - stated in release 2.0
+   * - G6
+     - ``clk_req`` follows bank updates, the epoch and the lanes two cycles
+       behind (the ``gated_busy`` register of ``part_control`` on the gated
+       clock, then the register in ``evt_in``), where the interface said one.
+     - low
+     - The interface now gives both lags: one cycle behind events, applies,
+       reads, a BIST run and the clear, two behind bank updates, the epoch
+       and the lanes, and the one-cycle low when an event moves from the
+       queue to its bank. Taking out the gated register shortened the
+       top bench's latency run from 11 to 9 cycles, by stopping the
+       partition's clock a cycle sooner, so the RTL stays as it was.
+     - The partition bench checks ``clk_req`` in every cycle of every test
+       against both lags. A check written to the 1.1 text failed on 1.1
+       with ``clk_req 0, but the partition's work was 1 a cycle earlier``.
+     - stated in release 2.0
