@@ -9,6 +9,8 @@ module firn_tb;
   localparam real REG_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int REG_RESET_CYCLES = 2;
+  // first access after a register reset alone, release to reg_ack
+  localparam int REG_RESET_ACCESS = 12;
   localparam int EPOCH_SPACING = 256;
   localparam int EPOCH_LIMIT = 2000;
   localparam int APPLY_LIMIT = 13;
@@ -2270,6 +2272,73 @@ module firn_tb;
     total_check(counter);
   endtask
 
+  // A register read raised in the first clk_reg cycle after a register
+  // reset that ended at cycle released, checked and timed
+  task automatic read_after_reg_reset(input int address, input longint released, input string what);
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    bit ok;
+    int taken;
+    host.get(1);
+    access_raw(1'b0, address, '0, 0, data, access, ack_cycle, ok);
+    host.put(1);
+    taken = int'((ack_cycle - released) * period_ns / REG_PERIOD_NS);
+    if (!ok) begin
+      fail($sformatf("resets: no read of 0x%04x after a register reset that cut %s", address, what));
+      return;
+    end
+    check(model.check_register(address, access, data, ack_cycle, settled));
+    if (taken > REG_RESET_ACCESS)
+      fail($sformatf("resets: read of 0x%04x acknowledged %0d clk_reg cycles after a register reset that cut %s, %0d allowed",
+                     address, taken, what, REG_RESET_ACCESS));
+    else
+      note($sformatf("resets: read of 0x%04x acknowledged %0d clk_reg cycles after a register reset that cut %s",
+                     address, taken, what));
+  endtask
+
+  // A total read that waits for a BIST run, cut by a register reset of
+  // minimum length. The core drops the waiting read when its request falls,
+  // so a STATUS read raised in the first clk_reg cycle after the reset is
+  // served at once and not after the run and its clear.
+  task automatic read_waiting_for_run();
+    longint released;
+    longint cycles;
+    logic [31:0] data;
+    access_t access;
+    longint ack_cycle;
+    bit ok;
+    int counter;
+    counter = 'h0D5;
+    bist_plan = no_faults;
+    settled = 1'b0;
+    bist_pin_start();
+    wait_cycles(200 + $urandom % 3000);
+
+    host.get(1);
+    fork
+      access_raw(1'b0, ADDR_TOTAL + 16 * counter, '0, 0, data, access, ack_cycle, ok);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (4 + $urandom % 16) @(posedge clk_reg);
+        #(REG_PERIOD_NS * (0.1 + 0.8 * ($urandom % 1000) / 1000.0));
+        reg_reset(REG_RESET_CYCLES * REG_PERIOD_NS);
+        released = cycle;
+      end
+    join
+    host.put(1);
+    if (ok)
+      fail("resets: a total read waiting for a BIST run was acknowledged in spite of a register reset");
+    read_after_reg_reset(ADDR_STATUS, released, "a total read waiting for a BIST run");
+
+    wait_bist_done(cycles);
+    wait_cycles(CLEAR_CYCLES + BIST_CLEAR_LATE + 16);
+    settled = 1'b1;
+    reg_check(ADDR_STATUS);
+    total_check(counter);
+    check_ports();
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     access_t access;
@@ -2307,9 +2376,10 @@ module firn_tb;
         repeat (reg_phase) @(posedge clk_reg);
         #(REG_PERIOD_NS * ($urandom % 1000) / 1000.0);
         reg_reset(REG_RESET_CYCLES * REG_PERIOD_NS);
+        release_at = cycle;
       end
     join
-    reg_check(ADDR_ID);
+    read_after_reg_reset(ADDR_ID, release_at, "a total read in traffic");
     reg_check(ADDR_PORT + 4);
     total_check(id);
     wait_cycles(300);
@@ -2373,6 +2443,7 @@ module firn_tb;
     end
 
     bist_across_resets();
+    read_waiting_for_run();
 
     // both resets together, in mid-traffic and in the middle of a total read
     traffic_on_all();
