@@ -337,10 +337,14 @@ write gives the same result.
 
 A register reset alone drops ``reg_ack`` and the register side's state. The
 core finishes any access that it had started and lowers its acknowledge when
-it sees the request low. The register side takes no new request until the
-core reports that it is idle, which takes about four ``clk_reg`` cycles. A
-write whose request reached the core before the reset may have been done or
-not. Counting goes on undisturbed.
+it sees the request low. A total read that is still waiting for a BIST run
+or its memory clear is given up instead, because its request has fallen.
+The register side takes no new request until the core reports that it is
+idle, which takes about four ``clk_reg`` cycles. A read of a register (not
+of a total) raised in the first ``clk_reg`` cycle after the release is
+acknowledged within 12 ``clk_reg`` cycles of the release. A write whose
+request reached the core before the reset may have been done or not.
+Counting goes on undisturbed.
 
 The first access after either reset is served normally. The core leaves
 reset five ``clk_core`` edges after ``rst_core_n`` rises (two synchronizer
@@ -374,6 +378,7 @@ BIST start during a total read                      the read is acknowledged, du
                                                     as it was before the run or with 0
 core reset during a register access                 as described under Resets
 register reset during a register access             as described under Resets
+register reset during a total read held by a run    the read is given up, and the next access is served at once
 epoch request while an epoch is open                remembered once, served after the close
 epoch request as dirty partitions open an epoch     remembered once, served after the close of the epoch that
                                                     the dirty partitions opened

@@ -161,6 +161,11 @@ module reg_core
               fetch_total <= 1'b1;
               fetch_part <= counter[BANK_W-1:0];
               state <= FETCH;
+            end else if (!request_seen) begin
+              // A register reset dropped the request while the read waited
+              // for a BIST run. We give the read up, so that the register
+              // side does not wait for the run to end.
+              state <= IDLE;
             end
           end else if (is_port) begin
             read_request[part] <= 1'b1;
