@@ -342,9 +342,21 @@ or its memory clear is given up instead, because its request has fallen.
 The register side takes no new request until the core reports that it is
 idle, which takes about four ``clk_reg`` cycles. A read of a register (not
 of a total) raised in the first ``clk_reg`` cycle after the release is
-acknowledged within 12 ``clk_reg`` cycles of the release. A write whose
-request reached the core before the reset may have been done or not.
-Counting goes on undisturbed.
+acknowledged within 12 ``clk_reg`` cycles of the release. Counting goes on
+undisturbed.
+
+The outcome of a write depends on the host's request. When ``reg_req`` falls
+during the reset, a write whose request reached the core may have been done
+or not. When ``reg_req`` stays high through the reset, the register side
+takes it as a new access once the core is idle, and acknowledges it as
+usual. The write is then done once if the reset came before the core took
+the request, and twice if it came later, for example after ``reg_ack`` had
+risen. Done twice, a CONTROL write of 1 makes a second epoch request, which
+is remembered once like any other (at rest, the first opens an epoch and the
+second follows it). A CONTROL write that started a BIST run is ignored the
+second time, because the run is in progress. A host that must not repeat a
+write lowers ``reg_req`` during the reset. A read held through the reset is
+served again and returns the current value.
 
 The first access after either reset is served normally. The core leaves
 reset five ``clk_core`` edges after ``rst_core_n`` rises (two synchronizer
@@ -379,6 +391,7 @@ BIST start during a total read                      the read is acknowledged, du
 core reset during a register access                 as described under Resets
 register reset during a register access             as described under Resets
 register reset during a total read held by a run    the read is given up, and the next access is served at once
+a write held high through a register reset         served again after the reset, so done once or twice (see Resets)
 epoch request while an epoch is open                remembered once, served after the close
 epoch request as dirty partitions open an epoch     remembered once, served after the close of the epoch that
                                                     the dirty partitions opened

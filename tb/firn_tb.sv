@@ -1709,6 +1709,65 @@ module firn_tb;
                             {8'h00, data[3][23:0], rdata}, data[3][31:24], 1'b1));
   endtask
 
+  // A CONTROL write of 1 whose request stays high through a register
+  // reset of minimum length, placed after the acknowledge. The
+  // register side takes the held request again once the core is idle, so
+  // the write is done twice: the first opens an epoch at rest and the
+  // second waits as a request, which makes exactly two epochs.
+  task automatic request_held_through_reset(input int delay);
+    realtime asserted;
+    longint pulses;
+    longint at;
+    int waited;
+    bit ok;
+    wait_rest(4000, "registers");
+    pulses = pulse_count;
+    settled = 1'b0;
+    host.get(1);
+    @(negedge clk_reg);
+    while (reg_ack !== 1'b0)
+      @(negedge clk_reg);
+    host_abort = 1'b0;
+    reg_we = 1'b1;
+    reg_addr = ADDR_CONTROL;
+    reg_wdata = 32'h1;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < host_timeout) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("registers: no reg_ack for a CONTROL write of 1");
+    repeat (delay) @(negedge clk_reg);
+    #(REG_PERIOD_NS * (0.05 + 0.35 * ($urandom % 1000) / 1000.0));
+    asserted = $realtime;
+    rst_reg_n = 1'b0;
+    #(asserted + REG_RESET_CYCLES * REG_PERIOD_NS - $realtime);
+    rst_reg_n = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < host_timeout) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("registers: no reg_ack for a CONTROL write of 1 held through a register reset");
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0)
+      @(negedge clk_reg);
+    host.put(1);
+
+    wait_pulse(2000, at, ok);
+    if (ok)
+      wait_pulse(2000, at, ok);
+    wait_rest(4000, "registers");
+    if (pulse_count - pulses != 2)
+      fail($sformatf("registers: %0d epochs from a CONTROL write of 1 held through a register reset %0d clk_reg cycles after its acknowledge, 2 expected",
+                     pulse_count - pulses, delay));
+    reg_check(ADDR_EPOCHS);
+    reg_check(ADDR_STATUS);
+  endtask
+
   task automatic test_registers();
     int unmapped [$];
     longint at;
@@ -1794,6 +1853,10 @@ module firn_tb;
     reg_check(ADDR_STATUS);
     for (int p = 0; p < PORTS; p++)
       reg_check(ADDR_PORT + 4 * p);
+
+    // a write held through a register reset is done again
+    for (int delay = 0; delay < 3; delay++)
+      request_held_through_reset(delay);
 
     // snapshots while deltas land on the counter
     hot = 'h2A5;
