@@ -418,6 +418,29 @@ changed RTL where the interface now states 1.1's behaviour.
        17 fell 260 cycles after test_bist_done, 255 expected``, and with the
        1.1 text's edges ``PORT 0 drops 0, expected 2..2`` (39 errors).
      - fixed in release 2.0
+   * - G2
+     - A BIST pin start, then a total read of counter 0x0D5 raised 200 to
+       3,200 cycles into the run, which ``reg_core`` holds in its decode
+       state on the run. 4 to 19 ``clk_reg`` edges after ``reg_req`` rises,
+       a register reset of two ``clk_reg`` cycles drops the request. A
+       STATUS read raised in the first ``clk_reg`` cycle after the reset is
+       acknowledged only after the run and its clear, 931 ``clk_reg``
+       cycles later in the review's case and 438 and 585 in the bench's two
+       seeds.
+     - medium
+     - In the decode state, a total read that still waits for a run goes
+       back to idle once its request has fallen (one branch on the
+       request's synchronized flop). The interface states that a waiting
+       total read is given up when its request falls, and that a register
+       read raised in the first ``clk_reg`` cycle after a register reset is
+       acknowledged within 12 ``clk_reg`` cycles of the release.
+     - ``test=resets`` of the top bench (seeds 1 and 2) cuts a total read
+       that waits for a run, and times the first read after the reset; the
+       same bound is checked for a reset during a total read in traffic.
+       On 1.1: ``read of 0x0004 acknowledged 438 clk_reg cycles after a
+       register reset that cut a total read waiting for a BIST run, 12
+       allowed``; on 2.0: 8 cycles.
+     - fixed in release 2.0
    * - G3
      - CONTROL = 1 at rest opens an epoch, and a BIST start 1 to about 540
        cycles later ends it: no ``epoch_done``, EPOCHS unchanged, STATUS bit
@@ -451,6 +474,28 @@ changed RTL where the interface now states 1.1's behaviour.
        count restarted by a run. The check passes on 1.1, whose behaviour
        is now the stated one; on a tracker that clears EPOCHS at a run it
        failed with ``EPOCHS 2, expected 3..3``.
+     - stated in release 2.0
+   * - G5
+     - At rest, a CONTROL write of 1 with ``reg_req`` held high through a
+       register reset 0 to 2 ``clk_reg`` cycles after ``reg_ack``: the
+       register side takes the held request again, and two epochs close
+       instead of one. The interface said only that the write may have been
+       done or not.
+     - low
+     - Stated, with no change to the RTL: a write whose request falls
+       during the reset may have been done or not, and one whose request
+       stays high is done once or twice, so a CONTROL write of 1 can add one
+       epoch request. A host that must not repeat a write lowers ``reg_req``
+       during the reset. Preventing the repeat would need the core to tell a
+       normal end of an access from a reset after its acknowledge; a trial
+       register side that dropped the held request turned reads in the
+       ``resets`` and ``sweep`` tests into zeros.
+     - ``test=registers`` holds the request through a reset 0, 1 and 2
+       cycles after the acknowledge and expects two epochs. It passes on
+       1.1, whose behaviour is now the stated one; on a register side that
+       drops the held request it failed with ``1 epochs from a CONTROL
+       write of 1 held through a register reset 0 clk_reg cycles after its
+       acknowledge, 2 expected``.
      - stated in release 2.0
    * - G6
      - ``clk_req`` follows bank updates, the epoch and the lanes two cycles

@@ -10,11 +10,16 @@ document gives what is seen at the ports of both levels and in the registers,
 fully enough to build a testbench from. The plan gives the structure, the
 floorplan and the derivation of sizes and margins.
 
-This is the interface of release 1.1. It differs from release 1.0 in three
-places, all fixes of review findings F1 to F3 (see the design review):
-the partition's ``dirty`` stays high through its sweep, ``clk_req`` covers
-applies and register reads, and an epoch request is kept through a BIST run.
-Ports, registers and timing are otherwise those of release 1.0.
+This is the interface of release 2.0. Ports, registers and timing are those
+of release 1.0, with the fixes of two functional reviews (see the design
+review). Release 1.1 fixed findings F1 to F3: the partition's ``dirty`` stays
+high through its sweep, ``clk_req`` covers applies and register reads, and
+an epoch request is kept through a BIST run. Release 2.0 fixes or states
+findings G1 to G6: a BIST run drops and counts events between exact edges,
+a total read that waits for a run is given up when its request falls, a run
+that ends a requested epoch keeps the request, and the epoch numbers after
+a run, a write repeated by a register reset and the lags of ``clk_req`` are
+stated.
 
 Every time below is in cycles of ``clk_core`` unless a clock is named. All
 signals are active high unless their name ends in ``_n``. Multi-bit fields
@@ -444,7 +449,7 @@ the spine, and its outer edge faces the die edge. Every data and valid input
 and output on the inner edge is registered on both sides of the boundary.
 The exceptions are ``drain_ready`` and ``apply_ready``, which come straight
 from the receiver's register into the sender's logic, ``dirty``, which is the
-OR of two registers in release 1.1, the two clocks and the three static test
+OR of two registers, the two clocks and the three static test
 signals.
 
 ================================  ====  =====  ===========================================================
