@@ -596,6 +596,12 @@ built design). The apply queue's head read is defined for every slot index,
 and the partition no longer decodes status addresses that the spine never
 sends. Runs r09 on are made from that RTL.
 
+Release 2.0 takes the RTL of release 1.1 and the fixes of review cases G1
+to G3 (see *Firn-CAE design review*, Review of release 1.1). Its RTL is
+frozen at commit ca07550, and every 2.0 layout, sign-off run and figure is
+made from it. A later change needs a reason from a report, a review or a
+failing test, as before.
+
 Release
 -------
 
