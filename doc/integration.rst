@@ -11,13 +11,16 @@ time and test it.
 Deliverables
 ------------
 
-``make handoff`` writes the views of release 1.1 into one folder,
-``handoff`` under the build folder. It builds the 1.0 levels and the ECO of
-release 1.1 where needed (see *Firn-CAE plan*, Release 1.1), and takes every
-view from the ECO databases. The folder is written afresh on each run, and
-the target fails when any view is missing or empty. The ports, pins, pin
-order, outline and grid are those of release 1.0, so a chip that placed
-release 1.0 takes release 1.1 in its place.
+``make handoff`` writes the views of release 2.0 into one folder,
+``handoff`` under the build folder, from the routed databases of both
+levels. The folder is written afresh on each run, and the target fails when
+any view is missing or empty. The ports, pins, pin order, outline and grid
+are those of releases 1.0 and 1.1: the partition's floorplan places every
+pin where release 1.1 had it, and the 2.0 LEF abstracts and pin orders of
+both levels equal release 1.1's byte for byte, so a chip that placed
+release 1.1 takes release 2.0 in its place. The timing models, netlists,
+parasitics and GDS are new, since the logic behind the pins changed and
+both levels were placed and routed again with their spare cells.
 
 ===============================  ================================================================
 file                             contents

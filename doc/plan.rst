@@ -788,23 +788,23 @@ Size
 The spares must take about 1% of a level's standard-cell area (cells
 without macros, taps and fill), and at most 2%. The 62% utilization of the
 partition is judged on the functional cells, as in release 1.0. The
-figures below are from the build of commit db3fd75, read from
+figures below are from the release build (run r19), read from
 ``reports/spares.txt`` and the stage figures of each level's final stage,
 with utilization at placement from ``2_place``.
 
 ==================================================  ==============  ==============
 figure                                              partition       top
 ==================================================  ==============  ==============
-groups                                              13              34
-of them in the dense areas                          8               21
-of them for registers out of the grids' reach       0               2
-spare cells (flops)                                 208 (13)        544 (34)
-spare area                                          23.9 um2        62.5 um2
-standard-cell area without spares                   2,020 um2       7,641 um2
-share                                               1.18%           0.82%
-utilization at placement, functional / with spares  61.5% / 61.8%   74.2% / 74.2%
-utilization at the final stage                      63.4% / 63.6%   74.7% / 74.7%
-farthest register from its nearest group            29.5 um         40.5 um
+groups                                              14              34
+of them in the dense areas                          9               19
+of them for registers out of the grids' reach       1               2
+spare cells (flops)                                 224 (14)        544 (34)
+spare area                                          25.7 um2        62.5 um2
+standard-cell area without spares                   1,983 um2       7,541 um2
+share                                               1.30%           0.83%
+utilization at placement, functional / with spares  61.3% / 61.6%   74.2% / 74.2%
+utilization at the final stage                      63.0% / 63.2%   74.6% / 74.7%
+farthest register from its nearest group            36.6 um         40.9 um
 scan chains, longest                                316 flops       693 flops
 ==================================================  ==============  ==============
 
@@ -815,19 +815,15 @@ farthest registers of the dense areas are:
 ==============================================  ========
 dense area                                      farthest
 ==============================================  ========
-``part_control``                                24.0 um
-``evt_in``                                      13.9 um
-``total_apply``                                 20.6 um
-``reg_read``                                    17.9 um
-``epoch_tracker``                               17.1 um
-``mbist_ctrl``                                  17.1 um
-register port (``reg_core``, ``reg_if``)        21.9 um
-``merge_xbar``                                  36.0 um
+``part_control``                                22.0 um
+``evt_in``                                      12.6 um
+``total_apply``                                 25.8 um
+``reg_read``                                    24.5 um
+``epoch_tracker``                               17.7 um
+``mbist_ctrl``                                  19.1 um
+register port (``reg_core``, ``reg_if``)        21.7 um
+``merge_xbar``                                  27.8 um
 ==============================================  ========
-
-The farthest register of ``merge_xbar`` is one of its lane heads, which
-stand along the spine's edges beside their lanes, away from the crossbar at
-the centre.
 
 Metal-only change on release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
