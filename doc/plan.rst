@@ -641,6 +641,12 @@ would move pins when the logic behind them changes. The top places its own
 pins from the partitions' pins and from its fixed bottom-edge order, so
 both levels hand off the abstracts and pin orders of release 1.1.
 
+The clock tree script moves the partitions' clock gates to the spine
+centre after placement has built the scan-enable tree, so the top's
+closure puts a buffer halfway along the wire to the test pin of any clock
+gate that stands over 100 um from its driver. Case analysis holds that net,
+so repair alone never saw the 328 ps that one such pin reached (run r19).
+
 Each level carries spare cells for metal-only changes (see Spare cells).
 The ECO configurations and patches of release 1.1 have left the tree, and
 ``flow/eco`` keeps the procedures that a change on a routed database uses.

@@ -6,18 +6,18 @@ firn_part,bench_idle_end_ns,20471
 firn_part,bench_idle_start_ns,19053
 firn_part,bench_load_end_ns,6227
 firn_part,bench_load_start_ns,1631
-firn_part,cell_area_um2,1971.27
+firn_part,cell_area_um2,2008.85
 firn_part,core_area_um2,9520.62
 firn_part,die_area_um2,9958.26
 firn_part,excepted_endpoints,0
 firn_part,exceptions,9
-firn_part,hold_slack_ns,0.015246
+firn_part,hold_slack_ns,0.013545
 firn_part,period_ns,0.709
-firn_part,power_mw,87.1538
-firn_part,setup_slack_ns,0.042362
-firn_part,synth_cells,10994
-firn_part,timed_endpoints,16500
-firn_part,wire_length_um,121793
+firn_part,power_mw,87.1831
+firn_part,setup_slack_ns,0.043265
+firn_part,synth_cells,11004
+firn_part,timed_endpoints,16542
+firn_part,wire_length_um,121493
 firn_part_eco,bench_apply_latency_cycles,11
 firn_part_eco,bench_bist_cycles,5131
 firn_part_eco,bench_epoch_cycles,653
@@ -44,19 +44,19 @@ firn_top,bench_idle_end_ns,20471
 firn_top,bench_idle_start_ns,19053
 firn_top,bench_load_end_ns,6227
 firn_top,bench_load_start_ns,1631
-firn_top,cell_area_um2,7534.96
+firn_top,cell_area_um2,7603.53
 firn_top,core_area_um2,117424
 firn_top,die_area_um2,117424
 firn_top,excepted_endpoints,674
 firn_top,exceptions,23
-firn_top,hold_slack_ns,0.013742
+firn_top,hold_slack_ns,0.015123
 firn_top,max_delays_ns,0.709
 firn_top,period_ns,0.709
-firn_top,power_mw,718.296
-firn_top,setup_slack_ns,0.030142
-firn_top,synth_cells,37811
-firn_top,timed_endpoints,66776
-firn_top,wire_length_um,501011
+firn_top,power_mw,718.408
+firn_top,setup_slack_ns,0.023958
+firn_top,synth_cells,37645
+firn_top,timed_endpoints,66884
+firn_top,wire_length_um,499347
 firn_top_eco,bench_apply_latency_cycles,11
 firn_top_eco,bench_bist_cycles,5131
 firn_top_eco,bench_epoch_cycles,653
