@@ -39,8 +39,8 @@ FAIL on one pin: the test pin of partition 1's root clock gate saw 328 ps of
 slew at SS against 320 ps. Commit 81358fe buffers the test pins of clock
 gates that the clock tree script leaves far from their scan-enable tree,
 and a sign-off run of the timing, electrical, equivalence and structure
-checks on the rebuilt top then passed (run r19). The clean `make signoff` and the release runs of that commit are
-still to be run. Our own checks passed on run r19's build, and the seeded
+checks on the rebuilt top then passed (run r19). The clean `make signoff`
+and the release runs of that commit are still to be run. Our own checks passed on run r19's build, and the seeded
 DRC and mutant draws (seeds 2 and 3) passed their bars at both levels.
 `signoff/pending` is empty.
 
@@ -59,7 +59,8 @@ the specification's memory estimates to the memories' own Liberty power,
 which the top's IR drop carries. The bench fails its total reads when
 `test_mbist` is held high from the start, which the interface declares
 invalid (run r12). Mutant survivors whose effect the interface does not
-define at the ports are listed in the run records. The 2.0 hand-off views
+define at the ports are listed in the run records, and four survivors of
+run r19's seeded draws are not yet explained and wait for better tests. The 2.0 hand-off views
 were not read back into a chip-level flow.
 
 `make handoff` writes the hand-off views of release 2.0 into one folder
