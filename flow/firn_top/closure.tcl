@@ -17,39 +17,31 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # along splits the wire.
 set test_reach_um 100
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-extract_parasitics -for_timing -ext_model_file $rules
-set before [connection_snapshot]
-global_route -start_incremental
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm SE]
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
+edit_and_reroute 5_1_closure_test M7 {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
     }
+    if {$driver eq ""} continue
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $test_reach_um * $dbu} continue
+    set middle [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    # The root gates are hand-built and dont_touch, which also stops a
+    # buffer in front of their pins.
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$inst getName]/SE] -location $middle \
+      -buffer_name test_gate_buffer
+    $inst setDoNotTouch $held
+    puts "closure: [$inst getName]/SE buffered at $middle um"
   }
-  if {$driver eq ""} continue
-  lassign [$inst getLocation] x y
-  lassign [$driver getLocation] driver_x driver_y
-  if {abs($x - $driver_x) + abs($y - $driver_y) <= $test_reach_um * $dbu} continue
-  set middle [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
-  # The root gates are hand-built and dont_touch, which also stops a buffer
-  # in front of their pins.
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$inst getName]/SE] -location $middle \
-    -buffer_name test_gate_buffer
-  $inst setDoNotTouch $held
-  puts "closure: [$inst getName]/SE buffered at $middle um"
 }
-detailed_placement
-global_connect
-check_placement
-unroute_changed_nets $before
-global_route -end_incremental -congestion_report_file $level_dir/reports/5_1_closure_test.congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $level_dir/reports/5_1_closure_test.drc.rpt -verbose 1
 
 # repair
 # Hold between the spine and the partitions' gated leaves is balanced by

@@ -39,15 +39,16 @@ proc unroute_changed_nets {before} {
   return $count
 }
 
-# One closure round on a routed database: repair on extracted wires with the
-# given repair_timing options, legalize, and route again what changed. The
-# congestion and router reports go to reports/STAGE.*.
-proc repair_and_reroute {stage top_layer args} {
+# One round of changes on a routed database: the edit script runs in the
+# caller's frame between the snapshot and an incremental global route, then
+# the round legalizes and routes again what changed. The congestion and
+# router reports go to reports/STAGE.*.
+proc edit_and_reroute {stage top_layer edit} {
   global level_dir
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set before [connection_snapshot]
   global_route -start_incremental
-  repair_timing {*}$args
+  uplevel 1 $edit
   detailed_placement
   global_connect
   check_placement
@@ -56,4 +57,10 @@ proc repair_and_reroute {stage top_layer args} {
   global_route -end_incremental -congestion_report_file $level_dir/reports/$stage.congestion.rpt
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
     -output_drc $level_dir/reports/$stage.drc.rpt -verbose 1
+}
+
+# one closure round: repair on extracted wires with the given repair_timing
+# options
+proc repair_and_reroute {stage top_layer args} {
+  edit_and_reroute $stage $top_layer [list repair_timing {*}$args]
 }
