@@ -63,3 +63,11 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# The top always takes a lane in time, so no partial saturates there. This
+# bench stalls the lanes, so that the overflow flag rises bank by bank.
+[[extra_bench]]
+top = "firn_part_stall_tb"
+files = ["tests/part/firn_part_stall_tb.sv"]
+plusargs = ["+test=overflow", "+test=overflow +seed=2", "+test=stall", "+test=stall +seed=2"]
+timescale = "1ns/1ps"
