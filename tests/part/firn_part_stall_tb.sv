@@ -369,11 +369,14 @@ module firn_part_stall_tb;
   endtask
 
   // A core reset of the minimum length, then its memory clear. The
-  // counts, the drop count and the epochs start again.
+  // counts, the drop count and the epochs start again. The reset clears
+  // clk_req with every other register, whatever the lanes held.
   task automatic core_reset();
     lanes_flushed = 1'b1;
     rst_n = 1'b0;
     idle(RESET_CYCLES);
+    if (clk_req !== 1'b0)
+      fail("clk_req high at the end of a core reset");
     rst_n = 1'b1;
     epoch_id = '0;
     clear_counts();
