@@ -361,6 +361,8 @@ module firn_part_stall_tb;
       for (int beat = 0; beat < RD_BEATS; beat++) begin
         if (rd_valid !== 1'b1)
           fail($sformatf("status read beat %0d missing", beat));
+        if (clk_req !== 1'b1)
+          fail($sformatf("clk_req low at beat %0d of a status read", beat));
         word[beat * RD_DATA_W +: RD_DATA_W] = rd_data;
         idle(1);
       end
