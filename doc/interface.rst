@@ -426,7 +426,7 @@ BIST start during a total read                      the read is acknowledged, du
 core reset during a register access                 as described under Resets
 register reset during a register access             as described under Resets
 register reset during a total read held by a run    the read is given up, and the next access is served at once
-a write held high through a register reset         served again after the reset, so done once or twice (see Resets)
+a write held high through a register reset          served again after the reset, so done once or twice (see Resets)
 epoch request while an epoch is open                remembered once, served after the close
 epoch request as dirty partitions open an epoch     remembered once, served after the close of the epoch that
                                                     the dirty partitions opened

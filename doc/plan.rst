@@ -653,8 +653,12 @@ The ECO configurations and patches of release 1.1 have left the tree, and
 ``make signoff`` builds and judges ``firn_part`` and ``firn_top`` with
 ``signoff/firn_part.toml`` and ``signoff/firn_top.toml``.
 
-Releases 1.0 and 1.1 are rebuilt and judged from a checkout of their
-commits:
+Release 2.0 is commit c806361. One ``make signoff`` from a clean checkout
+of it passed at both levels with our own checks, and the release runs
+passed on that build (run r20). Later commits add the partition's stall
+bench, which counts for mutants and coverage and not at a release.
+
+Each release is rebuilt and judged from a checkout of its commit:
 
 =========  ========  ==================================================================
 release    commit    commands
@@ -663,6 +667,8 @@ release    commit    commands
                      and ``signoff run signoff/firn_top.toml --release``
 1.1        3f0717d   ``make signoff``, then ``signoff run signoff/firn_part_eco.toml --release``
                      and ``signoff run signoff/firn_top_eco.toml --release``
+2.0        c806361   ``make signoff``, then ``signoff run signoff/firn_part.toml --release``
+                     and ``signoff run signoff/firn_top.toml --release``
 =========  ========  ==================================================================
 
 Spare cells
@@ -794,9 +800,9 @@ Size
 The spares must take about 1% of a level's standard-cell area (cells
 without macros, taps and fill), and at most 2%. The 62% utilization of the
 partition is judged on the functional cells, as in release 1.0. The
-figures below are from the release build (run r19), read from
-``reports/spares.txt`` and the stage figures of each level's final stage,
-with utilization at placement from ``2_place``.
+figures below are from the release build (run r20, equal to run r19's),
+read from ``reports/spares.txt`` and the stage figures of each level's
+final stage, with utilization at placement from ``2_place``.
 
 ==================================================  ==============  ==============
 figure                                              partition       top

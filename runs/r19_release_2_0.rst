@@ -75,20 +75,20 @@ The top's release run was not started, since the top had failed. The clean
 ``make signoff`` and both release runs of the fixed commit are still to be
 run, and release 2.0 is not signed off.
 
-==================================  ==================  ==================
-figure (sign-off)                   firn_part           firn_top
-==================================  ==================  ==================
-setup at SS, hold at FF             +43.3, +13.5 ps     +24.0, +15.1 ps
-IR drop (share)                     0.63% (1%)          1.76% (2%)
-power at TT                         87.2 mW             718.4 mW
-utilization (sign-off, with spares) 63.2%               74.7%
-placed cells                        14,119              49,427
-DRC markers outside stock classes   0                   0
-router violations                   0                   0
-mutants, all and control            29/30, 19/20        29/30, 19/20
-coverage, lines and branches        98.9%, 98.8%        99.4%, 99.3%
-epoch, latency, BIST (cycles)       653, 11, 5,131      same bench
-==================================  ==================  ==================
+====================================  ==================  ==================
+figure (sign-off)                     firn_part           firn_top
+====================================  ==================  ==================
+setup at SS, hold at FF               +43.3, +13.5 ps     +24.0, +15.1 ps
+IR drop (share)                       0.63% (1%)          1.76% (2%)
+power at TT                           87.2 mW             718.4 mW
+utilization (sign-off, with spares)   63.2%               74.7%
+placed cells                          14,119              49,427
+DRC markers outside stock classes     0                   0
+router violations                     0                   0
+mutants, all and control              29/30, 19/20        29/30, 19/20
+coverage, lines and branches          98.9%, 98.8%        99.4%, 99.3%
+epoch, latency, BIST (cycles)         653, 11, 5,131      same bench
+====================================  ==================  ==================
 
 The size is 8 x 14,119 + 49,427 = 162,379 standard cells as placed, taps
 and fill apart, of which 8 x 224 + 544 = 2,336 are spares.

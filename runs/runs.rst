@@ -41,4 +41,6 @@ r18   firn_part   release 1.1, PASS           +42.4         0            +15.2  
 r18   firn_top    release 1.1, PASS           +30.1         0            +13.7     0           0      224.6 x 522.7       `r18_release_1_1`
 r19   firn_part   release 2.0, PASS           +43.3         0            +13.5     0           0      79.5 x 125.3        `r19_release_2_0`
 r19   firn_top    2.0, FAIL: one slew         +24.0         0            +15.1     0           0      224.6 x 522.7       `r19_release_2_0`
+r20   firn_part   release 2.0, PASS           +43.3         0            +13.5     0           0      79.5 x 125.3        `r20_release_2_0`
+r20   firn_top    release 2.0, PASS           +24.0         0            +15.1     0           0      224.6 x 522.7       `r20_release_2_0`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================

@@ -44,7 +44,7 @@ firn_top,bench_idle_end_ns,20471
 firn_top,bench_idle_start_ns,19053
 firn_top,bench_load_end_ns,6227
 firn_top,bench_load_start_ns,1631
-firn_top,cell_area_um2,7603.53
+firn_top,cell_area_um2,7604.32
 firn_top,core_area_um2,117424
 firn_top,die_area_um2,117424
 firn_top,excepted_endpoints,674
@@ -53,10 +53,10 @@ firn_top,hold_slack_ns,0.015123
 firn_top,max_delays_ns,0.709
 firn_top,period_ns,0.709
 firn_top,power_mw,718.408
-firn_top,setup_slack_ns,0.023958
+firn_top,setup_slack_ns,0.023952
 firn_top,synth_cells,37645
 firn_top,timed_endpoints,66884
-firn_top,wire_length_um,499347
+firn_top,wire_length_um,499354
 firn_top_eco,bench_apply_latency_cycles,11
 firn_top_eco,bench_bist_cycles,5131
 firn_top_eco,bench_epoch_cycles,653
