@@ -69,5 +69,5 @@ to_ns = "load_end_ns"
 [[extra_bench]]
 top = "firn_part_stall_tb"
 files = ["tests/part/firn_part_stall_tb.sv"]
-plusargs = ["+test=overflow", "+test=overflow +seed=2", "+test=stall", "+test=stall +seed=2"]
+plusargs = ["+test=overflow", "+test=overflow +seed=2", "+test=stall", "+test=stall +seed=2", "+test=apply", "+test=apply +seed=2"]
 timescale = "1ns/1ps"

@@ -89,7 +89,12 @@ module firn_part_stall_tb;
   logic [DRAIN_LANES-1:0] drain_valid;
   logic [DRAIN_LANES-1:0] drain_ready = '0;
   logic [DRAIN_LANES*DELTA_W-1:0] drain_data;
+  logic apply_valid = 1'b0;
   logic apply_ready;
+  logic [INDEX_W-1:0] apply_index = '0;
+  logic [SUM_PKT_W-1:0] apply_pkts = '0;
+  logic [SUM_BYTE_W-1:0] apply_bytes = '0;
+  logic [EPOCH_W-1:0] apply_epoch = '0;
   logic apply_done;
   logic epoch_open = 1'b0;
   logic [EPOCH_W-1:0] epoch_id = '0;
@@ -115,12 +120,12 @@ module firn_part_stall_tb;
     .drain_valid (drain_valid),
     .drain_ready (drain_ready),
     .drain_data (drain_data),
-    .apply_valid (1'b0),
+    .apply_valid (apply_valid),
     .apply_ready (apply_ready),
-    .apply_index ('0),
-    .apply_pkts ('0),
-    .apply_bytes ('0),
-    .apply_epoch ('0),
+    .apply_index (apply_index),
+    .apply_pkts (apply_pkts),
+    .apply_bytes (apply_bytes),
+    .apply_epoch (apply_epoch),
     .apply_done (apply_done),
     .epoch_open (epoch_open),
     .epoch_id (epoch_id),
@@ -343,10 +348,16 @@ module firn_part_stall_tb;
 
   task automatic read_status(output logic [17:0] status);
     logic [RD_DATA_W*RD_BEATS-1:0] word;
+    read_word(STATUS_ADDRESS, "status", word);
+    status = word[17:0];
+  endtask
+
+  task automatic read_word(input logic [RD_ADDR_W-1:0] address, input string what,
+                           output logic [RD_DATA_W*RD_BEATS-1:0] word);
     int waited;
     hold_until = cycle + HOLD_CYCLES + 1;
     rd_req = 1'b1;
-    rd_addr = STATUS_ADDRESS;
+    rd_addr = address;
     idle(1);
     rd_req = 1'b0;
     word = 'x;
@@ -356,18 +367,17 @@ module firn_part_stall_tb;
       waited++;
     end
     if (waited >= READ_TIMEOUT) begin
-      fail("status read not answered");
+      fail($sformatf("%s read not answered", what));
     end else begin
       for (int beat = 0; beat < RD_BEATS; beat++) begin
         if (rd_valid !== 1'b1)
-          fail($sformatf("status read beat %0d missing", beat));
+          fail($sformatf("%s read beat %0d missing", what, beat));
         if (clk_req !== 1'b1)
-          fail($sformatf("clk_req low at beat %0d of a status read", beat));
+          fail($sformatf("clk_req low at beat %0d of a %s read", beat, what));
         word[beat * RD_DATA_W +: RD_DATA_W] = rd_data;
         idle(1);
       end
     end
-    status = word[17:0];
   endtask
 
   // A core reset of the minimum length, then its memory clear. The
@@ -621,6 +631,122 @@ module firn_part_stall_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // apply: merged deltas into the totals, read back
+
+  localparam int APPLY_TIMEOUT = 32;
+  localparam int REST_CYCLES = 40;
+
+  logic [TOTAL_PKT_W-1:0] total_packets [1 << INDEX_W];
+  logic [TOTAL_BYTE_W-1:0] total_bytes [1 << INDEX_W];
+  logic [EPOCH_W-1:0] total_epoch [1 << INDEX_W];
+  longint apply_sent [$];
+  bit apply_failed = 1'b0;
+
+  // An apply is in progress from its input register to its apply_done
+  // pulse, and clk_req follows it one cycle behind.
+  always @(negedge clk_core) begin
+    if (rst_n !== 1'b1) begin
+      apply_sent.delete();
+    end else if (apply_sent.size() > 0) begin
+      if (cycle > apply_sent[0] && clk_req !== 1'b1 && !apply_failed) begin
+        fail($sformatf("clk_req low %0d cycles after an apply was taken, before its apply_done",
+                       cycle - apply_sent[0]));
+        apply_failed = 1'b1;
+      end
+      if (cycle > apply_sent[0] + APPLY_TIMEOUT && !apply_failed) begin
+        fail($sformatf("no apply_done within %0d cycles of an apply", APPLY_TIMEOUT));
+        apply_failed = 1'b1;
+      end
+    end
+    if (rst_n === 1'b1 && apply_done === 1'b1) begin
+      if (apply_sent.size() == 0)
+        fail("apply_done with no apply in progress");
+      else
+        void'(apply_sent.pop_front());
+    end
+  end
+
+  // Valid is raised on a falling edge, and the delta moves on the rising
+  // edge after a falling edge that sees ready. Valid stays high, so that
+  // the next call sends back to back, until apply_stop.
+  task automatic apply_send(int index, int pkts, int bytes, int epoch);
+    hold_until = cycle + HOLD_CYCLES + 1;
+    apply_valid = 1'b1;
+    apply_index = INDEX_W'(index);
+    apply_pkts = SUM_PKT_W'(pkts);
+    apply_bytes = SUM_BYTE_W'(bytes);
+    apply_epoch = EPOCH_W'(epoch);
+    while (apply_ready !== 1'b1)
+      idle(1);
+    idle(1);
+    apply_sent.push_back(cycle);
+    total_packets[index] += TOTAL_PKT_W'(pkts);
+    total_bytes[index] += TOTAL_BYTE_W'(bytes);
+    if (total_epoch[index] != EPOCH_W'(epoch + 1))
+      total_epoch[index] = EPOCH_W'(epoch);
+  endtask
+
+  task automatic apply_wait(string what);
+    int waited;
+    apply_valid = 1'b0;
+    waited = 0;
+    while (apply_sent.size() > 0 && waited < 4 * APPLY_TIMEOUT) begin
+      idle(1);
+      waited++;
+    end
+    if (apply_sent.size() > 0)
+      fail($sformatf("%0d applies without apply_done after %s", apply_sent.size(), what));
+  endtask
+
+  task automatic check_total(int index);
+    logic [RD_DATA_W*RD_BEATS-1:0] word;
+    logic [RD_DATA_W*RD_BEATS-1:0] expected;
+    read_word(RD_ADDR_W'(index), "total", word);
+    expected = {total_epoch[index], total_packets[index], total_bytes[index]};
+    if (word !== expected)
+      fail($sformatf("total %0d reads %h, %h expected", index, word, expected));
+  endtask
+
+  // Single applies with gaps, then back to back over a few indices, each
+  // total read back, and clk_req low again once all is done.
+  task automatic test_apply();
+    int indices [8];
+    int index;
+    core_reset();
+    for (int i = 0; i < (1 << INDEX_W); i++) begin
+      total_packets[i] = '0;
+      total_bytes[i] = '0;
+      total_epoch[i] = '0;
+    end
+    foreach (indices[k])
+      indices[k] = $urandom_range((1 << INDEX_W) - 1);
+
+    for (int k = 0; k < 24; k++) begin
+      index = indices[$urandom_range(7)];
+      apply_send(index, $urandom_range(65535), $urandom_range((1 << SUM_BYTE_W) - 1), 5 + $urandom_range(1));
+      apply_wait("a single apply");
+      idle($urandom_range(20));
+    end
+
+    for (int k = 0; k < 64; k++) begin
+      index = indices[$urandom_range(k % 2 == 0 ? 1 : 7)];
+      apply_send(index, $urandom_range(65535), $urandom_range((1 << SUM_BYTE_W) - 1), 5 + $urandom_range(1));
+    end
+    apply_wait("back-to-back applies");
+
+    foreach (indices[k])
+      check_total(indices[k]);
+    index = (indices[0] + 1) % (1 << INDEX_W);
+    if (index != indices[1] && index != indices[2] && index != indices[3] && index != indices[4]
+        && index != indices[5] && index != indices[6] && index != indices[7])
+      check_total(index);
+
+    idle(REST_CYCLES);
+    if (clk_req !== 1'b0)
+      fail($sformatf("clk_req high %0d cycles after the last apply and read", REST_CYCLES));
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   initial begin
@@ -640,6 +766,7 @@ module firn_part_stall_tb;
     case (test_name)
       "overflow": test_overflow();
       "stall": test_stall();
+      "apply": test_apply();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d cycles", cycle));
