@@ -6,7 +6,7 @@ signoff`` once, and then ``signoff run --release`` on both levels in the
 same clone. The clone's partition DEF and timing views equal the working
 build's byte for byte. The seeded DRC draws ran on the working build's top,
 which is the same layout. Commits after c806361 add a partition bench and
-nothing else; their mutant and coverage runs are below.
+records; their mutant and coverage runs are below.
 
 What changed since run r19
 --------------------------
@@ -105,14 +105,15 @@ whose seeded DRC draws passed.
 Mutants. The top's RTL and bench are unchanged since run r19, so its seeded
 draws there stand (seed 2: 28 of 30 and 16 of 20; seed 3: 28 of 30 and 20
 of 20). The partition now has a second bench (below), and its draws ran
-again on commit 77d5905 with ``--only design,bench,mutants,coverage``:
+again on commit bf0b1f8 with ``--only design,bench,mutants,coverage``,
+the three draws side by side with ``-j 3`` each:
 
 ==============  ====================  ====================  ==========
 draw            partition, r19        partition, now        bar
 ==============  ====================  ====================  ==========
 default         29/30, 19/20          29/30, 19/20          85%, 70%
 seed 2          27/30, 19/20          29/30, 20/20          85%, 70%
-seed 3          29/30, 19/20          30/30, 19/20          85%, 70%
+seed 3          29/30, 19/20          30/30, 20/20          85%, 70%
 ==============  ====================  ====================  ==========
 
 A mutant that hangs a run counts as caught. With the partition's own
@@ -136,10 +137,13 @@ saturates a pair of counters and then one counter alone in every bank with
 the lanes stalled, and checks the flag before and after, through a BIST
 run and across a core reset, with every delta's packets and bytes. Its
 ``stall`` test holds a sweep behind stalled lanes for 1,500 cycles while
-events and spacing faults arrive. Both check that ``clk_req`` is low at the
-end of a core reset and high at every beat of a status read, as the
-interface's reset table and its ``clk_req`` paragraph say. The four runs
-take about 0.2 s together.
+events and spacing faults arrive. Its ``apply`` test sends single and
+back-to-back merged deltas to eight totals and reads each total back
+against the interface's epoch rule. The tests check that ``clk_req`` is
+low at the end of a core reset, high at every beat of a read and from the
+cycle after an apply is taken to its ``apply_done``, and low again at rest,
+as the interface's reset table and its ``clk_req`` paragraph say. The six
+runs take well under a second together.
 
 Each check was seen to fail on a changed copy of the RTL, never committed.
 Some of the failing lines::
@@ -149,6 +153,10 @@ Some of the failing lines::
   counter 792 sent 73 packets and 147383 bytes, neither a take nor held at the maximum
   clk_req high at the end of a core reset
   clk_req low at beat 0 of a status read
+  clk_req low 1 cycles after an apply was taken, before its apply_done
+  total 89 reads 05000000000bbd59000000000c577552, 06000000000bbd59000000000c577552 expected
+  no apply_done within 32 cycles of an apply
+  clk_req high 40 cycles after the last apply and read
 
 The bench has known limits. It counts on two takes waiting on a stalled
 lane (the output register and the priority slot), so a lane with more room
@@ -157,14 +165,16 @@ partition port, so it waits a fixed 296 cycles after each reset and BIST
 run. It expects takes before the first epoch after a reset to be stamped
 0, which the interface implies without stating. It checks only bits 17:0
 of a status read, opens its stand-in clock gate straight from ``clk_req``
-rather than through the spine's path, makes one BIST run, and sends no
-apply.
+rather than through the spine's path, and makes one BIST run. Its applies
+use eight totals and two epochs, and it reads totals only at rest.
 
 The survivors
 ~~~~~~~~~~~~~
 
 Of the four survivors that run r19 left unexplained, the stall bench
-catches the two at the partition. The two at the top have no effect at any
+catches the two at the partition, and its apply test also catches seed
+3's ``u_total_apply.busy`` survivor (an apply that does not raise
+``clk_req``, which the spine's 16-cycle hold covers at the top). The two at the top have no effect at any
 port, for these reasons.
 
 - ``u_evt_in.write_ptr`` reset to 1 (top, seed 3). The queue then holds a
@@ -182,10 +192,9 @@ port, for these reasons.
   the partition's last reset cycle, and the first cycle after it starts
   the same way.
 
-Seed 3's ``u_total_apply.busy`` survivor, an apply that does not raise
-``clk_req``, is still a survivor: the stall bench sends no apply, and at
-the top the spine's 16-cycle hold after each apply covers it. The other
-survivors are the kinds that runs r18 and r19 explain.
+The partition's survivors left are the kinds that runs r18 and r19
+explain: a lane's room check and the event queue's full flag (default
+draw), and a bank read held enabled (seed 2). So are the top's.
 
 Hand-off
 --------

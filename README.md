@@ -60,8 +60,7 @@ which the top's IR drop carries. The bench fails its total reads when
 invalid (run r12). Mutant survivors whose effect the interface does not
 define at the ports are listed in the run records. Of the four that run
 r19's seeded draws left open, the partition's stall bench catches two and
-run r20 explains the other two. One partition survivor of seed 3, an apply
-that does not raise `clk_req`, waits for a stall-bench test with applies.
+run r20 explains the other two.
 The 2.0 hand-off views were not read back into a chip-level flow.
 
 `make handoff` writes the hand-off views of release 2.0 into one folder
@@ -97,8 +96,8 @@ power estimates, so those figures are estimates.
 | spare cells | about 1%, at most 2% of each level's standard-cell area | partition 14 groups, 224 cells, 1.30%; top 34 groups, 544 cells, 0.83%; farthest register 36.6 and 40.9 um from a group | r20, c806361 |
 | size | about 270,000 cells as placed | 162,387 standard cells as placed (8 x 14,119 + 49,435, spares included), taps and fill apart; planned size corrected to about 160,000 in the plan | r20, c806361 |
 | hand-off abstract | drops in as release 1.1's | LEF abstracts and pin orders of both levels equal release 1.1's byte for byte | r20, c806361 |
-| mutants, all and control | at least 85% and 70% | default draw: top 29 of 30 and 19 of 20, partition 29 of 30 and 19 of 20; seeds 2 and 3: top 28 of 30 and at least 16 of 20 (r19), partition with the stall bench at least 29 of 30 and 19 of 20 (r20, 77d5905) | r20, c806361 |
-| coverage, lines and branches | at least 90% | top 99.4% and 99.3%, partition 98.9% and 98.8% (99.3% and 99.2% with the stall bench, 77d5905) | r20, c806361 |
+| mutants, all and control | at least 85% and 70% | default draw: top 29 of 30 and 19 of 20, partition 29 of 30 and 19 of 20; seeds 2 and 3: top 28 of 30 and at least 16 of 20 (r19), partition with the stall bench 29 of 30 and 20 of 20, 30 of 30 and 20 of 20 (r20, bf0b1f8) | r20, c806361 |
+| coverage, lines and branches | at least 90% | top 99.4% and 99.3%, partition 98.9% and 98.8% (99.3% and 99.2% with the stall bench, bf0b1f8) | r20, c806361 |
 | sign-off | SIGNOFF PASS at every level | `firn_part` and `firn_top` PASS in make signoff and with `--release` | r20, c806361 |
 
 ## Building
