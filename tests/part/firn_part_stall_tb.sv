@@ -737,8 +737,7 @@ module firn_part_stall_tb;
     foreach (indices[k])
       check_total(indices[k]);
     index = (indices[0] + 1) % (1 << INDEX_W);
-    if (index != indices[1] && index != indices[2] && index != indices[3] && index != indices[4]
-        && index != indices[5] && index != indices[6] && index != indices[7])
+    if (!(index inside {indices}))
       check_total(index);
 
     idle(REST_CYCLES);
