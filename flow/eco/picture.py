@@ -1,15 +1,19 @@
-# Layout picture of a level from its GDS, with the cells of one name prefix
-# in the DEF framed in red: a change's new cells (eco_*, the default) or the
-# spare cells (spare_*)
+# Layout picture of a level from its GDS, with cells of the DEF framed in red:
+# those of one name prefix (a change's new cells, eco_*, the default, or the
+# spare cells, spare_*), or with used=REPORT the spares that a metal-only
+# change lists as used
 import os
 import sys
 
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from new_cells import new_cells
+from new_cells import new_cells, used_spares
 
-cells = new_cells(def_file, globals().get("prefix", "eco_"))
+if "used" in globals():
+    cells = used_spares(def_file, used)
+else:
+    cells = new_cells(def_file, globals().get("prefix", "eco_"))
 
 view = pya.LayoutView()
 view.load_layout(gds)
