@@ -18,25 +18,6 @@ firn_part,setup_slack_ns,0.043265
 firn_part,synth_cells,11004
 firn_part,timed_endpoints,16542
 firn_part,wire_length_um,121493
-firn_part_eco,bench_apply_latency_cycles,11
-firn_part_eco,bench_bist_cycles,5131
-firn_part_eco,bench_epoch_cycles,653
-firn_part_eco,bench_idle_end_ns,20471
-firn_part_eco,bench_idle_start_ns,19053
-firn_part_eco,bench_load_end_ns,6227
-firn_part_eco,bench_load_start_ns,1631
-firn_part_eco,cell_area_um2,1972.11
-firn_part_eco,core_area_um2,9520.62
-firn_part_eco,die_area_um2,9958.26
-firn_part_eco,excepted_endpoints,0
-firn_part_eco,exceptions,9
-firn_part_eco,hold_slack_ns,0.015246
-firn_part_eco,period_ns,0.709
-firn_part_eco,power_mw,87.1557
-firn_part_eco,setup_slack_ns,0.042358
-firn_part_eco,synth_cells,11004
-firn_part_eco,timed_endpoints,16500
-firn_part_eco,wire_length_um,121939
 firn_top,bench_apply_latency_cycles,11
 firn_top,bench_bist_cycles,5131
 firn_top,bench_epoch_cycles,653
@@ -57,23 +38,3 @@ firn_top,setup_slack_ns,0.023952
 firn_top,synth_cells,37645
 firn_top,timed_endpoints,66884
 firn_top,wire_length_um,499354
-firn_top_eco,bench_apply_latency_cycles,11
-firn_top_eco,bench_bist_cycles,5131
-firn_top_eco,bench_epoch_cycles,653
-firn_top_eco,bench_idle_end_ns,20471
-firn_top_eco,bench_idle_start_ns,19053
-firn_top_eco,bench_load_end_ns,6227
-firn_top_eco,bench_load_start_ns,1631
-firn_top_eco,cell_area_um2,7535.45
-firn_top_eco,core_area_um2,117424
-firn_top_eco,die_area_um2,117424
-firn_top_eco,excepted_endpoints,674
-firn_top_eco,exceptions,23
-firn_top_eco,hold_slack_ns,0.013742
-firn_top_eco,max_delays_ns,0.709
-firn_top_eco,period_ns,0.709
-firn_top_eco,power_mw,718.311
-firn_top_eco,setup_slack_ns,0.030128
-firn_top_eco,synth_cells,38102
-firn_top_eco,timed_endpoints,66776
-firn_top_eco,wire_length_um,501093
