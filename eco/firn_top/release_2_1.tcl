@@ -23,10 +23,17 @@ set request_seen [eco_register_value u_reg_core.u_request_sync.q]
 set not_ack [eco_register_qn u_reg_core.ack]
 
 # H1: a CONTROL write held by the memory clear keeps its epoch bit
-#   write_held_next = request_seen & ~ack & (settling | write_held)
+#   settling_last_next = settling
+#   write_held_next = request_seen & ~ack & (settling | settling_last | write_held)
 #   epoch bit passed when (word != 2 | bist_hold & ~write_held) is low
-# The flop's QN is ~write_held. The OR4 copy replaces the term that the
-# epoch request shares with the BIST request, which keeps the hold.
+# The flops' QN outputs are ~settling_last and ~write_held. The OR4 copy
+# replaces the term that the epoch request shares with the BIST request,
+# which keeps the hold.
+set settling [eco_net eco_settling]
+set settled [eco_spare SDFHx1 u_reg_core.settling_last [list D $settling] [list $settling_or $epoch_request] \
+  u_reg_core.epoch_request]
+eco_spare INVx2 u_reg_core.settling_last [list A $not_settling Y $settling]
+
 set held_next [eco_net eco_write_held_next]
 set held [eco_spare SDFHx1 u_reg_core.write_held [list D $held_next] [list $epoch_request [eco_register u_reg_core.ack]] \
   u_reg_core.epoch_request]
@@ -34,7 +41,9 @@ set not_held [eco_pin_net $held QN]
 
 set not_waiting [eco_net eco_not_waiting]
 eco_spare NAND2x1 u_reg_core.write_held [list A $request_seen B $not_ack Y $not_waiting]
-eco_spare AOI21x1 u_reg_core.write_held [list A1 $not_settling A2 $not_held B $not_waiting Y $held_next]
+set not_clear [eco_net eco_not_clear]
+eco_spare AND2x2 u_reg_core.write_held [list A $not_settling B [eco_pin_net $settled QN] Y $not_clear]
+eco_spare AOI21x1 u_reg_core.write_held [list A1 $not_clear A2 $not_held B $not_waiting Y $held_next]
 
 set hold_kept [eco_net eco_hold_kept]
 eco_spare AND2x2 u_reg_core.epoch_request [list A $bist_hold B $not_held Y $hold_kept]
@@ -42,19 +51,3 @@ set request_blocked [eco_net eco_request_blocked]
 eco_spare OR4x1 u_reg_core.epoch_request [list A [eco_pin_net $hold_or A] B [eco_pin_net $hold_or B] \
   C [eco_pin_net $hold_or C] D $hold_kept Y $request_blocked] [list $request_or]
 eco_reconnect_pin $request_or A $request_blocked
-
-# H2: STATUS bit 17 held one edge after the clear that follows a core reset
-#   settling_last_next = settling
-#   bit 17 = clearing | settling_last, read through its ~ term in rdata[17]'s cone
-set status_or [eco_expect [eco_driver [eco_pin_net [eco_expect [eco_driver [eco_pin_net [eco_register {u_reg_core.rdata[17]}] D]] INV*] A]] OA211*]
-set status_term [eco_expect [eco_driver [eco_pin_net $status_or B]] OA332*]
-if {[eco_pin_net $status_term A1] ne $not_clearing} {
-  error "eco: [$status_term getName]/A1 is not ~clearing"
-}
-set settling [eco_net eco_settling]
-set settled [eco_spare SDFHx1 u_reg_core.settling_last [list D $settling] [list $status_term $settling_or] \
-  u_reg_core.epoch_request]
-eco_spare INVx2 u_reg_core.settling_last [list A $not_settling Y $settling]
-set bit17_low [eco_net eco_status_bit17_low]
-eco_spare AND2x2 {u_reg_core.rdata[17]} [list A $not_clearing B [eco_pin_net $settled QN] Y $bit17_low] [list $status_term]
-eco_reconnect_pin $status_term A1 $bit17_low
