@@ -512,3 +512,93 @@ changed RTL where the interface now states 1.1's behaviour.
        against both lags. A check written to the 1.1 text failed on 1.1
        with ``clk_req 0, but the partition's work was 1 a cycle earlier``.
      - stated in release 2.0
+
+Review of release 2.0
+---------------------
+
+Release 2.0 was reviewed for function in the same way, by working cases at
+limits, errors and mode changes through its sources (RTL frozen at commit
+ca07550) against the interface, with a small directed bench around the top.
+Cases H1 to H3 are its findings, all in the spine; H1 and H2 were confirmed
+in directed simulation and H3 was found by reading. Release 2.1 fixes H1 in
+metal on the top's spare cells (*Firn-CAE plan*, Metal-only change on
+release 2.0) and states H2 and H3 in the interface. Each new check of
+``eco/tb.patch`` passes on the patched sources. The H1 check fails on the
+2.0 sources; H2 and H3 state the behaviour of 2.0, so their checks were
+seen to fail on deliberately changed copies of the RTL instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 18 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - H1
+     - A core reset is released, and 40 cycles later, inside the memory
+       clear, ``test_bist_start`` and a CONTROL = 1 write rise together.
+       The pin start waits for the clear, and ``reg_core`` holds the write
+       on ``settling``. The run starts as the clear ends, and the next edge
+       decodes the write with ``bist_hold`` already high, so the epoch
+       request is dropped while the write is acknowledged: STATUS bit 22
+       reads 0 through the run and EPOCHS 0 after it (1 without the pin
+       start). CONTROL = 3 loses its epoch bit alike.
+     - medium
+     - ``reg_core`` marks a write that waited for the clear
+       (``write_held``) and passes its epoch bit to the tracker even with
+       the run's hold high, so the request stays pending through the run
+       and is served once after its clear. The partitions leave the clear
+       one edge after the spine, so a write first seen at that edge counts
+       as held too (``settling_last``). The BIST bit is still dropped.
+       Two spare flops and six spare gates, in metal.
+     - ``test=clear_writes`` (in the run ``resets,clear_writes``): CONTROL
+       = 1 and 3 seen at edges 6, 132 and 264 of the clear, alone and with a
+       pin start one edge before, at and after. On 2.0 it failed 14 cases
+       with 10 errors each, such as ``requests: STATUS 0x0004ff00 in the
+       BIST run, bits 18 and 22 expected (CONTROL = 1 seen at edge 132
+       after a core reset, pin start at edge 132)`` and ``EPOCHS reads 0
+       after the run, 1 expected``. A first patch without
+       ``settling_last`` failed the write at edge 264 the same way.
+     - fixed in release 2.1
+   * - H2
+     - After a core reset STATUS bit 17 falls one edge before the
+       partitions take events, so an event at the edge where it falls is
+       dropped and counted; after a BIST run it falls at the first edge
+       that takes events (G1).
+     - low
+     - Stated, with no change to bit 17: the register port starts no access
+       during the clear after a core reset, so the first access is decoded
+       at edge 265 at the earliest and bit 17 reads 0 in every access after
+       a core reset. The interface gives the exact edges: events from the
+       sixth edge to edge 264 are dropped and counted, and events from edge
+       265 on are counted. A metal change of bit 17 would add logic that no
+       port shows.
+     - ``test=reset_edge`` (runs ``sweep,reset_edge`` and ``resets,
+       reset_edge`` at seed 2): six core resets with events at edges 261 to
+       268 and STATUS reads first seen at edges 262 to 267, with exact drop
+       counts and totals. It passes on 2.0 and 2.1. On a copy whose bit 17
+       falls three edges late it failed with ``STATUS 0x0002ff00 shows a
+       memory clear, read seen at edge 262 after a core reset``, and on a
+       copy whose partitions clear one edge longer with ``an event at edge
+       265 after a core reset gave 1 drops on port 4, 0 expected``.
+     - stated in release 2.1
+   * - H3
+     - ``test_bist_fail`` and the BIST p registers keep the previous run's
+       result through a new run while ``test_bist_done`` is low, which the
+       interface did not say.
+     - low
+     - Stated in the interface and the test access note: the results are
+       those of the last finished run, kept through a new run until
+       ``test_bist_done`` rises, so a tester strobes ``test_bist_fail`` only
+       while ``test_bist_done`` is high.
+     - ``test=bist_results`` (run ``latency,dirty,lanes,bist_results``): a
+       run with faults, a clean run from the register, and the same faults
+       again from the pin, with ``test_bist_fail`` watched every cycle and
+       the BIST p registers and STATUS bits 19 and 20 read through each run.
+       It passes on 2.0 and 2.1; on a copy that clears the results at a
+       start it failed with ``test_bist_fail went from 1 to 0 with
+       test_bist_done at 0`` (44 errors).
+     - stated in release 2.1

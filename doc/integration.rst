@@ -11,16 +11,16 @@ time and test it.
 Deliverables
 ------------
 
-``make handoff`` writes the views of release 2.0 into one folder,
-``handoff`` under the build folder, from the routed databases of both
-levels. The folder is written afresh on each run, and the target fails when
-any view is missing or empty. The ports, pins, pin order, outline and grid
-are those of releases 1.0 and 1.1: the partition's floorplan places every
-pin where release 1.1 had it, and the 2.0 LEF abstracts and pin orders of
-both levels equal release 1.1's byte for byte, so a chip that placed
-release 1.1 takes release 2.0 in its place. The timing models, netlists,
-parasitics and GDS are new, since the logic behind the pins changed and
-both levels were placed and routed again with their spare cells.
+``make handoff`` writes the views of release 2.1 into one folder,
+``handoff`` under the build folder: the top from its metal-only change and
+the partition from release 2.0. The folder is written afresh on each run,
+and the target fails when any view is missing or empty. The ports, pins,
+pin order, outline and grid are those of releases 1.0 to 2.0, so a chip
+that placed release 2.0 takes release 2.1 in its place. Release 2.1 changes
+only metal inside the top: its LEF abstract and pin order equal release
+2.0's, and its GDS, netlist, parasitics and timing models are new. The
+partition's views are release 2.0's. ``make handoff_2_0`` writes release
+2.0's views into ``handoff_2_0``.
 
 ===============================  ================================================================
 file                             contents
@@ -143,7 +143,8 @@ pin                         dir   clock     function
 ``test_mbist``              in    static    every memory stays on its collar's test side, events are dropped
 ``test_bist_start``         in    async     a rising edge starts a BIST run
 ``test_bist_done``          out   clk_core  high once a BIST run has finished, until the next start
-``test_bist_fail``          out   clk_core  high when the last finished run found a fault in any memory
+``test_bist_fail``          out   clk_core  high when the last finished run found a fault in any memory,
+                                            kept through a new run until ``test_bist_done`` rises
 ``test_scan_in[79:0]``      in    shift     scan inputs
 ``test_scan_out[79:0]``     out   shift     scan outputs
 ==========================  ====  ========  ==============================================================
@@ -161,8 +162,11 @@ The mode pins change only while ``rst_core_n`` is low. The exception is
 ``test_scan_en``, which falls for each capture and rises again during scan
 test. They reach the logic through buffer trees and never through a scan
 flop. The tester must mask every test output that the table does not list
-for a mode. In shift and capture, ``test_bist_done`` and ``test_bist_fail``
-come from scan flops and follow the shifted data. In func and bist, each
+for a mode. In func and bist, ``test_bist_fail`` keeps the last finished
+run's result through a new run, and takes the new result as
+``test_bist_done`` rises, so the tester strobes it only while
+``test_bist_done`` is high. In shift and capture, ``test_bist_done`` and
+``test_bist_fail`` come from scan flops and follow the shifted data. In func and bist, each
 scan output shows the last flop of its chain.
 
 Scan chains

@@ -10,8 +10,8 @@ document gives what is seen at the ports of both levels and in the registers,
 fully enough to build a testbench from. The plan gives the structure, the
 floorplan and the derivation of sizes and margins.
 
-This is the interface of release 2.0. Ports, registers and timing are those
-of release 1.0, with the fixes of two functional reviews (see the design
+This is the interface of release 2.1. Ports, registers and timing are those
+of release 1.0, with the fixes of three functional reviews (see the design
 review). Release 1.1 fixed findings F1 to F3: the partition's ``dirty`` stays
 high through its sweep, ``clk_req`` covers applies and register reads, and
 an epoch request is kept through a BIST run. Release 2.0 fixes or states
@@ -19,7 +19,11 @@ findings G1 to G6: a BIST run drops and counts events between exact edges,
 a total read that waits for a run is given up when its request falls, a run
 that ends a requested epoch keeps the request, and the epoch numbers after
 a run, a write repeated by a register reset and the lags of ``clk_req`` are
-stated.
+stated. Release 2.1 fixes finding H1, so a CONTROL write held by the memory
+clear after a core reset keeps its epoch request when a pin start's run
+begins as the clear ends, and states H2 and H3: the exact edge from which
+events are counted after a core reset, and that the BIST results are kept
+through a new run until it finishes.
 
 Every time below is in cycles of ``clk_core`` unless a clock is named. All
 signals are active high unless their name ends in ``_n``. Multi-bit fields
@@ -54,7 +58,7 @@ port                       dir   clock      function
 ``test_mbist``             in    static     memory BIST mode
 ``test_bist_start``        in    async      a rising edge starts a BIST run
 ``test_bist_done``         out   clk_core   high once a BIST run has finished, until the next start
-``test_bist_fail``         out   clk_core   high when the last BIST run found a fault in any macro
+``test_bist_fail``         out   clk_core   high when the last finished BIST run found a fault in any macro
 ``test_scan_in[79:0]``     in    shift      scan inputs
 ``test_scan_out[79:0]``    out   shift      scan outputs
 =========================  ====  =========  =========================================================
@@ -258,7 +262,8 @@ CONTROL: writing 1 to bit 0 requests an epoch. It opens at once when none is
 open, and right after the current one closes otherwise. One request is
 remembered, and STATUS bit 22 is high while it waits. Writing 1 to bit 1
 starts a BIST run unless one is in progress. A write during a BIST run or its
-memory clear is ignored. A request that is pending when a run starts, or that
+memory clear is ignored. A write that waits for the memory clear after a
+core reset is served when that clear ends (see Where requests meet). A request that is pending when a run starts, or that
 comes in the same write as the start (CONTROL = 3), is kept through the run
 and its memory clear. So is a request whose epoch is still open when a run
 starts, from the cycle in which it opens up to its close, because the run
@@ -310,6 +315,15 @@ the BIST results and the register handshake are kept. ``test_bist_done`` and
 STATUS bit 19 rise when the last macro has finished, and the fault bits are
 then valid. The memory clear follows, and the engine takes events again when
 STATUS bit 17 falls.
+
+``test_bist_fail``, STATUS bit 20 and the BIST p registers hold the result
+of the last finished run, and read 0 before the first run after a core
+reset. A new run leaves them as they are while ``test_bist_done`` is low,
+and they take its result at edge D (below), as ``test_bist_done`` rises.
+``test_bist_done`` and STATUS bit 19 fall at the edge at which the new run
+starts. A tester therefore strobes ``test_bist_fail`` only while
+``test_bist_done`` is high. A clean run that follows a failing one keeps
+``test_bist_fail`` high until it finishes.
 
 Events are dropped and counted at exact edges of ``clk_core``. Call the
 rising edge after which ``test_bist_done`` is high edge D. The run starts at
@@ -405,6 +419,17 @@ the seventh edge on, events are dropped and counted until the memory clear
 has ended, and a BIST start waits for the clear to end and then starts its
 run.
 
+With the release clear of the edges, the clear ends exactly: every event
+sampled from the sixth edge after the release to the 264th is dropped and
+counted, and every event from the 265th edge on is counted. The register
+port starts no access during the clear, so the first access after a core
+reset is decoded at edge 265 at the earliest, and STATUS bit 17 reads 0 in
+every access after a core reset. Bit 17 is seen high only in the clear
+after a BIST run, where it falls at the first edge that takes events. The
+spine itself leaves the clear one edge before the partitions, which no
+port shows, except that a CONTROL write that the core first sees at edge
+264 still counts as held by the clear (see Where requests meet).
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -439,6 +464,13 @@ BIST start in an epoch opened by dirty partitions   the run ends the epoch witho
                                                     follows it unless a request was pending
 epoch request and a pin BIST start in one cycle     as for CONTROL = 3
 BIST start and total read held by a reset's clear   the run starts first, and the read waits for its clear and reads 0
+CONTROL write held by a reset's clear               a write that the core first sees up to edge 264 after the release
+                                                    (see Resets) is served when the clear ends, as at rest; CONTROL = 1
+                                                    opens one epoch after the clear
+that write and a pin BIST start in the same clear   the run starts as the clear ends, and the write is acknowledged; the
+                                                    epoch request stays pending (STATUS bit 22) through the run and its
+                                                    clear and is served once, as for CONTROL = 3; bit 1 is ignored,
+                                                    since the run is in progress
 ==================================================  ====================================================================
 
 Partition, ``firn_part``

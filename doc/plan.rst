@@ -650,13 +650,35 @@ so repair alone never saw the 328 ps that one such pin reached (run r19).
 Each level carries spare cells for metal-only changes (see Spare cells).
 The ECO configurations and patches of release 1.1 have left the tree, and
 ``flow/eco`` keeps the procedures that a change on a routed database uses.
-``make signoff`` builds and judges ``firn_part`` and ``firn_top`` with
-``signoff/firn_part.toml`` and ``signoff/firn_top.toml``.
 
 Release 2.0 is commit c806361. One ``make signoff`` from a clean checkout
 of it passed at both levels with our own checks, and the release runs
 passed on that build (run r20). Later commits add the partition's stall
-bench, which counts for mutants and coverage and not at a release.
+bench, which counts for mutants and coverage and not at a release. In
+today's tree ``make signoff_2_0`` judges release 2.0 with
+``signoff/firn_part.toml`` and ``signoff/firn_top.toml``.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is a metal-only change of the routed 2.0 top. It fixes the
+faults that a functional review of release 2.0 found in the spine (*Firn-CAE
+design review*, Review of release 2.0, cases H1 to H3). The 2.0 RTL, bench
+and scripts stay in the tree, so ``make`` still builds the 2.0 databases.
+The RTL and bench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, which
+``make`` applies to a copy of the sources in ``build/eco/src``. The top's
+ECO stage (``flow/firn_top/eco.tcl`` with the edits in ``eco/firn_top/``)
+opens the 2.0 final database and wires six spare gates and two spare flops
+into the register port's logic (see Metal-only change on release 2.0). No
+cell is added, moved, removed or resized, so every base layer, the clock
+tree, the scan chains, the pins and the outline stay release 2.0's. The
+partition is release 2.0's.
+
+``make signoff`` builds both 2.0 levels, makes the change, and judges
+``firn_part`` with ``signoff/firn_part.toml`` and the changed top with
+``signoff/firn_top_eco.toml``, whose ``[frozen]`` table starts from the 2.0
+final DEF. Our own checks then run on the changed top with the patched
+sources.
 
 Each release is rebuilt and judged from a checkout of its commit:
 
@@ -669,6 +691,8 @@ release    commit    commands
                      and ``signoff run signoff/firn_top_eco.toml --release``
 2.0        c806361   ``make signoff``, then ``signoff run signoff/firn_part.toml --release``
                      and ``signoff run signoff/firn_top.toml --release``
+2.1        COMMIT21  ``make signoff``, then ``signoff run signoff/firn_part.toml --release``
+                     and ``signoff run signoff/firn_top_eco.toml --release``
 =========  ========  ==================================================================
 
 Spare cells
@@ -867,3 +891,40 @@ change its flavour, so a path that needs a stronger or faster gate than an
 x1 RVT spare needs a base-layer change. It cannot add ports, pins, clock
 gates or a clock, and a spare flop stays on the clock branch that it was
 placed on.
+
+The change of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is the first change made this way. Synthesis of the patched RTL
+gives two new registers in ``reg_core``, ``settling_last`` and
+``write_held``, and one register whose next state reads them,
+``epoch_request``. ``flow/eco/cones.py`` finds them by comparing which
+registers and ports each register's next state reads in the 2.0 and the
+patched netlists (``reports/cones.txt`` of the ECO level).
+
+The edits in ``eco/firn_top/`` write the new logic with the kit's gates, in
+the spares' kinds, and find the nets that it joins by query from the
+registers of the RTL, checking each gate that they pass on the way. The
+flops' QN outputs carry the complement, which the gates take directly:
+
+==================================  =============  ==============================================
+function                            spare kinds    logic
+==================================  =============  ==============================================
+``settling_last``                   INV, SDFH      ``settling`` one edge late
+``write_held``                      NAND2, AND2,   ``request_seen & ~ack & (settling |
+                                    AOI21, SDFH    settling_last | write_held)``
+epoch request's hold term           AND2, OR4      a copy of the term ``word != 2 | bist_hold``,
+                                                   with ``bist_hold & ~write_held`` in place of
+                                                   ``bist_hold``
+==================================  =============  ==============================================
+
+The BIST request keeps the original term, so a CONTROL write during a run
+still starts no run. Each gate takes the nearest free spare of its kind
+within one grid pitch (40 um) of the mean place of the pins that it joins:
+the drivers of its inputs, the loads that it takes over and the spares
+already used. A flop must also stand on the clock of ``epoch_request``,
+traced back through buffers to the port, which passes over the group whose
+flop is on ``clk_reg``. The step writes ``reports/spares.txt`` (each kind
+used and free, each used spare with its place, distance and function) and
+``reports/eco_paths.txt`` (the routed length of each net that a used spare
+joins, and the worst setup and hold slack through each used spare).
