@@ -43,4 +43,6 @@ r19   firn_part   release 2.0, PASS           +43.3         0            +13.5  
 r19   firn_top    2.0, FAIL: one slew         +24.0         0            +15.1     0           0      224.6 x 522.7       `r19_release_2_0`
 r20   firn_part   release 2.0, PASS           +43.3         0            +13.5     0           0      79.5 x 125.3        `r20_release_2_0`
 r20   firn_top    release 2.0, PASS           +24.0         0            +15.1     0           0      224.6 x 522.7       `r20_release_2_0`
+r21   firn_part   release 2.1, PASS           +43.3         0            +13.5     0           0      79.5 x 125.3        `r21_release_2_1`
+r21   firn_top    release 2.1, PASS           +24.0         0            +15.1     0           0      224.6 x 522.7       `r21_release_2_1`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
