@@ -680,6 +680,11 @@ partition is release 2.0's.
 final DEF. Our own checks then run on the changed top with the patched
 sources.
 
+Release 2.1 is commit a835f77, whose sources and scripts are those of
+commit 5c974cb (a835f77 adds documents only). One ``make signoff`` of a
+clean checkout of it passed at both levels with our own checks, and the
+release runs passed on that build (run r21).
+
 Each release is rebuilt and judged from a checkout of its commit:
 
 =========  ========  ==================================================================
@@ -691,7 +696,7 @@ release    commit    commands
                      and ``signoff run signoff/firn_top_eco.toml --release``
 2.0        c806361   ``make signoff``, then ``signoff run signoff/firn_part.toml --release``
                      and ``signoff run signoff/firn_top.toml --release``
-2.1        COMMIT21  ``make signoff``, then ``signoff run signoff/firn_part.toml --release``
+2.1        a835f77   ``make signoff``, then ``signoff run signoff/firn_part.toml --release``
                      and ``signoff run signoff/firn_top_eco.toml --release``
 =========  ========  ==================================================================
 
