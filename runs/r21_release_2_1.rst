@@ -36,7 +36,7 @@ Synthesis of the patched RTL changes three registers
   register u_reg_core.settling_last new
   register u_reg_core.write_held new
 
-The ECO stage (``make top_eco``, 1.5 minutes) mapped them onto spares from
+The ECO stage (``make top_eco``) mapped them onto spares from
 two groups of the register-port grid, each within 10 um of the pins that
 it joins (``reports/spares.txt``)::
 
@@ -142,8 +142,10 @@ synthesised netlist has 37,874 cells against 37,645 (the patched
 synthesis, which the change maps onto spares), timed endpoints 66,890
 against 66,884 and wire length 499,430 um against 499,354.
 
-Slack of the top in sign-off, release 2.0 (run r20) against 2.1, worst of
-the three modes, in ps::
+Slack of the top in sign-off, release 2.0's top of the working build
+against 2.1, worst of the three modes and of every setup or hold item
+(output and input budgets included), in ps. Run r20's own table counted
+other items, so its FF setup (+252.1) is not this column's::
 
   corner   kind    2.0      2.1     change
   SS       setup   +24.0    +24.0    0.0
@@ -160,7 +162,8 @@ top's figures equal the record run's. Of the 63 slack items, the ones that
 moved are the output port ``epoch_done`` (-0.2 to +0.7 ps) and the input
 ``evt4_id[5]`` (-0.3 and -0.7 ps), paths that count from the registers'
 mean clock arrival; no item moved by more than 0.7 ps. Electrical passed
-19 of 19 on both.
+19 of 19 on the changed top; the 2.0 run here judged slack only (run r20
+gave electrical 19 of 19).
 
 Own checks
 ----------
