@@ -3,7 +3,7 @@
 # tclsh scripts/budgets.tcl table    hand-off table, in ps at the core period
 
 set format [lindex $argv 0]
-set core_period 709
+set core_period 666
 source constraints/firn_part/budgets.tcl
 
 if {$format eq "toml"} {

@@ -84,11 +84,11 @@ def pending_slack(rows, level, kind):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, help="level name, as in signoff/pending")
+    parser.add_argument("--level", required=True, help="level name, as in tb/pending")
     parser.add_argument("--figures", required=True, help="figures file of the routed stage")
     parser.add_argument("--gaps", action="append", required=True,
                         help="constraint gaps of one mode; give one for each mode")
-    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--pending", default="tb/pending", help="list of open items")
     args = parser.parse_args()
 
     try:

@@ -9,7 +9,7 @@ CHECK_ENV := PART_DIR=$(CHECK_PART) TOP_DIR=$(CHECK_TOP) PLATFORM_DIR=$(PLATFORM
 
 FLAT_MODES := func shift bist
 FLAT_CORNERS := SS FF
-POWER_PERIOD_NS := 0.709
+POWER_PERIOD_NS := 0.666
 
 # zero-delay cell models for the netlist simulations
 CHECK_MODELS = $(CHECKS)/cells.v

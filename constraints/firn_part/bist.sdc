@@ -5,5 +5,5 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_scan_en]
 set_case_analysis 1 [get_ports test_mbist]
 
-set core_period 709
+set core_period 666
 source constraints/firn_part/part.sdc

@@ -5,7 +5,7 @@
 # then source it.
 
 if {![info exists core_period]} {
-  set core_period 709
+  set core_period 666
 }
 
 # clocks

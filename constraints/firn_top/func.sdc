@@ -1,6 +1,6 @@
 # firn_top, functional mode
 
-set core_period 709
+set core_period 666
 set reg_period 4000
 
 # Mode pins are static, held by the test controller for the whole mode.

@@ -79,7 +79,7 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {test_scan_in[64]}]
 set_output_delay {*}$reg_outside -max 4000 [get_ports {test_scan_out[64]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {test_scan_out[64]}]
 
-set crossing_bound 709
+set crossing_bound 666
 
 # Register port handshake between clk_reg and clk_core. Request, acknowledge
 # and busy pass through two-stage synchronizers, and address and data are held

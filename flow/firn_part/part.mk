@@ -127,4 +127,4 @@ part_flowcheck: $(PART)/5_1_closure.odb
 	    $(PNR) flow/lib/gaps.tcl > $(PART)/logs/gaps_$$mode.log 2>&1; \
 	done
 	python3 scripts/check_flow.py --level firn_part --figures $(PART)/reports/5_1_closure.figures \
-	  $(patsubst constraints/firn_part/%.sdc,--gaps $(PART)/reports/5_1_closure.%.gaps,$(PART_MODE_SDC)) --pending signoff/pending
+	  $(patsubst constraints/firn_part/%.sdc,--gaps $(PART)/reports/5_1_closure.%.gaps,$(PART_MODE_SDC)) --pending tb/pending

@@ -149,4 +149,4 @@ top_flowcheck: $(TOP)/5_1_closure.odb
 	    $(PNR) flow/lib/gaps.tcl > $(TOP)/logs/gaps_$$mode.log 2>&1; \
 	done
 	python3 scripts/check_flow.py --level firn_top --figures $(TOP)/reports/5_1_closure.figures \
-	  $(patsubst constraints/firn_top/%.sdc,--gaps $(TOP)/reports/5_1_closure.%.gaps,$(TOP_MODE_SDC)) --pending signoff/pending
+	  $(patsubst constraints/firn_top/%.sdc,--gaps $(TOP)/reports/5_1_closure.%.gaps,$(TOP_MODE_SDC)) --pending tb/pending

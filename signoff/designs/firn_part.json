@@ -23,13 +23,13 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 0.709,
-   "target_ns": 0.709
+   "period_ns": 0.666,
+   "target_ns": 0.666
   },
   {
    "port": "clk_core_gated",
-   "period_ns": 0.709,
-   "target_ns": 0.709
+   "period_ns": 0.666,
+   "target_ns": 0.666
   }
  ],
  "reset": {
@@ -69,16 +69,16 @@
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=latency,dirty,lanes",
+   "+test=latency,dirty,lanes,bist_results",
    "+test=bist",
    "+test=registers,requests,handshake",
    "+test=hot,hot_rows",
    "+test=shard,takes",
    "+test=merge,neighbours",
-   "+test=resets",
-   "+test=sweep",
+   "+test=resets,clear_writes",
+   "+test=sweep,reset_edge",
    "+test=wake",
-   "+test=resets +seed=2"
+   "+test=resets,reset_edge +seed=2"
   ],
   "seconds": 40,
   "timescale": "1ns/1ps"
