@@ -1,11 +1,12 @@
 # Sign-off and continuous integration
 # `make ci` is the README's test command; `make signoff` rebuilds every
-# level from its sources, makes the change of release 2.1, and runs the
-# sign-off command and our own checks.
+# level from its sources and runs the sign-off command and our own checks.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_VARS := -D build=$(BUILD)
+PART_SIGNOFF := signoff/firn_part_1500mhz.toml
+TOP_SIGNOFF := signoff/firn_top_1500mhz.toml
 
 .PHONY: ci ci_function ci_flow ci_early signoff signoff_part signoff_top tools_check
 
@@ -15,72 +16,46 @@ tools_check:
 	done
 
 # function: the partition's budget entries against their table; lock and
-# design of every configuration; bench, mutants and coverage of release 2.1
-# at the top, whose bench tests every partition where it stands; and the
-# developer benches, on the patched sources
-ci_function: tools_check budgets_check eco_src
-	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
-	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_top_2_0
-	signoff run signoff/firn_top_eco.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
-	$(MAKE) --no-print-directory unit_benches CHECK_SRC=$(ECO_SRC)/ CHECKS=$(BUILD)/ci_checks
+# design of both configurations; bench, mutants and coverage at the top,
+# whose bench tests every partition where it stands; the developer benches
+# and the proofs of the units changed for the grade
+ci_function: tools_check budgets_check
+	signoff run $(PART_SIGNOFF) $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
+	$(MAKE) --no-print-directory unit_benches CHECKS=$(BUILD)/ci_checks
 
 # flow at full size through detailed routing, with the flow's own checks,
-# then the last netlist of each level proved equal to the RTL; then the
-# change of release 2.1 on the routed top, its flow checks, and its netlist
-# proved equal to the patched RTL by our proof
+# then the last netlist of each level proved equal to the RTL
 ci_flow: tools_check
 	$(MAKE) part_final part_views part_check part_flowcheck
 	$(MAKE) top_final top_check top_flowcheck
 	$(MAKE) part_equiv top_equiv
-	$(MAKE) eco_flowcheck top_eco_synth eco_equiv_top
 
 # constraints and taps of each placed level
 ci_early: ci_flow
-	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --early $(PART)/2_place.def --out $(SIGNOFF_OUT)/ci_part_early
-	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --early $(TOP)/2_place.def --out $(SIGNOFF_OUT)/ci_top_early
+	signoff run $(PART_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --early $(PART)/2_place.def --out $(SIGNOFF_OUT)/ci_part_early
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --early $(TOP)/2_place.def --out $(SIGNOFF_OUT)/ci_top_early
 
 ci: ci_function ci_early
 
-# Whole sign-off of release 2.1: both 2.0 levels are built from the RTL,
-# the change is made on the routed top, and the partition's run goes to its
-# verdict before the ECO top's starts, so the top reads a partition GDS that
-# a run of its own has judged. The own checks then run on the ECO top and
-# the 2.0 partition with the patched sources. Every run goes ahead, and the
-# target fails after the last if any failed. Each run writes its figures to
-# runs/signoff.csv, which a release run then holds the design to.
-ECO_CHECK_VARS := CHECK_SRC=$(ECO_SRC)/ CHECK_PART=$(PART) CHECK_TOP=$(TOP_ECO) CHECKS=$(BUILD)/checks_eco
-
-.PHONY: signoff_top_eco own_checks_eco signoff_2_0
-
+# Whole sign-off: both levels are built from the RTL, and the partition's
+# run goes to its verdict before the top's starts, so the top reads a
+# partition GDS that a run of its own has judged. Every run goes ahead, and
+# the target fails after the last if any failed. Each run writes its figures
+# to runs/signoff.csv, which a release run then holds the design to.
 signoff_part: part
-	signoff run signoff/firn_part.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_part
+	signoff run $(PART_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_part_1500mhz
 
-signoff_top_eco: top_eco top_eco_synth
-	signoff run signoff/firn_top_eco.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_top_eco
-
-own_checks_eco: eco_src
-	$(MAKE) --no-print-directory own_checks $(ECO_CHECK_VARS)
-
-signoff: part top top_eco top_eco_synth
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff_part || failed="$$failed firn_part"; \
-	$(MAKE) --no-print-directory signoff_top_eco || failed="$$failed firn_top_eco"; \
-	$(MAKE) --no-print-directory own_checks_eco || failed="$$failed own_checks"; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff passed at firn_part and firn_top_eco, with the own checks"
-
-# Release 2.0 as it was signed off: its configurations, and the own checks
-# on the 2.0 databases and sources.
 signoff_top: top
-	signoff run signoff/firn_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_top
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/firn_top_1500mhz
 
-signoff_2_0: part top
+signoff: part top
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff_part || failed="$$failed firn_part"; \
 	$(MAKE) --no-print-directory signoff_top || failed="$$failed firn_top"; \
 	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
-	if [ -n "$$failed" ]; then echo "signoff_2_0 failed:$$failed"; exit 1; fi; \
-	echo "signoff_2_0 passed at both levels, with the own checks"
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed at firn_part and firn_top, with the own checks"
 
 # the top's IR sources: every strap crossing under each 16 um bump pad,
 # written from the top floorplan's bump report

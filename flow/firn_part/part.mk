@@ -126,5 +126,5 @@ part_flowcheck: $(PART)/5_1_closure.odb
 	  $(PART_ENV) LEVEL_SETUP=flow/firn_part/setup.tcl STAGE=5_1_closure MODE=$$mode MODE_SDC=$$sdc \
 	    $(PNR) flow/lib/gaps.tcl > $(PART)/logs/gaps_$$mode.log 2>&1; \
 	done
-	python3 scripts/check_flow.py --level firn_part --figures $(PART)/reports/5_1_closure.figures \
+	python3 scripts/check_flow.py --level firn_part_1500mhz --figures $(PART)/reports/5_1_closure.figures \
 	  $(patsubst constraints/firn_part/%.sdc,--gaps $(PART)/reports/5_1_closure.%.gaps,$(PART_MODE_SDC)) --pending tb/pending

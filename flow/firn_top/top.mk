@@ -148,5 +148,5 @@ top_flowcheck: $(TOP)/5_1_closure.odb
 	  $(TOP_ENV) LEVEL_SETUP=flow/firn_top/setup.tcl STAGE=5_1_closure MODE=$$mode MODE_SDC=$$sdc \
 	    $(PNR) flow/lib/gaps.tcl > $(TOP)/logs/gaps_$$mode.log 2>&1; \
 	done
-	python3 scripts/check_flow.py --level firn_top --figures $(TOP)/reports/5_1_closure.figures \
+	python3 scripts/check_flow.py --level firn_top_1500mhz --figures $(TOP)/reports/5_1_closure.figures \
 	  $(patsubst constraints/firn_top/%.sdc,--gaps $(TOP)/reports/5_1_closure.%.gaps,$(TOP_MODE_SDC)) --pending tb/pending

@@ -1,6 +1,5 @@
-# Hand-off views of release 2.1, the ECO top and the 2.0 partition, and the
-# partition's budgets. make handoff gathers them in $(BUILD)/handoff, and
-# make handoff_2_0 those of release 2.0 in $(BUILD)/handoff_2_0.
+# Hand-off views of both levels and the partition's budgets, gathered in
+# $(BUILD)/handoff by make handoff
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -8,17 +7,17 @@ HANDOFF_MODES := func shift bist
 PART_BUDGETS := constraints/firn_part/budgets.tcl
 PART_BUDGETS_TOML := signoff/firn_part.budgets.toml
 HANDOFF_PART := $(PART)
-HANDOFF_TOP := $(TOP_ECO)
+HANDOFF_TOP := $(TOP)
 HANDOFF_PART_ENV := $(PART_ENV)
-HANDOFF_TOP_ENV := $(TOP_ECO_ENV)
-CLEAN_DIRS += $(HANDOFF) $(BUILD)/handoff_2_0 $(BUILD)/budgets
+HANDOFF_TOP_ENV := $(TOP_ENV)
+CLEAN_DIRS += $(HANDOFF) $(BUILD)/budgets
 
 HANDOFF_VIEWS := firn_top.gds firn_top.lef $(HANDOFF_CORNERS:%=firn_top_%.lib) firn_top.v firn_top.spef \
   $(HANDOFF_MODES:%=firn_top.%.sdc) firn_top.pins \
   firn_part.lef $(HANDOFF_CORNERS:%=firn_part_%.lib) firn_part.v firn_part.spef \
   $(HANDOFF_MODES:%=firn_part.%.sdc) firn_part.pins firn_part.budgets.toml firn_part.budgets.txt
 
-.PHONY: handoff handoff_2_0 top_views budgets budgets_check
+.PHONY: handoff top_views budgets budgets_check
 
 # The sign-off's port entries are generated from the partition's budget
 # table, which its constraints read too. The committed file must equal a
@@ -86,6 +85,3 @@ handoff: $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/views/firn_top.lef $(HANDOFF_
 	done
 	@ls -l $(HANDOFF)
 
-# release 2.0: the same views from the 2.0 top
-handoff_2_0:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_2_0 HANDOFF_TOP=$(TOP) HANDOFF_TOP_ENV="$(TOP_ENV)"

@@ -5,7 +5,7 @@
 module spine_system_tb;
   import firn_pkg::*;
 
-  localparam int CORE_PS = 709;
+  localparam int CORE_PS = 666;
   localparam int REG_PS = 4000;
   localparam int X = 7;
   localparam int Y = 2047;

@@ -2,7 +2,7 @@
 module spine_tb;
   import firn_pkg::*;
 
-  localparam int CORE_PS = 709;
+  localparam int CORE_PS = 666;
   localparam int REG_PS = 4000;
 
   logic clk_core = 1'b0;

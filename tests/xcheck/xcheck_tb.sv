@@ -3,7 +3,7 @@ module xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD_NS = 0.709;
+  localparam real CORE_PERIOD_NS = 0.666;
   localparam real REG_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int REG_RESET_CYCLES = 2;

@@ -1,9 +1,6 @@
-# Firn-CAE top, release 2.1: a metal-only change of the 2.0 layout on its spare cells
-include = ["signoff/firn_top.limits.toml", "signoff/firn_top.bumps.toml"]
-# The design is the patched copy in build/eco/src (make eco_src), named so
-# whatever the build folder. Its bench adds the change's tests to the
-# existing runs, since a bench has at most twelve.
-design = "signoff/designs/firn_top_eco.json"
+# Firn-CAE top at 1.5 GHz: the spine around eight placed partitions
+include = ["signoff/firn_top_1500mhz.limits.toml", "signoff/firn_top.bumps.toml"]
+design = "signoff/design.json"
 patience = 3
 
 # a build folder of one's own: -D build=DIR
@@ -11,36 +8,9 @@ patience = 3
 build = "build"
 
 [files]
-synth = "$build/firn_top_eco/synth/firn_top.v"
-def = "$build/firn_top_eco/6_final.def"
-gds = "$build/firn_top_eco/6_final.gds"
-
-# Every base layer of 2.0 stays, with its ports, pins, outline and clock
-# tree. The new logic takes spare cells, whose inputs leave the tie net, and
-# only the nets that it touches are routed again.
-[frozen]
-start = "$build/firn_top/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
+synth = "$build/firn_top/synth/firn_top.v"
+def = "$build/firn_top/6_final.def"
+gds = "$build/firn_top/6_final.gds"
 
 # modes
 [[mode]]
@@ -88,13 +58,13 @@ name = "epoch_done"
 modes = ["shift"]
 output_ns = [0.0, 0.39]
 
-# the hardened partition of release 2.0, judged by its own run
+# the hardened partition, judged by its own run
 [[macro]]
 name = "firn_part"
 lef = "$build/firn_part/views/firn_part.lef"
 gds = "$build/firn_part/6_final.gds"
 lib = { slow = "$build/firn_part/views/firn_part_SS.lib", typical = "$build/firn_part/views/firn_part_TT.lib", fast = "$build/firn_part/views/firn_part_FF.lib" }
-report = "$build/signoff/firn_part/report.json"
+report = "$build/signoff/firn_part_1500mhz/report.json"
 
 # memories inside the partition, with our own behavioural models
 [[macro]]

@@ -1,5 +1,5 @@
-# Port partition, hardened once and placed eight times
-include = ["signoff/firn_part.limits.toml", "signoff/firn_part.budgets.toml"]
+# Port partition at 1.5 GHz, hardened once and placed eight times
+include = ["signoff/firn_part_1500mhz.limits.toml", "signoff/firn_part.budgets.toml"]
 design = "signoff/designs/firn_part.json"
 
 # both clocks leave the top's one root: the free branch and the branch behind
