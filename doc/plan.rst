@@ -9,13 +9,19 @@ deltas. The merge spine between the partitions adds up deltas of one counter
 that arrive together and steers them to the partition that owns the
 counter's total, its shard. Software reads the totals over a register port.
 
-We build it on ASAP7 at 1.41 GHz in two levels. The partition, ``firn_part``,
-is hardened once and placed eight times. The top, ``firn_top``, holds the
+We build it on ASAP7 in two levels. The partition, ``firn_part``, is
+hardened once and placed eight times. The top, ``firn_top``, holds the
 spine logic flat around the eight partition instances ``u_part0`` to
 ``u_part7``, where partition p serves port p. What the ports and registers
 do is given in the specification (*Firn-CAE interface*). This plan gives the
 structure, the floorplan and clocking, and the derivation of sizes and
 margins.
+
+Release 3.0 is the 1.5 GHz grade of release 2.1's function. The core clock
+runs at 666 ps, where releases 1.0 to 2.1 ran at 1.41 GHz (709 ps). The
+block is release 2.1's cycle for cycle at every port, with the outline,
+partition size, pin order and mirrored floorplan of release 2.x, and the
+figures below that rest on the period are derived at 666 ps.
 
 Design
 ------
@@ -63,7 +69,8 @@ unit                what it does
 ``drain_sweep``     On ``epoch_open``, reads every row of every bank and clears the nonzero
                     partials into the lane queues. Each bank has its own pointer.
 ``early_take``      Sends a partial that reaches half range (2,048 packets or 524,288 bytes)
-                    through a priority slot of its lane and writes 0 instead.
+                    through a priority slot of its lane and writes 0 instead. The take
+                    condition is formed beside the add, from the base word and the length.
 ``drain_lane``      Queue and output register of one lane. With two lanes, lane 0 carries
                     banks 0 to 3 and lane 1 banks 4 to 7.
 ``total_apply``     Adds merged deltas into the 256 totals. Both macros of a pair are read
@@ -81,6 +88,17 @@ sweep window events go first. Every bank reserves a window of one read and
 one clear in every eight cycles for the sweep, which bounds the sweep of a
 bank under full-rate events to 2,048 cycles. An event that meets the window
 is not written into the bank but leaves as a one-event delta.
+
+The partial update has one cycle from the bank's registered read to its
+write (see Hazards). The forwarded sum is formed in the read half and
+selected last under a registered select, and the collar's test select is a
+register, so neither adds to the late end of the path. The late term is
+the early-take select, which gates all 32 write bits. Up to release 2.1 it
+was decoded from the saturated sum, after the add. In release 3.0 the
+condition is formed beside the add, from the base word and the length, and
+no longer follows the add and the saturation. Every register of the bank
+stays as it was, so the update still takes its two cycles and the take
+keeps its slot rules.
 
 A delta word on a lane is 51 bits: counter ID (11), packets (12), bytes (20)
 and epoch (8).
@@ -331,10 +349,12 @@ Clocks
 =================  ========================  ========  ================================================
 clock              source                    period    notes
 =================  ========================  ========  ================================================
-``clk_core``       top port, bottom edge     709 ps    setup uncertainty 21 ps, hold 8 ps
+``clk_core``       top port, bottom edge     666 ps    setup uncertainty 21 ps, hold 8 ps
 ``clk_reg``        top port, bottom edge     4.0 ns    asynchronous to ``clk_core``
 shift              both clock ports          10 ns     scan shift, no chain mixes the two clocks
 =================  ========================  ========  ================================================
+
+Releases 1.0 to 2.1 ran ``clk_core`` at 709 ps (1.41 GHz).
 
 The core clock enters at the bottom edge and runs up the spine as a
 double-width trunk to the clock root at the spine centre. There it feeds the
@@ -354,6 +374,21 @@ stays on for 16 cycles, long enough for the partition's own ``clk_req`` to
 take over. An event into a sleeping partition waits in the four-entry queue
 of ``evt_in`` until the gated clock runs.
 
+The enable is registered beside the gate at the root, where the clock
+arrives ahead of the spine's balanced leaves (about 140 ps ahead of the
+apply stage in run r19). The spine logic that the enable qualifies
+(``clocked``, which tells the spine's edge registers in which cycles a
+partition's outputs are taken) needs the same value. Up to release 2.1 the
+register at the root drove both, so its path into the spine carried about
+190 ps of hold buffers and was the top's worst setup path (run r19). In
+release 3.0 ``clk_root`` keeps a copy of each partition's enable register
+on the spine's balanced clock. The copy drives ``clocked``, and the
+register beside the gate drives only the gate. Note that the enable must
+not take a cycle more. ``epoch_open``, ``rd_req`` and ``bist_start`` are
+one-cycle pulses, and a sleeping partition must see each of them on its
+first gated edge. A missed ``epoch_open`` leaves the epoch unswept, so it
+never closes.
+
 The gate adds its insertion delay to the partition's registers, so paths
 from partition to spine lose setup and paths from spine to partition (S7 to
 A1) lose hold. The top's clock tree balances the spine's registers to the
@@ -363,7 +398,11 @@ within 20 ps of each other. The spine's pipeline registers use clock gates
 that synthesis infers from their load enables.
 
 ``clk_reg`` reaches only the register side of ``reg_if`` and the
-synchronizers at the bottom edge.
+synchronizers at the bottom edge. Every path between the two clocks passes
+a two-stage synchronizer, with address and data held until the other side
+has seen the level, and is bounded to one core period, 666 ps, with no hold
+check. The reset pins, ``test_bist_start`` and the BIST result outputs get
+the same bound.
 
 Resets
 ~~~~~~
@@ -389,9 +428,9 @@ Modes
 ========  =============  ================  ==============  =====================
 mode      ``test_mode``  ``test_scan_en``  ``test_mbist``  clocks
 ========  =============  ================  ==============  =====================
-func      0              0                 0               709 ps and 4.0 ns
+func      0              0                 0               666 ps and 4.0 ns
 shift     1              1                 0               10 ns on both
-bist      0              0                 1               709 ps and 4.0 ns
+bist      0              0                 1               666 ps and 4.0 ns
 ========  =============  ================  ==============  =====================
 
 Each mode has its own constraints, set by case analysis on the three test
@@ -412,26 +451,29 @@ ports                   clock      budget outside        note
 ``epoch_done``          clk_core   output 0 to 390 ps    from a register beside the pin
 ======================  =========  ====================  ===========================================
 
-Every budget counts from the mean clock arrival at the registers. A flop at
-the spine centre could not reach the ``epoch_done`` pin, about 300 um away,
-in the 709 - 390 - 21 = 298 ps that are left. The tracker therefore decides
-one cycle early, and the last register stands beside the pin, clocked at the
-spine's mean arrival.
+Every budget counts from the mean clock arrival at the registers. The
+``epoch_done`` output leaves 666 - 390 - 21 = 255 ps inside the die (298 ps
+at 709 ps). A flop at the spine centre could not reach the pin, about
+300 um away, in that time. The tracker therefore decides one cycle early,
+and the last register stands beside the pin, clocked at the spine's mean
+arrival.
 
 Partition
 ~~~~~~~~~
 
 The partition's budgets are derived from the top's, and its constraints
-count them from the mean arrival of the partition's own clocks.
+count them from the mean arrival of the partition's own clocks. The shares
+are those of every release, and the table gives them at 666 ps (at 709 ps
+they were 284, 425, 177 and 532 ps).
 
 =======================================  =========  ==============  ==============
 ports                                    clock      outside         inside
 =======================================  =========  ==============  ==============
-inner-edge data and valid, both ways     gated      40%, 284 ps     60%, 425 ps
-``rst_n``                                gated      40%, 284 ps     60%, 425 ps
-``drain_ready`` (in)                     gated      25%, 177 ps     75%, 532 ps
-``apply_ready`` (out)                    gated      75%, 532 ps     25%, 177 ps
-``clk_req`` (out)                        free       60%, 425 ps     40%, 284 ps
+inner-edge data and valid, both ways     gated      40%, 266 ps     60%, 400 ps
+``rst_n``                                gated      40%, 266 ps     60%, 400 ps
+``drain_ready`` (in)                     gated      25%, 167 ps     75%, 500 ps
+``apply_ready`` (out)                    gated      75%, 500 ps     25%, 167 ps
+``clk_req`` (out)                        free       60%, 400 ps     40%, 266 ps
 ``evt_*`` (in)                           free       -20 to 250 ps   the rest
 =======================================  =========  ==============  ==============
 
@@ -448,7 +490,8 @@ half away, so the spine keeps 60%.
 The event inputs carry the top's clock arrival. The top budgets them from
 its mean, and its tree balances both branches of every partition to that
 mean within 20 ps. The partition therefore closes hold against a minimum
-input delay of -20 ps and keeps the full 250 ps for setup. The design
+input delay of -20 ps and keeps the full 250 ps for setup, which leaves
+666 - 250 - 21 = 395 ps from the pin to the capture register. The design
 review's 150 ps was the case of an unbalanced tree. A first layout that
 closed against -150 ps could not pad the event paths within the setup
 budget (run r02), so the event port now goes into a capture register before
@@ -473,6 +516,13 @@ to the top, from the bumps to the partition pins. At the typical supply of
 256x32 and 1.6 mW for each 128x64, so 16 mW (23 mA) a partition and 128 mW
 for the die. The standard-cell power comes from the testbench's sustained
 workload.
+
+Switching power grows with the clock, by 709 / 666 = 1.065 at release 3.0's
+period. Scaled by that factor, the drops of release 2.1 (1.76% at the top in
+run r21, and 0.63% in the partition in run r20, which run r21 kept) come to
+about 1.87% and 0.67%, against 2% and 1%. This is an upper bound, because
+leakage does not grow with the clock. More SLVT adds leakage, though, and
+that counts against the idle power ratio.
 
 Test
 ----
@@ -513,6 +563,10 @@ against the limit of 20,000, and the memory clear of 256 cycles that
 follows still leaves a wide margin. The results, one bit for each memory,
 are read in the BIST p registers.
 
+BIST runs at the core clock, and the bist mode is timed at the functional
+period. The cycle counts do not depend on the period, so at 666 ps a run of
+about 5,200 cycles takes about 3.5 us (3.7 us at 709 ps).
+
 BIST destroys the counters, so from its start until the memory clear after
 it has ended, the sweep, the lanes, the spine pipeline, the apply stage, the
 in-flight counts and the epoch state are held in reset.
@@ -538,6 +592,12 @@ boundaries. So the corrected planned size is about 160,000 cells as placed
 memories. No logic was added to come nearer the first estimate, and no
 function was taken out.
 
+Release 3.0 keeps ``DRAIN_LANES`` at 2. Its change in ``early_take`` adds
+no register to the partition, and its change in ``clk_root`` adds eight
+flops to the spine, one copy of each partition's enable register. The
+sizing and SLVT that the faster clock calls for will change the cell area
+at both levels, and the first 3.0 layout will give the figures.
+
 Hazards
 -------
 
@@ -545,10 +605,12 @@ Hazards
 hazard                                              answer
 ==================================================  ==========================================================================
 one-cycle partial update                            From the bank's read (218 ps, 240 ps with the 10% derate of a typical-only
-                                                    view) to its write (50 ps setup), 709 - 21 - 240 - 50 - 35 = 363 ps
-                                                    remain with the 35 ps of required slack, about 340 ps of logic before the
-                                                    5% derate. The forwarding mux, 20-bit add, early-take select and collar
-                                                    mux must fit in it.
+                                                    view) to its write (50 ps setup), 666 - 21 - 240 - 50 - 35 = 320 ps
+                                                    remain with the 35 ps of required slack, about 300 ps of logic before the
+                                                    5% derate (363 ps and about 340 ps at 709 ps). The forwarding mux, 20-bit
+                                                    add, early-take select and collar mux must fit in it. The take condition
+                                                    is formed beside the add, so the select that gates all 32 write bits
+                                                    does not wait for the saturated sum.
 full-rate events into one bank or one counter       The forwarded value saves the read, and the sweep window guarantees one
                                                     read and one clear in every eight cycles.
 forwarded partial against the sweep's clear         The forwarded value is zeroed whenever the sweep or a memory clear writes
@@ -574,10 +636,16 @@ BIST in the middle of traffic                       Pipelines, in-flight counts 
 a reset of one domain during a register access      The core keeps its acknowledge and data until it sees the request low,
                                                     reports busy to the register side, and starts no access during the
                                                     memory clear.
+gate enable into the spine logic                    The spine logic takes a copy of the enable register on the spine's
+                                                    balanced clock, and the register at the root drives only the gate. The
+                                                    enable takes no extra cycle, because one-cycle pulses into a sleeping
+                                                    partition must meet its first gated edge.
 hold from spine to partition across the gate        The top balances the spine's registers to the gated leaves and adds hold
-                                                    buffers on the spine side.
+                                                    buffers on the spine side. Faster cells and upsizing for 666 ps cut the
+                                                    hold margin at FF, and this path stays the main hold hazard.
 hold on the event inputs                            The partition closes it against the top's clock arrival.
-``epoch_done`` at 390 ps                            Launched from a register beside its pin.
+``epoch_done`` at 390 ps                            Launched from a register beside its pin, since 255 ps are left inside
+                                                    the die.
 ==================================================  ==========================================================================
 
 RTL freeze
@@ -601,6 +669,13 @@ to G3 (see *Firn-CAE design review*, Review of release 1.1). Its RTL is
 frozen at commit ca07550, and every 2.0 layout, sign-off run and figure is
 made from it. A later change needs a reason from a report, a review or a
 failing test, as before.
+
+Release 3.0 starts from release 2.1's sources, which are release 2.0's RTL
+with release 2.1's change in ``reg_core`` (``write_held`` and
+``settling_last``) folded in. Each RTL change of the grade is reviewed
+against this plan like any later change, and is listed with the run that
+covers it in the design review's section on release 3.0 (*Firn-CAE design
+review*, Review of the 1.5 GHz plan).
 
 Release
 -------
@@ -653,37 +728,108 @@ The ECO configurations and patches of release 1.1 have left the tree, and
 
 Release 2.0 is commit c806361. One ``make signoff`` from a clean checkout
 of it passed at both levels with our own checks, and the release runs
-passed on that build (run r20). Later commits add the partition's stall
-bench, which counts for mutants and coverage and not at a release. In
-today's tree ``make signoff_2_0`` judges release 2.0 with
-``signoff/firn_part.toml`` and ``signoff/firn_top.toml``.
+passed on that build (run r20). Later commits added the partition's stall
+bench, which counted for mutants and coverage and not at that release.
 
 Release 2.1
 ~~~~~~~~~~~
 
-Release 2.1 is a metal-only change of the routed 2.0 top. It fixes the
-faults that a functional review of release 2.0 found in the spine (*Firn-CAE
-design review*, Review of release 2.0, cases H1 to H3). The 2.0 RTL, bench
-and scripts stay in the tree, so ``make`` still builds the 2.0 databases.
-The RTL and bench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, which
-``make`` applies to a copy of the sources in ``build/eco/src``. The top's
-ECO stage (``flow/firn_top/eco.tcl`` with the edits in ``eco/firn_top/``)
-opens the 2.0 final database and wires six spare gates and two spare flops
-into the register port's logic (see Metal-only change on release 2.0). No
-cell is added, moved, removed or resized, so every base layer, the clock
-tree, the scan chains, the pins and the outline stay release 2.0's. The
-partition is release 2.0's.
+Release 2.1 was a metal-only change of the routed 2.0 top. It fixed the
+faults that a functional review of release 2.0 found in the spine
+(*Firn-CAE design review*, Review of release 2.0, cases H1 to H3). In its
+tree the 2.0 RTL, bench and scripts stayed as they were, so ``make`` still
+built the 2.0 databases. The RTL and bench changes were ``eco/rtl.patch``
+and ``eco/tb.patch``, which ``make`` applied to a copy of the sources in
+``build/eco/src``. The top's ECO stage (``flow/firn_top/eco.tcl`` with the
+edits in ``eco/firn_top/``) opened the 2.0 final database and wired six
+spare gates and two spare flops into the register port's logic (see
+Metal-only change on release 2.0). No cell was added, moved, removed or
+resized, so every base layer, the clock tree, the scan chains, the pins and
+the outline stayed release 2.0's. The partition was release 2.0's.
 
-``make signoff`` builds both 2.0 levels, makes the change, and judges
-``firn_part`` with ``signoff/firn_part.toml`` and the changed top with
-``signoff/firn_top_eco.toml``, whose ``[frozen]`` table starts from the 2.0
-final DEF. Our own checks then run on the changed top with the patched
-sources.
+In that tree ``make signoff`` built both 2.0 levels, made the change, and
+judged ``firn_part`` with ``signoff/firn_part.toml`` and the changed top
+with ``signoff/firn_top_eco.toml``, whose ``[frozen]`` table started from
+the 2.0 final DEF. Our own checks then ran on the changed top with the
+patched sources.
 
 Release 2.1 is commit a835f77, whose sources and scripts are those of
 commit 5c974cb (a835f77 adds documents only). One ``make signoff`` of a
 clean checkout of it passed at both levels with our own checks, and the
-release runs passed on that build (run r21).
+release runs passed on that build (run r21). The patches, the ECO stage and
+its configuration have since left the tree, because release 3.0's sources
+hold the change itself.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the 1.5 GHz speed grade of release 2.1's function. The core
+clock runs at 666 ps (1.5 GHz, rounded down from 666.7 ps) in func and bist
+at SS. Every other figure of the specification stands as written, in
+picoseconds or in cycles. The design behaves as release 2.1 cycle for
+cycle at every port. The fixed testbench checks a delta latency of exactly
+11 cycles, into an awake and a sleeping shard, and an epoch close from rest
+at 541 or 542 cycles, so no register stage is added to or removed from
+those paths. The time is found inside the cycles, in logic structure,
+placement, sizing, SLVT and clock arrival. The outline, the partition's
+size and pin order and the mirrored floorplan stay those of release 2.x,
+because the chip has reserved the block's slot.
+
+Release 2.1's RTL change is folded into ``rtl/spine/reg_core.sv`` and its
+bench change into ``tb/firn_tb.sv``. The testbench, its model of the clock
+gate cell, the reference model with its fault package and the partition's
+stall bench are then fixed for the grade and locked. Any of their runs that
+fails is listed in ``tb/pending`` with its reason, and sign-off reads the
+open items there while ``tb/`` is locked. Both sign-off designs give
+``clk_core`` at 0.666 ns and run release 2.1's twelve bench runs, and the
+constraints of both levels set the core period and the crossing bound to
+666 ps.
+
+The grade changes the RTL in two places:
+
+* In the partition, ``early_take`` forms the take condition beside the add,
+  from the base word and the length, and not from the saturated sum. Every
+  register stays as it was (see Partition and Hazards).
+* At the top, ``clk_root`` keeps a copy of each partition's gate enable
+  register on the spine's balanced clock, which drives the spine logic
+  (``clocked``), while the register beside the gate drives only the gate
+  (see Clocks).
+
+``make signoff`` builds both levels from the RTL and judges them with
+``signoff/firn_part_1500mhz.toml`` and ``signoff/firn_top_1500mhz.toml``,
+and then runs our own checks. The two configurations include the
+specification's limits for the grade, ``signoff/firn_part_1500mhz.limits.toml``
+and ``signoff/firn_top_1500mhz.limits.toml``. These are the 1.41 GHz limits
+with the period, and the top's longest ``set_max_delay``, at 0.666 ns. The
+1.41 GHz files, ``signoff/firn_part.limits.toml`` and
+``signoff/firn_top.limits.toml``, stay in the tree unchanged as the limits
+of releases 2.1 and earlier. The release runs of 3.0 will be ``signoff run
+signoff/firn_part_1500mhz.toml --release`` and ``signoff run
+signoff/firn_top_1500mhz.toml --release``. ``flow/eco`` keeps the
+procedures for a metal-only change and the spare picture.
+
+Until a 3.0 layout is judged, the grade's figures here are derivations.
+Timed at 666 ps without a change, release 2.1's figures (run r21, at
+709 ps) lose the 43 ps by which the period shrinks:
+
+============================================  ==================  =================  ========
+path group                                    run r21, 709 ps     666 ps, unchanged  needed
+============================================  ==================  =================  ========
+partition, setup at SS                        +43.3 ps            about +0.3 ps      0
+functional SRAM paths, setup at SS            41.4 ps (estimate)  about -1.6 ps      35 ps
+top, setup at SS                              +24.0 ps            about -19 ps       0
+flat, setup at SS                             +19.2 ps            about -24 ps       0
+============================================  ==================  =================  ========
+
+The SRAM paths lack about 37 ps. They end in the partial update, whose
+late term the change in ``early_take`` moves. The top's worst path runs
+from the root gate's enable register into the spine (run r19), the path
+that the change in ``clk_root`` addresses. Hold at FF does not move with
+the period (run r21: +13.5 ps in the partition, +15.1 ps at the top and
++10.3 ps flat in shift), but faster cells and upsizing cut into it.
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
 
 Each release is rebuilt and judged from a checkout of its commit:
 
@@ -700,6 +846,12 @@ release    commit    commands
                      and ``signoff run signoff/firn_top_eco.toml --release``
 =========  ========  ==================================================================
 
+A checkout of an earlier commit is held by its lock check to the lock of
+its own time, the locked files (the testbench and the limits among them)
+that were fixed when that release was made. It must therefore be judged
+beside that lock, not beside today's, whose bench and limits are those of
+release 3.0.
+
 Spare cells
 -----------
 
@@ -709,7 +861,8 @@ and clock structure, and each level carries groups of spare cells, so that
 the next fix can be made in metal alone. The partition is hardened once and
 placed eight times, so its one set of groups serves all eight instances, the
 mirrored ones included, and a metal-only change of the partition changes
-every instance alike.
+every instance alike. Release 3.0 is rebuilt from the RTL in the same way,
+with the same spare step.
 
 Mix
 ~~~
@@ -749,13 +902,22 @@ Pitch
 ~~~~~
 
 A fix wires a spare into a path and back out of it, so it adds two wires. We
-accept 50 ps of wire at SS on each, 100 ps for the fix. The registers where
-fixes are likely can spare that. At global route every register of
-``part_control`` and ``evt_in`` keeps at least 115 ps of setup slack at SS,
-and nine in ten of the registers of ``reg_read`` and ``total_apply`` keep at
-least 97 ps. At the top nine in ten of the registers of each dense area
-below keep at least 136 ps. A fix on one of the few tighter paths needs
-its spare nearer than the grid promises.
+accept 50 ps of wire at SS on each, 100 ps for the fix. At 709 ps the
+registers where fixes are likely could spare that. At global route of the
+build that the grid was first laid out on (commit c9dfa08, at 709 ps),
+every register of ``part_control`` and ``evt_in`` kept at least 115 ps of
+setup slack at SS, and nine in ten of the registers of ``reg_read`` and
+``total_apply`` kept at least 97 ps. At the top nine in ten of the
+registers of each dense area below kept at least 136 ps. A fix on one of
+the few tighter paths needed its spare nearer than the grid promises.
+
+At 666 ps the same layout would keep about 43 ps less on each (about 72,
+54 and 93 ps), so in release 3.0 a fix at the full reach of the grid fits
+on fewer registers, and more fixes need a spare nearer than a pitch. The
+3.0 slacks are not yet measured. The pitch itself stays 40 um, because it
+rests on the wire that an x1 spare drives (below) and not on the period. A
+grid of half the pitch would need about four times the groups, beyond the
+2% of the standard-cell area that Size allows.
 
 The wire that matters is driven by an x1 gate. The slow corner Liberty gives
 ``NAND2x1`` (RVT) an output rise of 6.4 ps/fF, which is 6.4 kohm. The kit's
@@ -771,8 +933,8 @@ The groups stand on a staggered grid: rows one pitch apart, points two
 pitches apart along a row, every other row shifted by one pitch. Each place
 is then at most one pitch (Manhattan) from a grid point, with half the
 points of a square grid of the same reach. Where fixes are most likely, a
-grid of twice the density (pitch 40 / 1.41 = 28.3 um) covers the middle 90%
-of the registers of each dense area:
+grid of twice the density (pitch 40 / sqrt(2) = 28.3 um) covers the middle
+90% of the registers of each dense area:
 
 =========  =============================================================
 level      dense areas
@@ -869,9 +1031,9 @@ register port (``reg_core``, ``reg_if``)        21.7 um
 Metal-only change on release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change to 2.0 is an ECO as in release 1.1, with its own sign-off
-configuration for each level. Its ``[frozen]`` table starts from the 2.0
-final database and keeps every base layer:
+A change to 2.0 was an ECO as in release 1.1, with its own sign-off
+configuration for each level. Its ``[frozen]`` table started from the 2.0
+final database and kept every base layer:
 
 .. code-block:: toml
 
@@ -900,17 +1062,17 @@ placed on.
 The change of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is the first change made this way. Synthesis of the patched RTL
-gives two new registers in ``reg_core``, ``settling_last`` and
+Release 2.1 was the first change made this way. Synthesis of the patched
+RTL gave two new registers in ``reg_core``, ``settling_last`` and
 ``write_held``, and one register whose next state reads them,
-``epoch_request``. ``flow/eco/cones.py`` finds them by comparing which
+``epoch_request``. ``flow/eco/cones.py`` found them by comparing which
 registers and ports each register's next state reads in the 2.0 and the
 patched netlists (``reports/cones.txt`` of the ECO level).
 
-The edits in ``eco/firn_top/`` write the new logic with the kit's gates, in
-the spares' kinds, and find the nets that it joins by query from the
-registers of the RTL, checking each gate that they pass on the way. The
-flops' QN outputs carry the complement, which the gates take directly:
+The edits in ``eco/firn_top/`` wrote the new logic with the kit's gates, in
+the spares' kinds, and found the nets that it joins by query from the
+registers of the RTL, checking each gate that they passed on the way. The
+flops' QN outputs carry the complement, which the gates took directly:
 
 ==================================  =============  ==============================================
 function                            spare kinds    logic
@@ -923,13 +1085,16 @@ epoch request's hold term           AND2, OR4      a copy of the term ``word != 
                                                    ``bist_hold``
 ==================================  =============  ==============================================
 
-The BIST request keeps the original term, so a CONTROL write during a run
-still starts no run. Each gate takes the nearest free spare of its kind
+The BIST request kept the original term, so a CONTROL write during a run
+still starts no run. Each gate took the nearest free spare of its kind
 within one grid pitch (40 um) of the mean place of the pins that it joins:
 the drivers of its inputs, the loads that it takes over and the spares
-already used. A flop must also stand on the clock of ``epoch_request``,
-traced back through buffers to the port, which passes over the group whose
-flop is on ``clk_reg``. The step writes ``reports/spares.txt`` (each kind
+already used. A flop also had to stand on the clock of ``epoch_request``,
+traced back through buffers to the port, which passed over the group whose
+flop is on ``clk_reg``. The step wrote ``reports/spares.txt`` (each kind
 used and free, each used spare with its place, distance and function) and
 ``reports/eco_paths.txt`` (the routed length of each net that a used spare
 joins, and the worst setup and hold slack through each used spare).
+
+In release 3.0 the same logic is part of ``reg_core`` and is synthesized
+with the rest, so it no longer sits on spares.
