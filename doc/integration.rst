@@ -8,19 +8,28 @@ in *Firn-CAE interface*, and its structure, floorplan and budgets in
 *Firn-CAE plan*. These notes collect what the chip needs to place, clock,
 time and test it.
 
+Release 3.0 is the block's 1.5 GHz grade. ``clk_core`` runs at 666 ps in
+the func and bist modes and at 10 ns in shift, where releases 2.1 and
+earlier ran it at 709 ps (1.41 GHz). At every port the block behaves cycle
+for cycle as release 2.1, and its outline, pins and pin order are those of
+release 2.x.
+
 Deliverables
 ------------
 
-``make handoff`` writes the views of release 2.1 into one folder,
-``handoff`` under the build folder: the top from its metal-only change and
-the partition from release 2.0. The folder is written afresh on each run,
-and the target fails when any view is missing or empty. The ports, pins,
-pin order, outline and grid are those of releases 1.0 to 2.0, so a chip
-that placed release 2.0 takes release 2.1 in its place. Release 2.1 changes
-only metal inside the top: its LEF abstract and pin order equal release
-2.0's, and its GDS, netlist, parasitics and timing models are new. The
-partition's views are release 2.0's. ``make handoff_2_0`` writes release
-2.0's views into ``handoff_2_0``.
+``make handoff`` writes the views of both levels, each from its own final
+database, into one folder, ``handoff`` under the build folder. The folder
+is written afresh on each run, and the target fails when any view is
+missing or empty. Release 3.0 delivers the same views as release 2.1, and
+its timing views are written at 666 ps. Both levels are rebuilt from the
+RTL with the outline, ports, pins, pin order and grid of release 2.x, so
+the LEF abstracts and pin orders are expected to equal release 2.1's, and
+the release record is to confirm it. The GDS, netlists, parasitics and
+timing models are new.
+
+Release 2.1 changed only metal inside the top. Its LEF abstract and pin
+order equalled release 2.0's, its GDS, netlist, parasitics and timing
+models were new, and the partition's views were release 2.0's (run r21).
 
 ===============================  ================================================================
 file                             contents
@@ -39,9 +48,9 @@ file                             contents
 ===============================  ================================================================
 
 Each timing model is written from the routed database with extracted
-parasitics, one corner to a session, from the functional constraints
-without their driving cells. Inside the top's model the partitions are
-timed through their own Liberty views. The model leaves out the exceptions
+parasitics, one corner to a session, from the functional constraints at
+666 ps without their driving cells. Inside the top's model the partitions
+are timed through their own Liberty views. The model leaves out the exceptions
 that end at a port, so the chip should treat ``test_scan_out`` and the BIST
 results as our functional constraints do. The SDC files are the mode
 constraints as the timer reads them on the final database. Their port
@@ -79,7 +88,7 @@ Clocks and resets
 ==============  =================================  =======================================================
 port            provide                            note
 ==============  =================================  =======================================================
-``clk_core``    709 ps (1.41 GHz), 10 ns in shift  enters at the bottom edge and is gated inside the block
+``clk_core``    666 ps (1.5 GHz), 10 ns in shift   enters at the bottom edge and is gated inside the block
 ``clk_reg``     4.0 ns (250 MHz), 10 ns in shift   asynchronous to ``clk_core``
 ``rst_core_n``  active low, asserted at any time   released inside through a synchronizer
 ``rst_reg_n``   active low, asserted at any time   released inside through a synchronizer
@@ -152,10 +161,10 @@ pin                         dir   clock     function
 =======  =============  ================  ==============  ===================  ===========================  =========================================
 mode     ``test_mode``  ``test_scan_en``  ``test_mbist``  ``test_bist_start``  clocks                       test outputs that are valid
 =======  =============  ================  ==============  ===================  ===========================  =========================================
-func     0              0                 0               0, or a start        709 ps and 4.0 ns            ``test_bist_done`` and ``test_bist_fail``
+func     0              0                 0               0, or a start        666 ps and 4.0 ns            ``test_bist_done`` and ``test_bist_fail``
 shift    1              1                 0               0                    10 ns on both clock ports    ``test_scan_out``
 capture  1              0                 0               0                    10 ns on both clock ports    none
-bist     0              0                 1               a start              709 ps and 4.0 ns            ``test_bist_done`` and ``test_bist_fail``
+bist     0              0                 1               a start              666 ps and 4.0 ns            ``test_bist_done`` and ``test_bist_fail``
 =======  =============  ================  ==============  ===================  ===========================  =========================================
 
 The mode pins change only while ``rst_core_n`` is low. The exception is
@@ -240,10 +249,11 @@ is ignored. A run needs no mode pin: in func mode the collars take the
 memories for the run and give them back at its end. The tester uses the
 bist mode, in which ``test_mbist`` holds every memory on the test side and
 drops all events. BIST runs at the core clock, and the bist mode is timed
-at 709 ps in sign-off (r08). Because the memories never return to the
-functional side while ``test_mbist`` is high, a total read in the bist
-mode returns what the memory last put out for the test (0x55555555 in r12),
-not the total. Only the registers are meaningful there.
+at 666 ps in sign-off of release 3.0 (at 709 ps up to release 2.1, first
+in r08). Because the memories never return to the functional side while
+``test_mbist`` is high, a total read in the bist mode returns what the
+memory last put out for the test (0x55555555 in r12), not the total. Only
+the registers are meaningful there.
 
 ``test_bist_done`` rises when all 96 memories have finished, and the
 fault bits are then valid. ``test_bist_fail`` is the OR of the 96 fault
@@ -301,10 +311,11 @@ element  addresses   operations  cycles
 =======  ==========  ==========  ======
 
 The two backgrounds take 2 x 2,560 = 5,120 cycles. A run takes 5,131
-``clk_core`` cycles from the rising edge of ``test_bist_start`` to the rise
-of ``test_bist_done``, against the limit of 20,000. The other 11 cycles
-carry the start through the synchronizer and the boundary registers, let
-the last compare land and bring the results out. A run started by a
+``clk_core`` cycles (3.4 us at 666 ps) from the rising edge of
+``test_bist_start`` to the rise of ``test_bist_done``, against the limit of
+20,000. The other 11 cycles carry the start through the synchronizer and
+the boundary registers, let the last compare land and bring the results
+out. A run started by a
 CONTROL write counts from the host's request and took 5,137 to 5,143
 cycles, because the write crosses from ``clk_reg`` first. The same figure
 came from the RTL and from the routed netlists (r12):

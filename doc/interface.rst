@@ -39,7 +39,7 @@ Ports
 =========================  ====  =========  =========================================================
 port                       dir   clock      function
 =========================  ====  =========  =========================================================
-``clk_core``               in    --         core clock, 709 ps
+``clk_core``               in    --         core clock, 666 ps (709 ps in releases 2.1 and earlier)
 ``clk_reg``                in    --         register clock, 4.0 ns, asynchronous to ``clk_core``
 ``rst_core_n``             in    async      core reset
 ``rst_reg_n``              in    async      register-side reset
