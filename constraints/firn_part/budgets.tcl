@@ -17,8 +17,8 @@
 # inner edge
 # Inner-edge signals run from a register on one side of the boundary to a
 # register on the other, 40% outside and 60% inside: the spine's registers
-# stand beside the partition, so 284 ps covers a clock-to-output and the
-# short wire across the channel, while the partition has 425 ps between its
+# stand beside the partition, so 266 ps covers a clock-to-output and the
+# short wire across the channel, while the partition has 400 ps between its
 # pin and its register. drain_ready comes from the spine's first skid
 # register straight into the lane's pop logic, so the outside keeps 25%.
 # apply_ready leaves the partition's input register straight into the
