@@ -85,3 +85,12 @@ that this run shows within 11 ps of the limit at the top or within 5 ps of
 the SRAM bar: the take condition formed beside the add, and the copy of
 each gate enable on the spine's balanced clock. The partition's hold on
 its input ports needs the 6.6 ps that the flow and sign-off read apart.
+
+A session of our own with FF alone loaded picked sign-off's reference
+register (90.2 ps) and read the scan input's hold at +3.3 ps, which
+confirms the cause. A hold repair in such a session, ahead of the closure,
+brought that path to +12.7 ps but cost the SRAM paths 9 ps at SS (30.3 ps
+in the flow), because that session cannot see setup at SS. The closure at
+both corners with a hold margin of 17 ps in place of 10 ps (commit
+018c924) gave, on the same placed and routed partition, sign-off hold at
+FF of +15.4 ps, setup at SS of +42.5 ps and 39.5 ps on the SRAM paths.
