@@ -32,14 +32,17 @@ module clk_root
 
   logic [NUM_PARTS-1:0] clk_req_seen;
   logic [NUM_PARTS-1:0][HOLD_W-1:0] hold_count;
+  logic [NUM_PARTS-1:0] enable_next;
   logic [NUM_PARTS-1:0] enable;
+  logic [NUM_PARTS-1:0] enable_spine;
 
   for (genvar p = 0; p < NUM_PARTS; p++) begin : gen_part
+    assign enable_next[p] = clk_req_seen[p] | wake[p] | (hold_count[p] != '0);
+
     always_ff @(posedge clk) begin
       if (in_reset) begin
         clk_req_seen[p] <= 1'b0;
         hold_count[p] <= '0;
-        enable[p] <= 1'b1;
       end else begin
         clk_req_seen[p] <= clk_req[p];
         if (wake[p]) begin
@@ -47,16 +50,28 @@ module clk_root
         end else if (hold_count[p] != '0) begin
           hold_count[p] <= hold_count[p] - 1'b1;
         end
-        enable[p] <= clk_req_seen[p] | wake[p] | (hold_count[p] != '0);
       end
     end
 
-    // test mode is static and joins after the register
-    assign clocked[p] = enable[p] | test_mode;
+    // The layout clocks the gate's enable register early, beside the gate,
+    // so the spine logic takes a copy on the spine's own clock. Both load
+    // the same value in every cycle and must stay two registers.
+    always_ff @(posedge clk) begin
+      if (in_reset) begin
+        enable[p] <= 1'b1;
+        enable_spine[p] <= 1'b1;
+      end else begin
+        enable[p] <= enable_next[p];
+        enable_spine[p] <= enable_next[p];
+      end
+    end
+
+    // test mode is static and joins after the registers
+    assign clocked[p] = enable_spine[p] | test_mode;
 
     firn_clock_gate u_gate (
       .clk (clk),
-      .enable (clocked[p]),
+      .enable (enable[p] | test_mode),
       .test_en (test_scan_en),
       .gated_clk (clk_gated[p])
     );
