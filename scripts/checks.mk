@@ -97,3 +97,6 @@ unit_benches:
 	  fi; \
 	done; \
 	exit $$status
+
+# unit proofs
+include scripts/equiv_clk_root.mk
