@@ -390,14 +390,51 @@ proc registers_behind {net depth} {
   }
   return $found
 }
+
+# The cells that drive an enable pin alone, back to the registers: the
+# test-mode OR and any buffer in front of it. A net with other loads ends
+# the walk, so the test-mode tree stays where it is.
+proc logic_behind {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
+    return {}
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1 || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set found [list $driver]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[logic_behind [$iterm getNet]]
+    }
+  }
+  return $found
+}
+
+# Placement put each gate near its partition, with its test-mode OR beside
+# it. The OR moves to the root with the register, or the enable's path
+# would run out to the gate's old place and back.
 set enable_flops {}
+set enable_logic {}
 dict for {index gate} $gates {
-  foreach flop [registers_behind [[$gate findITerm ENA] getNet] 6] {
-    $flop setLocation {*}[$gate getLocation]
-    $flop setPlacementStatus PLACED
-    lappend enable_flops $flop
+  set enable_net [[$gate findITerm ENA] getNet]
+  foreach cell [concat [registers_behind $enable_net 6] [logic_behind $enable_net]] {
+    $cell setLocation {*}[$gate getLocation]
+    $cell setPlacementStatus PLACED
+    if {[$cell findITerm CLK] ne "NULL"} {
+      lappend enable_flops $cell
+    } else {
+      lappend enable_logic $cell
+    }
   }
 }
+puts "clock: [llength $enable_logic] cells between the gate enable registers and their gates moved to the root"
 set enable_flops [lsort -unique $enable_flops]
 set root_location [[$block findInst [get_name $root]] getLocation]
 set tap [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clk_enable_tap]
