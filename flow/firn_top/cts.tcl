@@ -369,9 +369,11 @@ puts "clock: boundary registers [format %.1f [mean_arrival $boundary_pins]] ps, 
 # gate enables
 # Each root gate samples its enable at the root, while the enable register's
 # own inputs come from spine registers that are clocked much later. The
-# enable registers therefore stand beside their gates on a tap of their own
-# from the root, delayed to halfway between the two, which shares the period
-# between both paths.
+# enable registers stand beside their gates on a tap of their own from the
+# root, delayed to the spine's mean arrival. The spine logic reads copies of
+# them, so a register drives only its gate and takes a full period from the
+# spine with no hold buffers, and the gate path beside it keeps the period
+# less the root's lead over the spine.
 proc registers_behind {net depth} {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -450,8 +452,7 @@ foreach flop $enable_flops {
 }
 global_connect
 detailed_placement
-set root_arrival [clock_arrival "[get_name $root]/Y"]
-set enable_target [expr {($root_arrival + [mean_clock_arrival clk_core SS]) / 2}]
+set enable_target [mean_clock_arrival clk_core SS]
 set enable_arrival [clock_arrival "[[lindex $enable_flops 0] getName]/CLK"]
 set count [expr {int(($enable_target - $enable_arrival) / $pad_delay)}]
 if {$count > 0} {
