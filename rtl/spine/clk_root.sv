@@ -53,9 +53,10 @@ module clk_root
       end
     end
 
-    // The layout clocks the gate's enable register early, beside the gate,
-    // so the spine logic takes a copy on the spine's own clock. Both load
-    // the same value in every cycle and must stay two registers.
+    // The layout places the gate's enable register beside its gate at the
+    // root, on a clock tap of its own, so the spine logic takes a copy that
+    // the placer can put near its loads. Both load the same value in every
+    // cycle and must stay two registers.
     always_ff @(posedge clk) begin
       if (in_reset) begin
         enable[p] <= 1'b1;
