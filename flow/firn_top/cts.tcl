@@ -369,9 +369,11 @@ puts "clock: boundary registers [format %.1f [mean_arrival $boundary_pins]] ps, 
 # gate enables
 # Each root gate samples its enable at the root, while the enable register's
 # own inputs come from spine registers that are clocked much later. The
-# enable registers therefore stand beside their gates on a tap of their own
-# from the root, delayed to halfway between the two, which shares the period
-# between both paths.
+# enable registers stand beside their gates on a tap of their own from the
+# root, delayed to the spine's mean arrival. The spine logic reads copies of
+# them, so a register drives only its gate and takes a full period from the
+# spine with no hold buffers, and the gate path beside it keeps the period
+# less the root's lead over the spine.
 proc registers_behind {net depth} {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -390,14 +392,51 @@ proc registers_behind {net depth} {
   }
   return $found
 }
+
+# The cells that drive an enable pin alone, back to the registers: the
+# test-mode OR and any buffer in front of it. A net with other loads ends
+# the walk, so the test-mode tree stays where it is.
+proc logic_behind {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
+    return {}
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1 || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set found [list $driver]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[logic_behind [$iterm getNet]]
+    }
+  }
+  return $found
+}
+
+# Placement put each gate near its partition, with its test-mode OR beside
+# it. The OR moves to the root with the register, or the enable's path
+# would run out to the gate's old place and back.
 set enable_flops {}
+set enable_logic {}
 dict for {index gate} $gates {
-  foreach flop [registers_behind [[$gate findITerm ENA] getNet] 6] {
-    $flop setLocation {*}[$gate getLocation]
-    $flop setPlacementStatus PLACED
-    lappend enable_flops $flop
+  set enable_net [[$gate findITerm ENA] getNet]
+  foreach cell [concat [registers_behind $enable_net 6] [logic_behind $enable_net]] {
+    $cell setLocation {*}[$gate getLocation]
+    $cell setPlacementStatus PLACED
+    if {[$cell findITerm CLK] ne "NULL"} {
+      lappend enable_flops $cell
+    } else {
+      lappend enable_logic $cell
+    }
   }
 }
+puts "clock: [llength $enable_logic] cells between the gate enable registers and their gates moved to the root"
 set enable_flops [lsort -unique $enable_flops]
 set root_location [[$block findInst [get_name $root]] getLocation]
 set tap [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clk_enable_tap]
@@ -413,8 +452,7 @@ foreach flop $enable_flops {
 }
 global_connect
 detailed_placement
-set root_arrival [clock_arrival "[get_name $root]/Y"]
-set enable_target [expr {($root_arrival + [mean_clock_arrival clk_core SS]) / 2}]
+set enable_target [mean_clock_arrival clk_core SS]
 set enable_arrival [clock_arrival "[[lindex $enable_flops 0] getName]/CLK"]
 set count [expr {int(($enable_target - $enable_arrival) / $pad_delay)}]
 if {$count > 0} {
