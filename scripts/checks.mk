@@ -97,3 +97,5 @@ unit_benches:
 	  fi; \
 	done; \
 	exit $$status
+
+include scripts/unit_equiv.mk
