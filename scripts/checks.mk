@@ -98,5 +98,6 @@ unit_benches:
 	done; \
 	exit $$status
 
-# unit proofs
+# proofs of the units changed since release 2.1
+include scripts/unit_equiv.mk
 include scripts/equiv_clk_root.mk
