@@ -23,7 +23,7 @@ scan_shift power_windows bist_netlist: $(CHECK_MODELS)
 .PHONY: own_checks flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power unit_benches
 
 # Every check runs, and the target fails after the last if any failed.
-OWN_CHECKS := flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power unit_benches
+OWN_CHECKS := flat_timing xcheck scan_shift bist_netlist slvt_share sram_slack idle_power unit_benches unit_equiv
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 own_checks:
 	@failed=""; \

@@ -22,7 +22,7 @@ tools_check:
 ci_function: tools_check budgets_check
 	signoff run $(PART_SIGNOFF) $(SIGNOFF_VARS) --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
 	signoff run $(TOP_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
-	$(MAKE) --no-print-directory unit_benches CHECKS=$(BUILD)/ci_checks
+	$(MAKE) --no-print-directory unit_benches unit_equiv CHECKS=$(BUILD)/ci_checks
 
 # flow at full size through detailed routing, with the flow's own checks,
 # then the last netlist of each level proved equal to the RTL
