@@ -3,7 +3,7 @@
 
 source flow/firn_part/setup.tcl
 source flow/lib/reroute.tcl
-open_stage 5_1_closure_ports 1
+open_stage 5_route 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 

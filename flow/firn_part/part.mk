@@ -82,10 +82,9 @@ $(PART)/5_route.odb: $(PART)/5_route.sum
 
 # timing repair on extracted wires, and the changed nets routed again
 $(PART)/5_1_closure.sum: $(PART)/5_route.odb FORCE
-	$(call stamp,$< flow/firn_part/closure_ports.tcl flow/firn_part/closure.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
+	$(call stamp,$< flow/firn_part/closure.tcl $(PART_LIBRARY) $(PART_SDC_FILES),)
 
 $(PART)/5_1_closure.odb: $(PART)/5_1_closure.sum
-	$(call part_layout,closure_ports)
 	$(call part_layout,closure)
 
 # fill, netlist, DEF
