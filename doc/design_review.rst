@@ -602,3 +602,136 @@ seen to fail on deliberately changed copies of the RTL instead.
        start it failed with ``test_bist_fail went from 1 to 0 with
        test_bist_done at 0`` (44 errors).
      - stated in release 2.1
+
+Review of the 1.5 GHz plan
+--------------------------
+
+The plan's release 3.0 section was recomputed against the budgets at
+666 ps, from the specification, the release 2.1 sources and their run
+records, by reading only. The period arithmetic, the partial update's
+budget of 320 ps, the locked limits (the period and the longest
+``set_max_delay`` changed, nothing else), the crossing bound of one core
+period, the 40/60 split of the inner edge, the IR drop at the higher clock
+(about 1.87% at the top and 0.67% in the partition) and the BIST cycle
+count held. Cases P1 to P4 corrected the plan. The trial at 666 ps on
+release 2.1's RTL (run r22) then closed every group without an RTL change,
+so the plan's slack estimates at 666 ps, taken from release 2.1 less
+43 ps, were pessimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - P1
+     - The plan looked for the partial update's 37 ps in the forwarding
+       mux and the collar mux, but ``partial_bank`` already adds the
+       forwarded update in the read half and selects it last under a
+       registered select, and the collar's test select is a register, so
+       neither gives time. The late term named by the review is the
+       early-take select, formed after the add and the saturation and
+       gating all 32 write bits.
+     - high
+     - The take and saturation conditions are formed from the base word
+       and the length beside the add (case J1). The time is taken from the
+       path report stage by stage.
+     - runs r22 and r23 (SRAM paths at SS); ``make unit_equiv``
+     - fixed in release 3.0
+   * - P2
+     - The plan allowed the root clock gate's enable one cycle more.
+       ``epoch_open``, ``rd_req`` and ``bist_start`` are one-cycle pulses,
+       so a sleeping partition's first gated edge would come after the
+       pulse, and the epoch is never swept and never closes.
+     - high
+     - No cycle is added. The spine logic that the enable qualifies reads a
+       copy of the enable register on the spine's balanced clock, and the
+       register at the root drives only the gate (case J2).
+     - ``test=wake`` and ``test=latency``; ``make clk_root_equiv``
+     - fixed in release 3.0
+   * - P3
+     - The plan allowed one more spine stage for the lanes, but the fixed
+       bench checks a latency of exactly 11 cycles and an epoch close from
+       rest at 541 or 542 cycles, and a bench run listed as open leaves the
+       sign-off open.
+     - medium
+     - Release 3.0 keeps release 2.1's cycle behaviour at every port, and
+       no stage is added or removed on those paths.
+     - every run of the fixed bench
+     - fixed in the plan
+   * - P4
+     - The plan gave ``epoch_done`` 276 ps and the event ports 416 ps
+       inside the die, leaving out the 21 ps of setup uncertainty that the
+       derivation of case R11 counts.
+     - low
+     - 255 ps and 395 ps.
+     - sign-off slack of ``epoch_done`` and the event ports
+     - fixed in the plan
+
+Review of release 3.0's changes
+-------------------------------
+
+Each RTL change of the grade was reviewed against the plan by one reviewer
+who had no part in it, working cases at limits, resets, test modes and
+wake-ups through the change and its proof. Neither review found a fault in
+function. J1 and J2 record the changes with what their reviews found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - J1
+     - The early-take select follows the add and the saturation and gates
+       all 32 write bits (case P1). The review confirmed by a second proof
+       (Yosys equiv_induct), 2,000,023 directed and random cases against
+       the interface's rule and every partition developer bench that the
+       new unit gives release 2.1's outputs for every input, and that its
+       four-state values are at least as known. It found that the change
+       alone does not give the 37 ps: on the synthesized netlist the worst
+       write path is bound by the sum (+31.9 ps before, +31.1 ps after),
+       and only the mask arrives earlier (469.9 to 453.8 ps).
+     - low
+     - ``early_take`` forms the take from the base word and the length
+       (packets at 2,047 or more, bytes by the carry into bit 19 through
+       the ones of bits 18 to 14), and the saturation the same way. No
+       register changes. The time on the SRAM paths came from synthesis
+       and repair at 666 ps (run r22).
+     - ``make unit_equiv`` (a miter with SAT against release 2.1's copy;
+       it fails with a counterexample when the take uses packet bit 10);
+       SRAM slack at SS in run r23
+     - fixed in release 3.0
+   * - J2
+     - The root gate's enable registers are clocked from a tap of their own
+       beside the gates, and their outputs also qualify the spine logic, so
+       those paths launched early and carried about 190 ps of hold buffers
+       (run r19). The review worked reset, test mode, scan shift, BIST and
+       one-cycle wakes into a sleeping partition through the change, ran
+       the proof on five broken copies (each failed), and timed the enable
+       paths on the routed top: register to gate +81.7 ps at SS and
+       +207.7 ps hold at FF, paths from the copies +57.3 ps and +21.9 ps.
+       It found one wrong figure: the commit that moved the tap says the
+       gate path stays at +110.9 ps, where it fell from +307 ps (worst gate
+       +81.7 ps).
+     - low
+     - ``clk_root`` keeps a copy of each enable register (same next state,
+       reset to 1), which drives ``clocked`` for the spine logic, and the
+       register beside the gate drives only its enable pin. The clock tree
+       moves the test-mode gate in front of each enable pin to the root
+       with its register, and aims the registers' tap at the spine's mean
+       arrival. No cycle is added. The tap arrives about 58 ps before the
+       spine's mean at FF, so the scan path from each enable register to
+       its copy carries hold buffers.
+     - ``make clk_root_equiv`` (sequential, from reset, abc pdr; a copy
+       without the wake term fails as it must); ``test=wake`` and
+       ``test=latency``; sign-off slack of run r23
+     - fixed in release 3.0
