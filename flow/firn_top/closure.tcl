@@ -41,6 +41,15 @@ edit_and_reroute 5_1_closure_test M7 {
     $inst setDoNotTouch $held
     puts "closure: [$inst getName]/SE buffered at $middle um"
   }
+
+  # The static test nets' trees are built at placement on estimated wires,
+  # and case analysis holds them in every later repair. On the extracted
+  # wires one branch of the scan enable reached 371 ps at SS against the
+  # 320 ps allowed (84 flops behind one buffer), so their slew is repaired
+  # here with the case analysis lifted, and the constraints read again.
+  unset_case_analysis [get_ports {test_mode test_scan_en test_mbist}]
+  repair_design
+  read_constraints $flow_sdc 1
 }
 
 # repair
