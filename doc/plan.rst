@@ -383,7 +383,15 @@ register at the root drove both, so its path into the spine carried about
 190 ps of hold buffers and was the top's worst setup path (run r19). In
 release 3.0 ``clk_root`` keeps a copy of each partition's enable register
 on the spine's balanced clock. The copy drives ``clocked``, and the
-register beside the gate drives only the gate. Note that the enable must
+register beside the gate drives only the gate. The clock tree script moves
+the register and the test-mode gate in front of each enable pin to the
+root, and aims their clock tap at the spine's mean arrival at SS, where up
+to release 2.1 it stood halfway between the root and that mean. The
+register's inputs come from the spine and now need no hold buffers, while
+its path to the gate beside it keeps the period less the root's lead over
+the spine. At FF the tap comes about 58 ps before the spine's mean, so the
+scan path from each enable register to its copy carries hold buffers.
+Note that the enable must
 not take a cycle more. ``epoch_open``, ``rd_req`` and ``bist_start`` are
 one-cycle pulses, and a sleeping partition must see each of them on its
 first gated edge. A missed ``epoch_open`` leaves the epoch unswept, so it
