@@ -521,10 +521,10 @@ module firn_part_take_tb;
                           14'h0FFF, 14'h3800, 14'h1801, 14'h27FE};
 
   // The final events of a counter from a base of 0x7C000 + low:
-  //   0  to exactly 524,287, a zero-length event there, then across
+  //   0  to exactly 524,287, a zero-length event there, then to 524,288
   //   1  to exactly 524,288
   //   2  just past 524,288
-  //   3  short of 524,287, then across
+  //   3  short of 524,287, then just past 524,288
   // A few short events follow, which the sweep must find in the partial.
   function automatic void crossing(int low, int kind, ref int lengths [$]);
     int gap;
@@ -537,7 +537,7 @@ module firn_part_take_tb;
       0: begin
         lengths.push_back(gap - 1);
         lengths.push_back(0);
-        lengths.push_back($urandom_range(3) == 0 ? 1 : $urandom_range(2048, 1));
+        lengths.push_back(1);
       end
       1: lengths.push_back(gap);
       2: begin
@@ -549,8 +549,10 @@ module firn_part_take_tb;
         below = gap - 2;
         below = below < 2047 ? below : 2047;
         below = $urandom_range(below, 1);
+        over = LONGEST - below - 1;
+        over = over < 2048 ? over : 2048;
         lengths.push_back(gap - 1 - below);
-        lengths.push_back(below + $urandom_range(LONGEST - below - 1, 1));
+        lengths.push_back(below + $urandom_range(over, 1));
       end
     endcase
     repeat ($urandom_range(2)) lengths.push_back($urandom_range(LONGEST));
@@ -588,6 +590,11 @@ module firn_part_take_tb;
         second = fresh_counter(bank);
         first_low = pick_low(2 * round + k);
         second_low = pick_low(2 * round + k + 1);
+
+        // The first pair of every bank passes 524,287 from a base whose bit
+        // 11 is clear and then crosses from a base whose bit 11 is set.
+        if (round == 0)
+          first_low &= ~(1 << 11);
         build_up(CARRY_RUN + first_low, first_lengths);
         build_up(CARRY_RUN + second_low, second_lengths);
         crossing(first_low, round, first_lengths);
@@ -604,8 +611,10 @@ module firn_part_take_tb;
         int lengths [$];
         id = fresh_counter(bank);
         low = pick_low($urandom_range(low_patterns.size() - 1));
+        if (round == 0)
+          low &= ~(1 << 11);
         build_up(CARRY_RUN + low, lengths);
-        crossing(low, $urandom_range(3), lengths);
+        crossing(low, round == 0 ? 0 : $urandom_range(3), lengths);
         send_single(id, lengths);
       end
     end
