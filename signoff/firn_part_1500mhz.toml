@@ -72,9 +72,9 @@ files = ["tests/part/firn_part_stall_tb.sv"]
 plusargs = ["+test=overflow", "+test=overflow +seed=2", "+test=stall", "+test=stall +seed=2", "+test=apply", "+test=apply +seed=2"]
 timescale = "1ns/1ps"
 
-# the early take at half range, and partials held or saturated behind a stalled lane
+# the early take at half range of either field, and partials held or saturated behind a stalled lane
 [[extra_bench]]
 top = "firn_part_take_tb"
 files = ["tests/part/firn_part_take_tb.sv"]
-plusargs = ["+test=half_bytes", "+test=half_bytes +seed=2", "+test=held_past_half", "+test=held_past_half +seed=2", "+test=packets_full", "+test=packets_full +seed=2"]
+plusargs = ["+test=half_bytes", "+test=half_bytes +seed=2", "+test=held_past_half", "+test=held_past_half +seed=2", "+test=packets_full", "+test=packets_full +seed=2", "+test=half_packets", "+test=half_packets +seed=2"]
 timescale = "1ns/1ps"

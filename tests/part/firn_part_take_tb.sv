@@ -774,6 +774,67 @@ module firn_part_take_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // half_packets: the take comes with the event that brings packets to 2,048
+
+  // Lengths of zero or a few bytes keep the bytes field below 123,000, so
+  // the packets field alone decides the take. Some counters see only
+  // zero-length events, some end on them at 2,046 to 2,048 packets. A few
+  // events follow the take, which the sweep must find alone in the partial.
+  function automatic void packet_run(ref int lengths [$]);
+    int mode;
+    mode = $urandom_range(2);
+    for (int k = 1; k <= HALF_PACKETS; k++)
+      lengths.push_back(mode == 0 || (mode == 1 && k > HALF_PACKETS - 3) ? 0 : short_length());
+    repeat ($urandom_range(3, 1)) lengths.push_back(short_length());
+  endfunction
+
+  function automatic void check_packet_take(int id, int lengths [$]);
+    longint bytes;
+    bytes = 0;
+    for (int k = 0; k < HALF_PACKETS; k++)
+      bytes += longint'(lengths[k]);
+    if (drained_packets[id] != HALF_PACKETS || drained_bytes[id] != bytes)
+      fail($sformatf("counter %0d: %0d packets and %0d bytes taken, the take of %0d packets and %0d bytes expected",
+                     id, drained_packets[id], drained_bytes[id], HALF_PACKETS, bytes));
+  endfunction
+
+  task automatic test_half_packets();
+    int banks [NUM_BANKS];
+    core_reset();
+    free_counters();
+    stalled = 1'b0;
+    ready_percent = 100;
+    foreach (banks[k])
+      banks[k] = k;
+    banks.shuffle();
+
+    // a pair and then one counter alone in every bank
+    foreach (banks[k]) begin
+      int first;
+      int second;
+      int alone;
+      int first_lengths [$];
+      int second_lengths [$];
+      int alone_lengths [$];
+      first = fresh_counter(banks[k]);
+      second = fresh_counter(banks[k]);
+      alone = fresh_counter(banks[k]);
+      packet_run(first_lengths);
+      packet_run(second_lengths);
+      packet_run(alone_lengths);
+      send_pair(first, second, first_lengths, second_lengths);
+      send_single(alone, alone_lengths);
+      check_packet_take(first, first_lengths);
+      check_packet_take(second, second_lengths);
+      check_packet_take(alone, alone_lengths);
+    end
+
+    expect_flag(1'b0, "after the packets takes");
+    sweep_and_check("half_packets");
+    note($sformatf("%0d banks, %0d deltas", NUM_BANKS, deltas));
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   initial begin
@@ -793,6 +854,7 @@ module firn_part_take_tb;
       "half_bytes": test_half_bytes();
       "held_past_half": test_held_past_half();
       "packets_full": test_packets_full();
+      "half_packets": test_half_packets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d cycles", cycle));
