@@ -348,8 +348,8 @@ module firn_part_take_tb;
         waited++;
       end
       if (expected[id].size() > 0)
-        fail($sformatf("no take of counter %0d within %0d cycles of the event that brought it to %0d bytes",
-                       id, TAKE_TIMEOUT, expected[id][0].bytes));
+        fail($sformatf("no take of counter %0d within %0d cycles of the event that brought it to %0d packets and %0d bytes",
+                       id, TAKE_TIMEOUT, expected[id][0].pkts, expected[id][0].bytes));
     end
   endtask
 
