@@ -816,25 +816,29 @@ signoff/firn_part_1500mhz.toml --release`` and ``signoff run
 signoff/firn_top_1500mhz.toml --release``. ``flow/eco`` keeps the
 procedures for a metal-only change and the spare picture.
 
-Until a 3.0 layout is judged, the grade's figures here are derivations.
-Timed at 666 ps without a change, release 2.1's figures (run r21, at
-709 ps) lose the 43 ps by which the period shrinks:
+Before any layout at 666 ps, the grade's figures were derivations:
+release 2.1's figures (run r21, at 709 ps) less the 43 ps by which the
+period shrinks. The trial at 666 ps on release 2.1's RTL (run r22) showed
+them pessimistic, because synthesis and repair aim at the new period, and
+the release build (run r23) kept every group positive:
 
-============================================  ==================  =================  ========
-path group                                    run r21, 709 ps     666 ps, unchanged  needed
-============================================  ==================  =================  ========
-partition, setup at SS                        +43.3 ps            about +0.3 ps      0
-functional SRAM paths, setup at SS            41.4 ps (estimate)  about -1.6 ps      35 ps
-top, setup at SS                              +24.0 ps            about -19 ps       0
-flat, setup at SS                             +19.2 ps            about -24 ps       0
-============================================  ==================  =================  ========
+============================================  ==================  =================  =================  ========
+path group                                    run r21, 709 ps     666 ps, estimate   run r23, 666 ps    needed
+============================================  ==================  =================  =================  ========
+partition, setup at SS                        +43.3 ps            about +0.3 ps      +39.8 ps           0
+functional SRAM paths, setup at SS            41.4 ps (estimate)  about -1.6 ps      40.5 ps            35 ps
+top, setup at SS                              +24.0 ps            about -19 ps       +10.2 ps           0
+flat, setup at SS                             +19.2 ps            about -24 ps       +5.7 ps            0
+partition, hold at FF                         +13.5 ps            unchanged          +17.0 ps           0
+top, hold at FF                               +15.1 ps            unchanged          +12.2 ps           0
+============================================  ==================  =================  =================  ========
 
-The SRAM paths lack about 37 ps. They end in the partial update, whose
-late term the change in ``early_take`` moves. The top's worst path runs
-from the root gate's enable register into the spine (run r19), the path
-that the change in ``clk_root`` addresses. Hold at FF does not move with
-the period (run r21: +13.5 ps in the partition, +15.1 ps at the top and
-+10.3 ps flat in shift), but faster cells and upsizing cut into it.
+The SRAM figures rest on the memories' typical-only views and are
+estimates. The top's worst setup path now runs from the merge tree's S4
+register into a shard's apply output stage, and the root gates' enables
+have over 50 ps (case J2 of the design review). The partial update keeps
+its one cycle, and its worst path is bound by the add rather than by the
+take (case J1).
 
 Rebuilding a release
 ~~~~~~~~~~~~~~~~~~~~
