@@ -23,9 +23,9 @@ is written afresh on each run, and the target fails when any view is
 missing or empty. Release 3.0 delivers the same views as release 2.1, and
 its timing views are written at 666 ps. Both levels are rebuilt from the
 RTL with the outline, ports, pins, pin order and grid of release 2.x, so
-the LEF abstracts and pin orders are expected to equal release 2.1's, and
-the release record is to confirm it. The GDS, netlists, parasitics and
-timing models are new.
+the LEF abstracts and pin orders of both levels equal release 2.1's byte
+for byte (run r23). The GDS, netlists, parasitics and timing models are
+new.
 
 Release 2.1 changed only metal inside the top. Its LEF abstract and pin
 order equalled release 2.0's, its GDS, netlist, parasitics and timing

@@ -47,4 +47,6 @@ r21   firn_part   release 2.1, PASS           +43.3         0            +13.5  
 r21   firn_top    release 2.1, PASS           +24.0         0            +15.1     0           0      224.6 x 522.7       `r21_release_2_1`
 r22   firn_part   trial at 666 ps, slack      +44.3         0            +3.7      0           0      79.5 x 125.3        `r22_trial_666`
 r22   firn_top    trial at 666 ps, slack      +10.3         0            +12.4     0           0      224.6 x 522.7       `r22_trial_666`
+r23   firn_part   release 3.0, PASS           +39.8         0            +17.0     0           0      79.5 x 125.3        `r23_release_3_0`
+r23   firn_top    release 3.0, PASS           +10.2         0            +12.2     0           0      224.6 x 522.7       `r23_release_3_0`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
