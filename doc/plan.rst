@@ -811,10 +811,14 @@ and ``signoff/firn_top_1500mhz.limits.toml``. These are the 1.41 GHz limits
 with the period, and the top's longest ``set_max_delay``, at 0.666 ns. The
 1.41 GHz files, ``signoff/firn_part.limits.toml`` and
 ``signoff/firn_top.limits.toml``, stay in the tree unchanged as the limits
-of releases 2.1 and earlier. The release runs of 3.0 will be ``signoff run
+of releases 2.1 and earlier. The release runs of 3.0 are ``signoff run
 signoff/firn_part_1500mhz.toml --release`` and ``signoff run
 signoff/firn_top_1500mhz.toml --release``. ``flow/eco`` keeps the
 procedures for a metal-only change and the spare picture.
+
+The release build of 3.0 is commit 3144c87. One ``make signoff`` of a
+clean checkout of it passed sign-off at both levels, and the partition's
+release run passed (run r23). The top's release run is still to be made.
 
 Before any layout at 666 ps, the grade's figures were derivations:
 release 2.1's figures (run r21, at 709 ps) less the 43 ps by which the

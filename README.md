@@ -49,14 +49,16 @@ A third partition bench (`tests/part/firn_part_take_tb.sv`) tests the
 take and saturation at the ports, where the seeded mutant draws left
 survivors in the new take logic.
 
-**Release 3.0 is signed off at 1.5 GHz** (run r23). One `make signoff`
-from a clean checkout of commit 3144c87 gave SIGNOFF PASS at
+**Sign-off passes at both levels at 1.5 GHz** (run r23). One `make
+signoff` from a clean checkout of commit 3144c87 gave SIGNOFF PASS at
 `firn_part_1500mhz` (28 passed) and at `firn_top_1500mhz` (29 passed),
-and our own checks passed on the working build of the same commit, whose final DEFs and netlists equal the clone's (the clone's own checks were cut short by the end of the session), and `signoff run --release` then passed at the partition
-(29 passed). The top's release run and a clean run of the CI script were
-not made in this run. The seeded DRC and mutant draws (seeds 2 and 3)
-passed their bars at both levels, and both levels' LEF abstracts and pin
-orders equal release 2.1's byte for byte. `tb/pending` is empty.
+and `signoff run --release` then passed at the partition (29 passed). Our
+own checks passed on the working build of the same commit, whose final
+DEFs and netlists equal the clone's, and the clone's own run of them was
+cut short by the end of the session. The top's release run and a clean run
+of the CI script were not made. The seeded DRC and mutant draws (seeds 2
+and 3) passed their bars at both levels, and both levels' LEF abstracts and
+pin orders equal release 2.1's byte for byte. `tb/pending` is empty.
 
 Earlier releases are rebuilt and judged from a checkout of their commits
 (the plan's Release section gives the commands): 1.0 (commit 18ed51e, runs
@@ -65,8 +67,10 @@ r21). Such a checkout's lock check holds it to the locked files of its own
 time, so it is judged beside that lock, not today's, which fixes the 1.5
 GHz bench and limits.
 
-What stays open is stated here plainly. The top's `--release` run is still to be made on the release build. Later commits add the take bench, which counts for mutants and coverage and not at a release, and documents. The DRC deck samples
-windows, so other seeds draw other windows. The memories have typical-only
+What stays open is stated here plainly. The top's `--release` run is
+still to be made on the release build. Later commits add the take bench,
+which counts for mutants and coverage and not at a release, and
+documents. The DRC deck samples windows, so other seeds draw other windows. The memories have typical-only
 timing views and estimated power, so the SRAM slack and all power figures
 are estimates, and sign-off adds the specification's memory estimates to
 the memories' own Liberty power, which the top's IR drop carries. The top's
