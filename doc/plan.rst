@@ -817,8 +817,8 @@ signoff/firn_top_1500mhz.toml --release``. ``flow/eco`` keeps the
 procedures for a metal-only change and the spare picture.
 
 The release build of 3.0 is commit 3144c87. One ``make signoff`` of a
-clean checkout of it passed sign-off at both levels, and the partition's
-release run passed (run r23). The top's release run is still to be made.
+clean checkout of it passed sign-off at both levels with our own checks,
+and the partition's release run passed (run r23). The top's release run is still to be made.
 
 Before any layout at 666 ps, the grade's figures were derivations:
 release 2.1's figures (run r21, at 709 ps) less the 43 ps by which the

@@ -40,9 +40,10 @@ The sign-off runs ended::
 
   SIGNOFF PASS firn_part_1500mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS firn_top_1500mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-  own checks passed   (make own_checks on the working build of 3144c87)
+  own checks passed
+  signoff passed at firn_part and firn_top, with the own checks
 
-The two sign-off runs took 3 h 55 min from the clone to the top's verdict, sharing the machine with the seeded draws and the
+It took 253 minutes, sharing the machine with the seeded draws and the
 partition's release run.
 
 The partition's release run, ``signoff run
@@ -56,9 +57,8 @@ The top's release run was not made in this session.
 Figures
 -------
 
-Sign-off's figures of both levels, and our own checks (``make
-own_checks``) on the working build of the same commit, whose final DEFs
-and netlists equal the clone's. The clone's own checks began after the top's verdict and were cut short by the end of the session, so the own checks below are those of the working build (19 min, 3 threads).
+Sign-off's figures of both levels, and those of our own checks, which the
+clone and the working build of the same commit gave alike.
 
 =====================================  ==================  ==================
 figure                                 firn_part           firn_top

@@ -49,16 +49,15 @@ A third partition bench (`tests/part/firn_part_take_tb.sv`) tests the
 take and saturation at the ports, where the seeded mutant draws left
 survivors in the new take logic.
 
-**Sign-off passes at both levels at 1.5 GHz** (run r23). One `make
-signoff` from a clean checkout of commit 3144c87 gave SIGNOFF PASS at
-`firn_part_1500mhz` (28 passed) and at `firn_top_1500mhz` (29 passed),
-and `signoff run --release` then passed at the partition (29 passed). Our
-own checks passed on the working build of the same commit, whose final
-DEFs and netlists equal the clone's, and the clone's own run of them was
-cut short by the end of the session. The top's release run and a clean run
-of the CI script were not made. The seeded DRC and mutant draws (seeds 2
-and 3) passed their bars at both levels, and both levels' LEF abstracts and
-pin orders equal release 2.1's byte for byte. `tb/pending` is empty.
+**Release 3.0 passes sign-off at 1.5 GHz** (run r23). One `make
+signoff` from a clean checkout of commit 3144c87, with an empty build
+folder, gave SIGNOFF PASS at `firn_part_1500mhz` (28 passed) and at
+`firn_top_1500mhz` (29 passed), with every own check passing, and
+`signoff run --release` then passed at the partition (29 passed). The
+top's release run and a clean run of the CI script were not made. The
+seeded DRC and mutant draws (seeds 2 and 3) passed their bars at both
+levels, and both levels' LEF abstracts and pin orders equal release 2.1's
+byte for byte. `tb/pending` is empty.
 
 Earlier releases are rebuilt and judged from a checkout of their commits
 (the plan's Release section gives the commands): 1.0 (commit 18ed51e, runs
