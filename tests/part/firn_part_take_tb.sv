@@ -564,10 +564,8 @@ module firn_part_take_tb;
     return (round % 2 == 0) ? ($urandom_range(LONGEST) & ~(1 << 11)) : ($urandom_range(LONGEST) | (1 << 11));
   endfunction
 
-  task automatic test_half_bytes();
-    int banks [NUM_BANKS];
-    int pairs;
-    pairs = 0;
+  // a fresh partition with free lanes, and the banks in a random order
+  task automatic start_free_lanes(ref int banks [NUM_BANKS]);
     core_reset();
     free_counters();
     stalled = 1'b0;
@@ -575,6 +573,13 @@ module firn_part_take_tb;
     foreach (banks[k])
       banks[k] = k;
     banks.shuffle();
+  endtask
+
+  task automatic test_half_bytes();
+    int banks [NUM_BANKS];
+    int pairs;
+    pairs = 0;
+    start_free_lanes(banks);
 
     foreach (banks[k]) begin
       int bank;
@@ -800,13 +805,7 @@ module firn_part_take_tb;
 
   task automatic test_half_packets();
     int banks [NUM_BANKS];
-    core_reset();
-    free_counters();
-    stalled = 1'b0;
-    ready_percent = 100;
-    foreach (banks[k])
-      banks[k] = k;
-    banks.shuffle();
+    start_free_lanes(banks);
 
     // a pair and then one counter alone in every bank
     foreach (banks[k]) begin
