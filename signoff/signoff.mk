@@ -8,7 +8,7 @@ SIGNOFF_VARS := -D build=$(BUILD)
 PART_SIGNOFF := signoff/firn_part_1500mhz.toml
 TOP_SIGNOFF := signoff/firn_top_1500mhz.toml
 
-.PHONY: ci ci_function ci_flow ci_early signoff signoff_part signoff_top tools_check
+.PHONY: ci ci_function ci_flow ci_early signoff signoff_part signoff_top release release_part release_top tools_check
 
 tools_check:
 	@for tool in signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) verilator openroad klayout python3 tclsh; do \
@@ -56,6 +56,23 @@ signoff: part top
 	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed at firn_part and firn_top, with the own checks"
+
+# Release: the release bars at each level, in the same order and folders as
+# make signoff. A release run holds every figure to runs/signoff.csv and
+# cannot write it, so the record comes from a make signoff of the layout.
+release_part: part
+	signoff run $(PART_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/firn_part_1500mhz
+
+release_top: top
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/firn_top_1500mhz
+
+release: part top
+	@failed=""; \
+	$(MAKE) --no-print-directory release_part || failed="$$failed firn_part"; \
+	$(MAKE) --no-print-directory release_top || failed="$$failed firn_top"; \
+	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
+	echo "release passed at firn_part and firn_top, with the own checks"
 
 # the top's IR sources: every strap crossing under each 16 um bump pad,
 # written from the top floorplan's bump report
