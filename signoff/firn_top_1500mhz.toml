@@ -102,7 +102,7 @@ reason = "four-phase register handshake between clk_reg and clk_core"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_if.command_*", "u_reg_core.rdata*"]
-reason = "register command and read data are held while the synchronized request or acknowledge qualifies them"
+reason = "the register command changes only as the request rises, never at a register reset, so it is held while the core can see the synchronized request; read data changes only with the acknowledge, or at a core reset while the core sees no request, and the register side takes it only while waiting for that acknowledge"
 
 # registers are 32-bit aligned, and CONTROL uses two data bits only
 [[allow]]

@@ -83,9 +83,10 @@ set crossing_bound 666
 
 # Register port handshake between clk_reg and clk_core. Request, acknowledge
 # and busy pass through two-stage synchronizers, and address and data are held
-# steady until the other side has seen the synchronized level. Each crossing is
-# bounded to one core period so that held data settles before it is sampled,
-# and hold is not checked because the launch and capture edges are unrelated.
+# steady until the other side has seen the synchronized level, a register
+# reset included. Each crossing is bounded to one core period so that held
+# data settles before it is sampled, and hold is not checked because the
+# launch and capture edges are unrelated.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 buffer_ports -outputs
 
 # The register that launches epoch_done is placed beside its pin, because
-# the output budget leaves only 298 ps for the register and the wire.
+# the output budget leaves only 255 ps for the register and the wire.
 proc register_behind {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver ""

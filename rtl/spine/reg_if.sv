@@ -3,9 +3,11 @@
 // The host's four-phase request is passed to the core as a level with the
 // command held beside it, and the core's acknowledge comes back through a
 // synchronizer. Read data is taken from the core's held copy once the
-// synchronized acknowledge is high. A new request starts only when the
-// core's busy level reads 0, and that synchronizer resets to 1, so after a
-// register reset we wait until the core has finished whatever it had begun.
+// synchronized acknowledge is high. The command changes only as a request
+// rises, so a register reset does not touch it. A new request starts only
+// when the core's busy level reads 0, and that synchronizer resets to 1, so
+// after a register reset we wait until the core has finished whatever it had
+// begun.
 module reg_if (
   input  logic clk,
   input  logic rst,
@@ -86,13 +88,12 @@ module reg_if (
     end
   end
 
-  // command, held for the core while the request is high
+  // command, held for the core while the request is high. A register reset
+  // leaves it alone, because the core can act on its synchronized copy of
+  // the request for two core edges after the reset has dropped the request;
+  // the core then takes the whole command that the host wrote, or nothing.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      command_write <= 1'b0;
-      command_word <= '0;
-      command_data <= '0;
-    end else if (state == IDLE && reg_req && !busy_seen) begin
+    if (!rst && state == IDLE && reg_req && !busy_seen) begin
       command_write <= reg_we;
       command_word <= reg_addr[15:2];
       command_data <= reg_wdata[1:0];
