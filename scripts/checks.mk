@@ -70,12 +70,13 @@ idle_power: power_windows
 	  || { grep -h -e '^FIGURE' -e '^idle_power:' $(CHECKS)/power/idle_power.log; exit 1; }
 	@grep -h -e '^FIGURE' -e '^idle_power:' $(CHECKS)/power/idle_power.log
 
-# The developer benches of the partition, the spine and the memory units, on
-# the sources in CHECK_SRC, four groups side by side. A run passes only with
-# its UNIT PASS lines and no error line, so a bench that does not build fails.
+# The developer benches of the partition, the spine, the memory units and the
+# register port, on the sources in CHECK_SRC, five groups side by side. A run
+# passes only with its UNIT PASS lines and no error line, so a bench that does
+# not build fails.
 UNIT_PART_TESTS := hot bank uniform stall hotstall bist wake wakerate early overflow dirty clk_req
 UNIT_DIR = $(abspath $(CHECKS)/unit)
-UNIT_RUNS = $(foreach test,$(UNIT_PART_TESTS),part_$(test):1) spine:1 spine_system:1 memory:2
+UNIT_RUNS = $(foreach test,$(UNIT_PART_TESTS),part_$(test):1) spine:1 spine_system:1 memory:2 reg_port:3
 
 unit_benches:
 	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
@@ -85,6 +86,7 @@ unit_benches:
 	{ BUILD=$(UNIT_DIR)/spine sh $(CHECK_SRC)tests/unit/spine_run.sh all > $(UNIT_DIR)/spine.log 2>&1 || true; } & \
 	{ BUILD=$(UNIT_DIR)/spine_system sh $(CHECK_SRC)tests/unit/spine_system.sh > $(UNIT_DIR)/spine_system.log 2>&1 || true; } & \
 	{ BUILD=$(UNIT_DIR)/memory sh $(CHECK_SRC)tests/unit/memory_units.sh > $(UNIT_DIR)/memory.log 2>&1 || true; } & \
+	{ BUILD=$(UNIT_DIR)/reg_port sh $(CHECK_SRC)tests/unit/reg_port.sh > $(UNIT_DIR)/reg_port.log 2>&1 || true; } & \
 	wait
 	@status=0; \
 	for run in $(UNIT_RUNS); do \
