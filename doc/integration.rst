@@ -9,10 +9,7 @@ in *Firn-CAE interface*, and its structure, floorplan and budgets in
 time and test it.
 
 Release 3.0 is the block's 1.5 GHz grade. ``clk_core`` runs at 666 ps in
-the func and bist modes and at 10 ns in shift, where releases 2.1 and
-earlier ran it at 709 ps (1.41 GHz). At every port the block behaves cycle
-for cycle as release 2.1, and its outline, pins and pin order are those of
-release 2.x.
+the func and bist modes and at 10 ns in shift.
 
 Deliverables
 ------------
@@ -20,16 +17,9 @@ Deliverables
 ``make handoff`` writes the views of both levels, each from its own final
 database, into one folder, ``handoff`` under the build folder. The folder
 is written afresh on each run, and the target fails when any view is
-missing or empty. Release 3.0 delivers the same views as release 2.1, and
-its timing views are written at 666 ps. Both levels are rebuilt from the
-RTL with the outline, ports, pins, pin order and grid of release 2.x, so
-the LEF abstracts and pin orders of both levels equal release 2.1's byte
-for byte (run r23). The GDS, netlists, parasitics and timing models are
-new.
-
-Release 2.1 changed only metal inside the top. Its LEF abstract and pin
-order equalled release 2.0's, its GDS, netlist, parasitics and timing
-models were new, and the partition's views were release 2.0's (run r21).
+missing or empty. The timing views are written at 666 ps. The LEF abstracts
+and pin orders of both levels equal release 2.1's byte for byte (run r23),
+and the GDS, netlists, parasitics and timing models are new.
 
 ===============================  ================================================================
 file                             contents
@@ -249,8 +239,7 @@ is ignored. A run needs no mode pin: in func mode the collars take the
 memories for the run and give them back at its end. The tester uses the
 bist mode, in which ``test_mbist`` holds every memory on the test side and
 drops all events. BIST runs at the core clock, and the bist mode is timed
-at 666 ps in sign-off of release 3.0 (at 709 ps up to release 2.1, first
-in r08). Because the memories never return to the functional side while
+at 666 ps in sign-off (run r23). Because the memories never return to the functional side while
 ``test_mbist`` is high, a total read in the bist mode returns what the
 memory last put out for the test (0x55555555 in r12), not the total. Only
 the registers are meaningful there.

@@ -10,21 +10,6 @@ document gives what is seen at the ports of both levels and in the registers,
 fully enough to build a testbench from. The plan gives the structure, the
 floorplan and the derivation of sizes and margins.
 
-This is the interface of release 2.1. Ports, registers and timing are those
-of release 1.0, with the fixes of three functional reviews (see the design
-review). Release 1.1 fixed findings F1 to F3: the partition's ``dirty`` stays
-high through its sweep, ``clk_req`` covers applies and register reads, and
-an epoch request is kept through a BIST run. Release 2.0 fixes or states
-findings G1 to G6: a BIST run drops and counts events between exact edges,
-a total read that waits for a run is given up when its request falls, a run
-that ends a requested epoch keeps the request, and the epoch numbers after
-a run, a write repeated by a register reset and the lags of ``clk_req`` are
-stated. Release 2.1 fixes finding H1, so a CONTROL write held by the memory
-clear after a core reset keeps its epoch request when a pin start's run
-begins as the clear ends, and states H2 and H3: the exact edge from which
-events are counted after a core reset, and that the BIST results are kept
-through a new run until it finishes.
-
 Every time below is in cycles of ``clk_core`` unless a clock is named. All
 signals are active high unless their name ends in ``_n``. Multi-bit fields
 are unsigned. Port inputs are sampled at the rising edge of their clock, and
@@ -39,7 +24,7 @@ Ports
 =========================  ====  =========  =========================================================
 port                       dir   clock      function
 =========================  ====  =========  =========================================================
-``clk_core``               in    --         core clock, 666 ps (709 ps in releases 2.1 and earlier)
+``clk_core``               in    --         core clock, 666 ps
 ``clk_reg``                in    --         register clock, 4.0 ns, asynchronous to ``clk_core``
 ``rst_core_n``             in    async      core reset
 ``rst_reg_n``              in    async      register-side reset
@@ -569,8 +554,7 @@ accepted by the spine.
 after an event reaches a bank, stays high through the whole sweep that
 follows, and falls in the cycle after the sweep has cleared its last row. It
 is high during every sweep, and stays high after a sweep when an event
-reached a bank while that sweep ran. (Release 1.0 dropped it when the sweep
-started, while rows still held counts.)
+reached a bank while that sweep ran.
 
 ``clk_req`` is high while the partition has work for its gated clock: an
 event waiting, a bank update, a sweep, a lane holding a delta, an apply or
@@ -580,18 +564,17 @@ memory clear one cycle behind. It follows a bank update, the epoch from
 ``epoch_open`` until ``swept_epoch`` moves, and the lanes two cycles behind,
 because that work passes a register on the gated clock first. The second
 cycle lies inside the spine's hold after ``epoch_open``, and when an event
-moves from the queue to its bank, ``clk_req`` may be low for one cycle, which
-pauses the gated clock for a cycle. An apply is in progress from its input
-register until its ``apply_done`` pulse, and a read from its request
-register until its last beat. (Release 1.0 left applies and reads out, so
-only the spine's hold kept the clock running for them.) The spine keeps the gated
-clock running while ``clk_req`` is high, for 16 cycles after any valid that
-it sends to the partition (an apply, a read, a BIST start, an epoch open),
-during a core reset, and in test mode. Otherwise the gated clock stops. A
-partition's own work and the spine's last valid toward it both end before
-an ``epoch_done`` pulse that leaves the engine at rest, so every gated clock
-has stopped by the 16th cycle after that pulse, unless an event or a read
-reaches the partition first.
+moves from the queue to its bank, ``clk_req`` may be low for one cycle,
+which pauses the gated clock for a cycle. An apply is in progress from its
+input register until its ``apply_done`` pulse, and a read from its request
+register until its last beat. The spine keeps the gated clock running while
+``clk_req`` is high, for 16 cycles after any valid that it sends to the
+partition (an apply, a read, a BIST start, an epoch open), during a core
+reset, and in test mode. Otherwise the gated clock stops. A partition's own
+work and the spine's last valid toward it both end before an ``epoch_done``
+pulse that leaves the engine at rest, so every gated clock has stopped by
+the 16th cycle after that pulse, unless an event or a read reaches the
+partition first.
 
 An event into a sleeping partition waits in a four-entry queue on the free
 clock until the gated clock runs, which takes three cycles. At one event
