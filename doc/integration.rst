@@ -113,8 +113,11 @@ ports              clock      outside                          meaning
 
 The register port is a four-phase handshake on ``clk_reg`` (see *Firn-CAE
 interface*, section Register port). The host holds address and data steady
-from the rise of ``reg_req`` until it sees ``reg_ack``. A register access takes a few ``clk_reg`` cycles, and the first word of a
-total about 20 ``clk_core`` cycles more.
+from the rise of ``reg_req`` until it sees ``reg_ack``. With the clocks
+above, ``reg_ack`` rises at most 3 ``clk_reg`` cycles after the edge that
+takes an access, and at most 6 for a read of PORT p or of a total word that
+takes a new snapshot. That section gives the edge that takes an access and
+the holds that come on top after a reset and during a BIST run.
 
 The events have no back-pressure. A port may send at most one event every
 two ``clk_core`` cycles.
@@ -157,16 +160,18 @@ capture  1              0                 0               0                    1
 bist     0              0                 1               a start              666 ps and 4.0 ns            ``test_bist_done`` and ``test_bist_fail``
 =======  =============  ================  ==============  ===================  ===========================  =========================================
 
-The mode pins change only while ``rst_core_n`` is low. The exception is
-``test_scan_en``, which falls for each capture and rises again during scan
-test. They reach the logic through buffer trees and never through a scan
-flop. The tester must mask every test output that the table does not list
-for a mode. In func and bist, ``test_bist_fail`` keeps the last finished
-run's result through a new run, and takes the new result as
+Only the rows of the table are allowed, each with its mode pins and clocks.
+In capture only the scan path is defined, and the counting and register
+outputs are not. The mode pins change only while ``rst_core_n`` is low. The
+exception is ``test_scan_en``, which falls for each capture and rises again
+during scan test. They reach the logic through buffer trees and never
+through a scan flop. The tester must mask every test output that the table
+does not list for a mode. In func and bist, ``test_bist_fail`` keeps the
+last finished run's result through a new run, and takes the new result as
 ``test_bist_done`` rises, so the tester strobes it only while
 ``test_bist_done`` is high. In shift and capture, ``test_bist_done`` and
-``test_bist_fail`` come from scan flops and follow the shifted data. In func and bist, each
-scan output shows the last flop of its chain.
+``test_bist_fail`` come from scan flops and follow the shifted data. In func
+and bist, each scan output shows the last flop of its chain.
 
 Scan chains
 ~~~~~~~~~~~
@@ -233,14 +238,15 @@ CONTROL bit 1 (0x0008). The pin is sampled by a two-stage synchronizer on
 ``clk_core``, so it must stay high for at least two ``clk_core`` cycles, and
 low for two before the next start (the testbench holds it for eight). A pin
 that is already high when the core reset ends starts nothing. A start made
-during the memory clear after a core reset takes effect when the clear
-ends, and a start during a run, or during the memory clear that follows it,
-is ignored. A run needs no mode pin: in func mode the collars take the
-memories for the run and give them back at its end. The tester uses the
-bist mode, in which ``test_mbist`` holds every memory on the test side and
-drops all events. BIST runs at the core clock, and the bist mode is timed
-at 666 ps in sign-off (run r23). Because the memories never return to the functional side while
-``test_mbist`` is high, a total read in the bist mode returns what the
+during the memory clear after a core reset takes effect when the clear ends,
+and a start during a run, or during the memory clear that follows it, is
+ignored. *Firn-CAE interface*, section BIST, gives the exact edges. A run
+needs no mode pin: in func mode the collars take the memories for the run
+and give them back at its end. The tester uses the bist mode, in which
+``test_mbist`` holds every memory on the test side and drops all events.
+BIST runs at the core clock, and the bist mode is timed at 666 ps in
+sign-off (run r23). Because the memories never return to the functional side
+while ``test_mbist`` is high, a total read in the bist mode returns what the
 memory last put out for the test (0x55555555 in r12), not the total. Only
 the registers are meaningful there.
 

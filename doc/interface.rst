@@ -107,9 +107,13 @@ If that slot is still occupied, the partial keeps the event, and when a
 field would pass its maximum (4,095 or 1,048,575) it stays there and the
 partition's sticky overflow flag is set. A count is then lost, and the flag
 says so. At the event rate of one port the slot is never occupied for that
-long, so the flag stays clear in normal operation. As with the totals, a
-partition may read a partial bank in cycles whose read data no output takes.
-Such reads show at no port.
+long, so the flag stays clear in normal operation.
+
+While its sweep runs, each bank reserves one read and one clear in every
+eight cycles for the sweep (the sweep window). An event that meets the
+window is not added to the partial but sent at once as a one-event delta. As
+with the totals, a partition may read a partial bank in cycles whose read
+data no output takes. Such reads show at no port.
 
 Epochs
 ~~~~~~
@@ -167,7 +171,10 @@ cycles, counted between the event and ``epoch_done`` in each epoch. The 2
 cycles are the time from the last delta's write through ``apply_done``, the
 in-flight count and the tracker, less the time from the end of a sweep
 through ``swept_epoch`` and the tracker. Both epochs take the same path to
-``epoch_done`` after that. The relation holds whether or not the shard's
+``epoch_done`` after that. From stopped clocks the epoch of Y closes 554
+cycles after its event, and that of X 541 or 542 by the slot phase (see
+Epoch and wake). The relation holds against the close at 541, and a close
+at 542 gives one cycle less. This holds whether or not the shard's
 gated clock was running when the delta of Y arrived. To keep the shard
 awake, a second port can send, in both epochs, an event whose delta reaches
 the same shard one slot earlier (row 254 of bank 7 in the second epoch). The
@@ -184,11 +191,30 @@ them until ``reg_ack`` is high. For a read, ``reg_rdata`` is valid while
 low. The host raises ``reg_req`` again only after it has seen ``reg_ack``
 low. Accesses are 32 bits wide and ``reg_addr[1:0]`` is ignored.
 
-An access takes a few ``clk_reg`` cycles for a register and about 20
-``clk_core`` cycles more for the first word of a total. The engine starts no
-access during the memory clear that follows a core reset, and a total read
-waits until a BIST run and its memory clear have ended. The acknowledge then
-comes later, and nothing is lost.
+The engine takes an access at the first rising edge of ``clk_reg`` that
+samples ``reg_req`` high, but not before the third edge after the one at
+which ``reg_ack`` fell. ``reg_ack`` then rises within the number of
+``clk_reg`` cycles below, counted from the edge that takes the access to the
+edge that raises ``reg_ack``. These are bounds for ``clk_core`` at 666 ps
+and ``clk_reg`` at 4.0 ns. At some phases of the two clocks a PORT p read
+takes one cycle less.
+
+======  ==================================================================
+cycles  access
+======  ==================================================================
+3       a read of any register but PORT p, any write, a read of a total
+        word served from the snapshot
+6       a read of PORT p, a read of a total word that takes a new snapshot
+======  ==================================================================
+
+A host that raises ``reg_req`` at the first edge after ``reg_ack`` fell
+therefore sees ``reg_ack`` 4 cycles after the edge that first samples the
+request, or 7 for the second row. Three holds come on top. The engine starts
+no access during the memory clear that follows a core reset, a total word
+that takes a new snapshot waits until a BIST run and its memory clear have
+ended, and after a register reset the register side takes no request until
+the core has finished the access that it had begun (see Resets). The
+acknowledge then comes later, and nothing is lost.
 
 Registers
 ~~~~~~~~~
@@ -305,10 +331,12 @@ STATUS bit 17 falls.
 of the last finished run, and read 0 before the first run after a core
 reset. A new run leaves them as they are while ``test_bist_done`` is low,
 and they take its result at edge D (below), as ``test_bist_done`` rises.
-``test_bist_done`` and STATUS bit 19 fall at the edge at which the new run
-starts. A tester therefore strobes ``test_bist_fail`` only while
-``test_bist_done`` is high. A clean run that follows a failing one keeps
-``test_bist_fail`` high until it finishes.
+``test_bist_done`` and STATUS bit 19 fall only when a run does start, at
+edge D - 5,129 of that run, four edges before it starts (for a pin start,
+the second edge after the one that first samples ``test_bist_start`` high).
+The results stay valid until D, and a tester strobes ``test_bist_fail`` only
+while ``test_bist_done`` is high. A clean run that follows a failing one
+keeps ``test_bist_fail`` high until it finishes.
 
 Events are dropped and counted at exact edges of ``clk_core``. Call the
 rising edge after which ``test_bist_done`` is high edge D. The run starts at
@@ -325,8 +353,13 @@ events from edge 1,006 to edge 6,385 are dropped, and one at edge 6,386 is
 counted.
 
 A start during a run or during the memory clear after it is ignored. A pin
-start during the memory clear after a core reset is kept, and its run starts
-when that clear ends.
+start takes effect two edges after the edge that first samples
+``test_bist_start`` high, so one first sampled during the run or up to edge
+D + 253 is ignored, and one first sampled at D + 254, the clear's last edge,
+starts a run. A pin start during the memory clear after a core reset is
+kept. One first sampled at edges 6 to 263 after the release starts its run
+at edge 269 (``test_bist_done`` rises at edge 5,394), and one first sampled
+from edge 264 on starts six edges after that edge, as at rest.
 
 ``test_mbist`` high keeps the memories on their BIST side and drops all
 events. It is the ``bist`` mode of timing, and a run still needs a start.
@@ -350,7 +383,7 @@ through a two-stage synchronizer.
 reset           minimum length           clears
 ==============  =======================  ================================================================================
 ``rst_core_n``  4 ``clk_core`` cycles    every core register, partition and pipeline, then a memory clear of 256 cycles
-``rst_reg_n``   2 ``clk_reg`` cycles     the register side of the register port
+``rst_reg_n``   2 ``clk_reg`` cycles     the register side of the register port, except the command that it holds
 ==============  =======================  ================================================================================
 
 The minimum lengths follow from the synchronizers. A reset asserts its
@@ -359,7 +392,8 @@ of its clock after the reset is released. That output reaches every core
 register, the partitions included, through a reset pipeline of two stages,
 while the partitions' clock gates are held open. Four cycles of the input
 therefore give every register at least two reset edges. For the register
-side, two ``clk_reg`` cycles reset every register there directly.
+side, the reset reaches every register that it clears directly, so two
+``clk_reg`` cycles are enough.
 
 A core reset alone clears the counters, the epoch state and every pipeline.
 An access already acknowledged keeps its acknowledge and read data until the
@@ -368,15 +402,19 @@ has ended and is then served, so a read of a total returns 0. A write whose
 request was seen before the reset may have been done or not, and a repeated
 write gives the same result.
 
-A register reset alone drops ``reg_ack`` and the register side's state. The
-core finishes any access that it had started and lowers its acknowledge when
-it sees the request low. A total read that is still waiting for a BIST run
-or its memory clear is given up instead, because its request has fallen.
+A register reset alone drops ``reg_ack``, ``reg_rdata`` and the request
+toward the core. It leaves the command held beside the request (write,
+address and data) as it is, so the core, which can still see the request for
+two of its edges, takes the whole command that the host wrote or none of it.
+The core finishes any access that it had started and lowers its acknowledge
+when it sees the request low. A total read that is still waiting for a BIST
+run or its memory clear is given up instead, because its request has fallen.
 The register side takes no new request until the core reports that it is
-idle, which takes about four ``clk_reg`` cycles. A read of a register (not
-of a total) raised in the first ``clk_reg`` cycle after the release is
-acknowledged within 12 ``clk_reg`` cycles of the release. Counting goes on
-undisturbed.
+idle. That report passes a synchronizer that the reset sets, so the first
+request is taken at the fifth ``clk_reg`` edge after the release at the
+earliest, and a read of a register (not of a total) raised in the first
+``clk_reg`` cycle after the release is acknowledged within 12 ``clk_reg``
+cycles of the release. Counting goes on undisturbed.
 
 The outcome of a write depends on the host's request. When ``reg_req`` falls
 during the reset, a write whose request reached the core may have been done
@@ -395,25 +433,29 @@ The first access after either reset is served normally. The core leaves
 reset five ``clk_core`` edges after ``rst_core_n`` rises (two synchronizer
 stages, two reset pipeline stages and the partition's own reset register).
 When the release lies more than 100 ps from every rising edge of
-``clk_core``, an event or a rising edge of ``test_bist_start`` sampled at one
-of the first five rising edges after the release is ignored, as in reset,
-and one sampled at the sixth edge or later is seen. A release within 100 ps
-of an edge may move that boundary by one edge either way, so an event at one
-of the first six edges is then either ignored or dropped and counted. From
-the seventh edge on, events are dropped and counted until the memory clear
-has ended, and a BIST start waits for the clear to end and then starts its
-run.
+``clk_core``, an event or a rising edge of ``test_bist_start`` sampled at
+one of the first five rising edges after the release is ignored, as in
+reset, and one sampled at the sixth edge or later is seen. A release within
+100 ps of an edge may move that boundary by one edge either way, so an event
+at one of the first six edges is then either ignored or dropped and counted.
+An ignored event does not count for the spacing rule. It sets no flag, and
+the event after it is judged alone. From the seventh edge on, events are
+dropped and counted until the memory clear has ended, and a BIST start waits
+for the clear to end and then starts its run.
 
 With the release clear of the edges, the clear ends exactly: every event
 sampled from the sixth edge after the release to the 264th is dropped and
-counted, and every event from the 265th edge on is counted. The register
-port starts no access during the clear, so the first access after a core
-reset is decoded at edge 265 at the earliest, and STATUS bit 17 reads 0 in
-every access after a core reset. Bit 17 is seen high only in the clear
-after a BIST run, where it falls at the first edge that takes events. The
-spine itself leaves the clear one edge before the partitions, which no
-port shows, except that a CONTROL write that the core first sees at edge
-264 still counts as held by the clear (see Where requests meet).
+counted, and every event from the 265th edge on is counted. The exception is
+a pin start that waits for the clear (see BIST). Its run starts at edge 269,
+so events sampled at edges 265 to 268 are accepted and then destroyed with
+the counters. The register port starts no access during the clear, so the
+first access after a core reset is decoded at edge 265 at the earliest, and
+STATUS bit 17 reads 0 in every access after a core reset. Bit 17 is seen
+high only in the clear after a BIST run, where it falls at the first edge
+that takes events. The spine itself leaves the clear one edge before the
+partitions, which no port shows, except that a CONTROL write that the core
+first sees at edge 264 still counts as held by the clear (see Where requests
+meet).
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -421,7 +463,7 @@ Where requests meet
 ==================================================  ====================================================================
 case                                                outcome
 ==================================================  ====================================================================
-two events to one counter (one port)                both counted, in arrival order; the partial holds their sum
+two events to one counter (one port)                both counted exactly once, and the order in which they reach the total is free
 events of several ports to one counter              each port's partial counts its own; the total gets all of them
 an event and the sweep on the same partial          the event is counted exactly once, in this epoch's delta or a later one
 an early take while the sweep reaches the partial   the partial is sent once, as the early take or the swept delta
