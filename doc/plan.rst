@@ -408,8 +408,8 @@ that synthesis infers from their load enables.
 ``clk_reg`` reaches only the register side of ``reg_if`` and the
 synchronizers at the bottom edge. Every path between the two clocks passes
 a two-stage synchronizer, with address and data held until the other side
-has seen the level, and is bounded to one core period, 666 ps, with no hold
-check. The reset pins, ``test_bist_start`` and the BIST result outputs get
+has seen the level, through a register reset too, and is bounded to one
+core period, 666 ps, with no hold check. The reset pins, ``test_bist_start`` and the BIST result outputs get
 the same bound.
 
 Resets
@@ -424,8 +424,10 @@ reset           released in         reaches
 ==============  ==================  ==================================================================
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer in ``rst_sync``. Every functional flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. A core reset is
+synchronizer in ``rst_sync``. Functional flops have a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The register port's held
+command has none, because the core can still take it for two core edges
+after a register reset has dropped the request. A core reset is
 followed by a memory clear of 256 cycles. The minimum lengths of both
 resets, and what each does alone, are given in the specification
 (*Firn-CAE interface*, section Resets).
