@@ -57,7 +57,23 @@ edit_and_reroute 5_1_closure_test M7 {
 # the tree to a few ps, so the extracted wires decide it.
 set setup_margin 5
 set hold_margin 10
-repair_and_reroute 5_1_closure M7 -setup_margin $setup_margin -hold_margin $hold_margin
+edit_and_reroute 5_1_closure M7 {
+  # Repair resizes the logic between registers but never a register, so a
+  # path still short of the margin here starts from the SLVT flop of the
+  # same footprint and pins, which moves no wire. The lanes' in_ready flops,
+  # which drive the partitions' drain_ready pins, end up among these starts.
+  set block [ord::get_db_block]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {$cell eq ""} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {![regexp {^((?:SDFH|DFFHQN)x[0-9]_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    puts "closure: [$inst getName] takes ${stem}SL"
+  }
+
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
 check_antennas
 
 save_stage 5_1_closure
