@@ -118,8 +118,9 @@ make part         # partition: synthesis to GDS, abstract and timing views
 make top          # top, after the partition
 make ci           # the test command: function checks, flow, equivalence, early sign-off
 make signoff      # both levels from a clean build, sign-off of each and our own checks
+make release      # both levels, the release run of each against runs/signoff.csv, and our own checks
 make own_checks   # flat timing, four-state reset check, scan shift, BIST on the netlists, SLVT share, SRAM slack, idle power, developer benches, unit proofs
-make unit_benches # the developer benches of the partition, the spine and the memory units
+make unit_benches # the developer benches of the partition, the spine, the memory units and the register port
 make unit_equiv   # the units changed since release 2.1, proved equal to their release 2.1 copies
 make spare_pictures  # both layouts with their spare cells framed
 make handoff      # every hand-off view, in build/handoff
