@@ -805,6 +805,13 @@ The grade changes the RTL in two places:
   (``clocked``), while the register beside the gate drives only the gate
   (see Clocks).
 
+The register port keeps its held command through a register reset (see
+Resets). The top's closure gives a path that repair leaves short of the
+5 ps setup margin the SLVT flop of the same footprint at its start,
+because repair never resizes a register. In the release build these are
+the ``in_ready`` flops of two drain lanes, which drive the partitions'
+``drain_ready`` pins.
+
 ``make signoff`` builds both levels from the RTL and judges them with
 ``signoff/firn_part_1500mhz.toml`` and ``signoff/firn_top_1500mhz.toml``,
 and then runs our own checks. The two configurations include the
