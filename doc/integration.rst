@@ -17,9 +17,11 @@ Deliverables
 ``make handoff`` writes the views of both levels, each from its own final
 database, into one folder, ``handoff`` under the build folder. The folder
 is written afresh on each run, and the target fails when any view is
-missing or empty. The timing views are written at 666 ps. The LEF abstracts
-and pin orders of both levels equal release 2.1's byte for byte (run r23),
-and the GDS, netlists, parasitics and timing models are new.
+missing or empty. The timing views are written at 666 ps. The floorplans
+place the pins of both levels from fixed pin tables, and the LEF abstracts
+and pin orders of the first layout of release 3.0 equal release 2.1's byte
+for byte (run r23). Those of the top's present layout (run r24) have not
+been compared. The GDS, netlists, parasitics and timing models are new.
 
 ===============================  ================================================================
 file                             contents
@@ -245,7 +247,7 @@ needs no mode pin: in func mode the collars take the memories for the run
 and give them back at its end. The tester uses the bist mode, in which
 ``test_mbist`` holds every memory on the test side and drops all events.
 BIST runs at the core clock, and the bist mode is timed at 666 ps in
-sign-off (run r23). Because the memories never return to the functional side
+sign-off (run r24). Because the memories never return to the functional side
 while ``test_mbist`` is high, a total read in the bist mode returns what the
 memory last put out for the test (0x55555555 in r12), not the total. Only
 the registers are meaningful there.

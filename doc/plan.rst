@@ -825,30 +825,32 @@ signoff/firn_part_1500mhz.toml --release`` and ``signoff run
 signoff/firn_top_1500mhz.toml --release``. ``flow/eco`` keeps the
 procedures for a metal-only change and the spare picture.
 
-The release build of 3.0 is commit 3144c87. One ``make signoff`` of a
-clean checkout of it passed sign-off at both levels with our own checks,
-and the partition's release run passed (run r23). The top's release run is still to be made.
+The release build of 3.0 is commit 46fa91f (run r24). Its partition
+passed its sign-off, our own checks passed, and the top's sign-off passed
+every check but ``levels``, which judged a partition report older than
+the register port change. A whole ``make signoff`` and the top's release
+run are still to be made.
 
 Before any layout at 666 ps, the grade's figures were derivations:
 release 2.1's figures (run r21, at 709 ps) less the 43 ps by which the
 period shrinks. The trial at 666 ps on release 2.1's RTL (run r22) showed
 them pessimistic, because synthesis and repair aim at the new period, and
-the release build (run r23) kept every group positive:
+the release build (run r24) kept every group positive:
 
 ============================================  ==================  =================  =================  ========
-path group                                    run r21, 709 ps     666 ps, estimate   run r23, 666 ps    needed
+path group                                    run r21, 709 ps     666 ps, estimate   run r24, 666 ps    needed
 ============================================  ==================  =================  =================  ========
 partition, setup at SS                        +43.3 ps            about +0.3 ps      +39.8 ps           0
 functional SRAM paths, setup at SS            41.4 ps (estimate)  about -1.6 ps      40.5 ps            35 ps
-top, setup at SS                              +24.0 ps            about -19 ps       +10.2 ps           0
-flat, setup at SS                             +19.2 ps            about -24 ps       +5.7 ps            0
+top, setup at SS                              +24.0 ps            about -19 ps       +11.8 ps           0
+flat, setup at SS                             +19.2 ps            about -24 ps       +7.7 ps            0
 partition, hold at FF                         +13.5 ps            unchanged          +17.0 ps           0
-top, hold at FF                               +15.1 ps            unchanged          +12.2 ps           0
+top, hold at FF                               +15.1 ps            unchanged          +12.3 ps           0
 ============================================  ==================  =================  =================  ========
 
 The SRAM figures rest on the memories' typical-only views and are
-estimates. The top's worst setup path now runs from the merge tree's S4
-register into a shard's apply output stage, and the root gates' enables
+estimates. The top's worst setup path now runs from a partition's drain
+output into a lane's input register, and the root gates' enables
 have over 50 ps (case J2 of the design review). The partial update keeps
 its one cycle, and its worst path is bound by the add rather than by the
 take (case J1).
