@@ -49,4 +49,6 @@ r22   firn_part   trial at 666 ps, slack      +44.3         0            +3.7   
 r22   firn_top    trial at 666 ps, slack      +10.3         0            +12.4     0           0      224.6 x 522.7       `r22_trial_666`
 r23   firn_part   release 3.0, PASS           +39.8         0            +17.0     0           0      79.5 x 125.3        `r23_release_3_0`
 r23   firn_top    release 3.0, PASS           +10.2         0            +12.2     0           0      224.6 x 522.7       `r23_release_3_0`
+r24   firn_part   signoff and release, PASS   +39.8         0            +17.0     0           0      79.5 x 125.3        `r24_register_port`
+r24   firn_top    held command; FAIL levels   +11.8         0            +12.3     0           0      224.6 x 522.7       `r24_register_port`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================

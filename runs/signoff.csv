@@ -25,16 +25,16 @@ firn_top_1500mhz,bench_idle_end_ns,20041
 firn_top_1500mhz,bench_idle_start_ns,18709
 firn_top_1500mhz,bench_load_end_ns,5875
 firn_top_1500mhz,bench_load_start_ns,1536
-firn_top_1500mhz,cell_area_um2,7872.51
+firn_top_1500mhz,cell_area_um2,7839.16
 firn_top_1500mhz,core_area_um2,117424
 firn_top_1500mhz,die_area_um2,117424
 firn_top_1500mhz,excepted_endpoints,674
 firn_top_1500mhz,exceptions,23
-firn_top_1500mhz,hold_slack_ns,0.0122
+firn_top_1500mhz,hold_slack_ns,0.012339
 firn_top_1500mhz,max_delays_ns,0.666
 firn_top_1500mhz,period_ns,0.666
-firn_top_1500mhz,power_mw,757.355
-firn_top_1500mhz,setup_slack_ns,0.010155
-firn_top_1500mhz,synth_cells,38257
-firn_top_1500mhz,timed_endpoints,66947
-firn_top_1500mhz,wire_length_um,500691
+firn_top_1500mhz,power_mw,757.552
+firn_top_1500mhz,setup_slack_ns,0.011753
+firn_top_1500mhz,synth_cells,37841
+firn_top_1500mhz,timed_endpoints,66938
+firn_top_1500mhz,wire_length_um,497680
