@@ -169,7 +169,7 @@ Not run
 
 A whole ``make signoff`` of commit 46fa91f, and the top's ``--release``
 run: the top's sign-off took 199 minutes, most of it in the DRC windows,
-and neither fitted in the session after it. The seeded DRC and mutant
+and neither fitted in the time left after it. The seeded DRC and mutant
 draws and ``make handoff`` were not run on this layout. The pins and the outline come from the same floorplan
 scripts as in run r23, whose LEF abstracts equalled release 2.1's, but
 the abstracts of this layout were not compared.
