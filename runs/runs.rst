@@ -51,4 +51,6 @@ r23   firn_part   release 3.0, PASS           +39.8         0            +17.0  
 r23   firn_top    release 3.0, PASS           +10.2         0            +12.2     0           0      224.6 x 522.7       `r23_release_3_0`
 r24   firn_part   signoff and release, PASS   +39.8         0            +17.0     0           0      79.5 x 125.3        `r24_register_port`
 r24   firn_top    held command; FAIL levels   +11.8         0            +12.3     0           0      224.6 x 522.7       `r24_register_port`
+r25   firn_part   make signoff, PASS          +39.8         0            +17.0     0           0      79.5 x 125.3        `r25_make_signoff`
+r25   firn_top    make signoff, PASS          +11.8         0            +12.3     0           0      224.6 x 522.7       `r25_make_signoff`
 ====  ==========  ==========================  ============  ===========  ========  ==========  =====  ==================  =========================================
