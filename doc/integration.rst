@@ -20,8 +20,9 @@ is written afresh on each run, and the target fails when any view is
 missing or empty. The timing views are written at 666 ps. The floorplans
 place the pins of both levels from fixed pin tables, and the LEF abstracts
 and pin orders of the first layout of release 3.0 equal release 2.1's byte
-for byte (run r23). Those of the top's present layout (run r24) have not
-been compared. The GDS, netlists, parasitics and timing models are new.
+for byte (run r23), and those of the present layout equal the first
+layout's (run r25). The GDS, netlists, parasitics and timing models are
+new.
 
 ===============================  ================================================================
 file                             contents

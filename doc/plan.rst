@@ -825,17 +825,17 @@ signoff/firn_part_1500mhz.toml --release`` and ``signoff run
 signoff/firn_top_1500mhz.toml --release``. ``flow/eco`` keeps the
 procedures for a metal-only change and the spare picture.
 
-The release build of 3.0 is commit 46fa91f (run r24). Its partition
-passed its sign-off, our own checks passed, and the top's sign-off passed
-every check but ``levels``, which judged a partition report older than
-the register port change. A whole ``make signoff`` and the top's release
-run are still to be made.
+The release build of 3.0 is commit bf416f3 (run r25): a whole ``make
+signoff`` of it from a clean clone passed at both levels, with our own
+checks. Its layout is that of commit 46fa91f (run r24), whose sign-off
+inputs it keeps. The top's release run is still to be made.
 
 Before any layout at 666 ps, the grade's figures were derivations:
 release 2.1's figures (run r21, at 709 ps) less the 43 ps by which the
 period shrinks. The trial at 666 ps on release 2.1's RTL (run r22) showed
 them pessimistic, because synthesis and repair aim at the new period, and
-the release build (run r24) kept every group positive:
+the release build's layout (run r24, and again run r25) kept every group
+positive:
 
 ============================================  ==================  =================  =================  ========
 path group                                    run r21, 709 ps     666 ps, estimate   run r24, 666 ps    needed

@@ -52,7 +52,7 @@ lock and the record written by this run and ended::
 
   SIGNOFF PASS firn_part_1500mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run was not made in this session.
+The top's release run was not made.
 
 Figures
 -------

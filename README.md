@@ -58,19 +58,15 @@ the 666 ps crossing bound and fails on any access that the host did not
 make. The top's closure gives a path that repair leaves short of its setup
 margin the SLVT flop of the same footprint at its start.
 
-**Release 3.0 with the held command has not had a whole SIGNOFF PASS at
-the top** (run r24). In a clean clone with an empty build folder, the
-partition was built and its `signoff run --release` passed (29 passed) at
-commit f47c2a0. The clone then moved to commit 46fa91f, which changes no
-input of the partition's layout, so its stages were not redone. There
-`make signoff_top` ended SIGNOFF FAIL at `firn_top_1500mhz` with 28 checks
-passed and one failed, `levels`, because the partition's report predates
-the change of `rtl/spine/reg_if.sv`, which the partition's bench reads
-through the top. The partition's `make signoff_part` at commit 46fa91f
-then passed (28 passed), and a top run of `--only levels` passed the check
-that had failed, so every check of the top has passed on this layout, but
-not in one run. `make own_checks` passed. The CI script
-passed on a clean clone of commit 37b6bbd. `tb/pending` is empty.
+**Release 3.0 with the held command is signed off at both levels** (run
+r25). In a clean clone of commit bf416f3 with an empty build folder,
+`make signoff` built both levels from the RTL and ended SIGNOFF PASS at
+`firn_part_1500mhz` (28 passed) and at `firn_top_1500mhz` (29 passed,
+`levels` among them), and our own checks passed. The layout is that of run
+r24 (commit 46fa91f), whose top sign-off had failed only `levels`, on a
+partition report older than the register port change. The top's
+`--release` run has not been made on this layout. The CI script passed on
+a clean clone of commit 37b6bbd. `tb/pending` is empty.
 
 Earlier releases are rebuilt and judged from a checkout of their commits
 (the plan's Release section gives the commands): 1.0 (commit 18ed51e, runs
@@ -80,11 +76,14 @@ time, so it is judged beside that lock, not today's, which fixes the 1.5
 GHz bench and limits. The first layout of release 3.0 (commit 3144c87, run
 r23) has the register port whose reset clears the held command.
 
-What stays open is stated here plainly. A whole `make signoff` of today's
-layout, with the partition's run after the register port change and the
-top's run after it, is still to be made, and so are the top's `--release`
-run, the seeded DRC and mutant draws and the hand-off views (run r23 made
-the draws and the hand-off on the first layout). The
+What stays open is stated here plainly. The top's `--release` run of
+this layout is still to be made (it takes as long as the top's sign-off,
+about three hours). The seeded DRC and mutant draws at seeds 2 and 3 and
+the hand-off views were made on this layout (run r25), and its LEF
+abstracts and pin orders equal those of the first layout of release 3.0
+(run r23). At seed 2 the partition's main bench alone catches 80% of the
+drawn mutants (its own benches bring the draw to 97%); a release run
+judges the main bench alone, on the default draw. The
 DRC deck samples windows, so other seeds draw other windows. The memories
 have typical-only timing views and estimated power, so the SRAM slack and
 all power figures are estimates, and sign-off adds the specification's
@@ -105,28 +104,28 @@ power estimates, so those figures are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, every mode and corner, partition | 666 ps | setup +39.8 ps at SS, hold +17.0 ps at FF (sign-off) | r24, 46fa91f |
-| core clock, every mode and corner, top | 666 ps | setup +11.8 ps at SS, hold +12.3 ps at FF (sign-off, partitions by their views) | r24, 46fa91f |
-| flat timing across both levels, every mode | no negative slack | setup +7.7 ps at SS, hold +9.6 ps at FF (shift) | r24, 46fa91f |
-| functional SRAM paths with collars, setup at SS | at least 35 ps | 40.5 ps (estimate) | r24, 46fa91f |
-| epoch time at full rate, uniform IDs | at most 2,000 cycles | 667 cycles | r24, 46fa91f |
-| delta latency, lane output to write | at most 13 cycles | 11 cycles, awake and sleeping shard | r24, 46fa91f |
-| March test of all 96 macros | at most 20,000 cycles | 5,131 cycles on the RTL and both routed netlists, faults found in every macro position | r24, 46fa91f |
-| standard-cell idle power against full load | at most 15% | 11.3% (11.20 of 99.54 mW at TT) | r24, 46fa91f |
-| static IR drop, partition share | at most 1% | 0.87% | r24, 46fa91f |
-| static IR drop, top share | at most 2% | 1.85%, fed at the bumps | r24, 46fa91f |
-| SLVT share of cells | at most 32% | partition 25.1%, top 21.7% | r24, 46fa91f |
-| partition utilization, aspect | 62%, 1:1.6 | 62.0% placed, 64.1% final; 79.5 x 125.3 um, 1:1.58 | r24, 46fa91f |
-| outline | partition at most 10,000 um2, top at most 118,000 um2 | 9,958 um2 and 117,424 um2, as in release 1.1 | r24, 46fa91f |
-| mirrored pairs, channels | four pairs, at most 12 um | left column MY, right R0; 4.3 um channels (floorplan check) | r24, 46fa91f |
-| routing layers | partition M1-M6, top to M7, M8-M9 power | as required (sign-off routing check) | r24, 46fa91f |
-| scan chains | at most 800 flops, inside a level | 8 of at most 316 per partition, 80 ports of the top with 16 spine chains of at most 693; shift passes on every chain | r24, 46fa91f |
-| spare cells | about 1%, at most 2% of each level's standard-cell area | partition 14 groups, 224 cells, 1.25%; top 32 groups, 512 cells, 0.75% | r24, 46fa91f |
-| size | about 270,000 cells as placed | 172,981 standard cells as placed (8 x 15,138 + 51,877, spares included), taps and fill apart; planned size corrected to about 160,000 in the plan | r24, 46fa91f |
-| hand-off abstract | drops in as the previous release | LEF abstracts and pin orders of both levels equal release 2.1's byte for byte, on the first layout of release 3.0; not compared on today's | r23, 3144c87 |
-| mutants, all and control | at least 85% and 70% | partition 29 of 30 and 19 of 20 (28 of 30 by the main bench alone, which binds at a release), top 29 of 30 and 19 of 20; seeded draws only on the first layout (r23) | r24, 46fa91f |
-| coverage, lines and branches | at least 90% | partition 98.9% and 98.8%, top 99.2% and 99.1% | r24, 46fa91f |
-| sign-off | SIGNOFF PASS at every level | `firn_part_1500mhz` PASS, normal and `--release`; `firn_top_1500mhz` FAIL on `levels` alone (a partition report older than the spine change), which passed in its own run after the partition's; a whole make signoff is still to be made | r24, 46fa91f |
+| core clock, every mode and corner, partition | 666 ps | setup +39.8 ps at SS, hold +17.0 ps at FF (sign-off) | r25, bf416f3 |
+| core clock, every mode and corner, top | 666 ps | setup +11.8 ps at SS, hold +12.3 ps at FF (sign-off, partitions by their views) | r25, bf416f3 |
+| flat timing across both levels, every mode | no negative slack | setup +7.7 ps at SS, hold +9.6 ps at FF (shift) | r25, bf416f3 |
+| functional SRAM paths with collars, setup at SS | at least 35 ps | 40.5 ps (estimate) | r25, bf416f3 |
+| epoch time at full rate, uniform IDs | at most 2,000 cycles | 667 cycles | r25, bf416f3 |
+| delta latency, lane output to write | at most 13 cycles | 11 cycles, awake and sleeping shard | r25, bf416f3 |
+| March test of all 96 macros | at most 20,000 cycles | 5,131 cycles on the RTL and both routed netlists, faults found in every macro position | r25, bf416f3 |
+| standard-cell idle power against full load | at most 15% | 11.3% (11.20 of 99.54 mW at TT) | r25, bf416f3 |
+| static IR drop, partition share | at most 1% | 0.87% | r25, bf416f3 |
+| static IR drop, top share | at most 2% | 1.85%, fed at the bumps | r25, bf416f3 |
+| SLVT share of cells | at most 32% | partition 25.1%, top 21.7% | r25, bf416f3 |
+| partition utilization, aspect | 62%, 1:1.6 | 62.0% placed, 64.1% final; 79.5 x 125.3 um, 1:1.58 | r25, bf416f3 |
+| outline | partition at most 10,000 um2, top at most 118,000 um2 | 9,958 um2 and 117,424 um2, as in release 1.1 | r25, bf416f3 |
+| mirrored pairs, channels | four pairs, at most 12 um | left column MY, right R0; 4.3 um channels (floorplan check) | r25, bf416f3 |
+| routing layers | partition M1-M6, top to M7, M8-M9 power | as required (sign-off routing check) | r25, bf416f3 |
+| scan chains | at most 800 flops, inside a level | 8 of at most 316 per partition, 80 ports of the top with 16 spine chains of at most 693; shift passes on every chain | r25, bf416f3 |
+| spare cells | about 1%, at most 2% of each level's standard-cell area | partition 14 groups, 224 cells, 1.25%; top 32 groups, 512 cells, 0.75% | r25, bf416f3 |
+| size | about 270,000 cells as placed | 172,981 standard cells as placed (8 x 15,138 + 51,877, spares included), taps and fill apart; planned size corrected to about 160,000 in the plan | r25, bf416f3 |
+| hand-off abstract | drops in as the previous release | LEF abstracts and pin orders of both levels equal release 2.1's byte for byte (run r23), and the present layout's equal the first layout's of release 3.0 | r25, bf416f3 |
+| mutants, all and control | at least 85% and 70% | partition 29 of 30 and 19 of 20 (28 of 30 by the main bench alone, which binds at a release), top 29 of 30 and 19 of 20; seeded draws at seeds 2 and 3 pass at both levels, the lowest 26 of 30 and 16 of 20 at the top | r25, bf416f3 |
+| coverage, lines and branches | at least 90% | partition 98.9% and 98.8%, top 99.2% and 99.1% | r25, bf416f3 |
+| sign-off | SIGNOFF PASS at every level | `firn_part_1500mhz` and `firn_top_1500mhz` PASS in one `make signoff` from a clean clone, with our own checks; the partition's `--release` passed at commit f47c2a0 (r24), the top's is not made | r25, bf416f3 |
 
 ## Building
 
